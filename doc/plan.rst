@@ -1,0 +1,696 @@
+=======================
+Sevan-SPC specification
+=======================
+
+1. Design
+=========
+
+Sevan-SPC is the small-primitive coalescer of the raster front end, one per
+graphics cluster and six per chip. It takes coverage records from four
+geometry engines, bins them by 8x8-pixel screen tile in eight slices, packs
+fragments of different small primitives into shared 2x2 quads and sends the
+quads on four ports. Quads that cover the same pixel leave in primitive
+order. The core clock of 1.1 GHz (909 ps) follows from the cluster's fill
+rate of 17.6 Gpixel/s at four quads per cycle. Peak output is four quads per
+cycle, and the tiny-triangle run must sustain 3.4, which is 0.43 for each
+slice.
+
+Records arrive on the north edge, one 128-bit record per engine and cycle on
+a credit link. The top captures each record, hashes its tile to one of the
+eight slices and holds it in a buffer of six entries per engine. Dispatch
+sends the oldest suitable records down the spine crossbar to their slices.
+A slice matches the tile against its open bins, writes the record's four
+quad fragments to its bin banks and the primitive's fields to a descriptor
+bank, and holds the bin until the sequence tracker at the top shows that
+every older primitive has arrived. The packer then reads the bin in
+primitive order and packs fragments of different primitives into shared
+quads. Slices ``k`` and ``k+4`` share quad port ``qdk``. Configuration and
+status ride a register ring on a clock of its own.
+
+Bins fill while they are held, and bin overflow against those holds is the
+design's limit. The number of open bins per slice moves the overflow rate
+and the area, not the peak rate.
+
+The block is closed against the following targets.
+
+==================  =================================================
+item                target
+==================  =================================================
+corner              SS, 0.63 V, 100 C for setup and hold, FF for hold
+core clock          909 ps
+ring clock          4.0 ns, asynchronous to the core clock
+scan shift clock    10 ns
+clock uncertainty   27 ps setup, 8 ps hold
+on-chip variation   5%
+threshold voltages  LVT unrestricted, SLVT at most 35% of cells
+size                about 217,000 instances and 48 SRAMs (estimate)
+static IR drop      3% of the supply, shared between the levels
+throughput          3.4 quads per cycle in the tiny-triangle run
+==================  =================================================
+
+2. Levels and names
+===================
+
+The design has two levels. The slice is hardened once and placed eight
+times. Both levels are delivered in two revisions, ``base`` and ``final``
+(section 13), against the same limits. The levels are these.
+
+=====  =============  ================================  =============================  =============  =========================
+level  module         instances                         routing                        IR-drop share  planned size
+=====  =============  ================================  =============================  =============  =========================
+top    ``spc_top``    1                                 M1 to M7, M8 and M9 for power  2.3%           17,000 instances
+slice  ``spc_slice``  8 (``u_slice0`` to ``u_slice7``)  M1 to M6, power included       0.7%           25,000 instances, 6 SRAMs
+=====  =============  ================================  =============================  =============  =========================
+
+The slices are instantiated without parameter overrides. The interface
+formats, ports and registers are specified in Sevan-SPC interface, and the
+constants in the package ``spc_pkg``.
+
+3. Clocks, modes and resets
+===========================
+
+3.1 Clocks and modes
+--------------------
+
+Each clock has one port at the top and at the slice, and the two clocks are
+asynchronous to each other. The clocks are these.
+
+=============  ============  ==================  ===================  ==============================================
+clock          port          period in ``func``  period in ``shift``  domain
+=============  ============  ==================  ===================  ==============================================
+core           ``clk``       909 ps              10 ns                datapaths, sequence tracker, bins
+register ring  ``ring_clk``  4.0 ns              10 ns                ring nodes, configuration and status snapshots
+=============  ============  ==================  ===================  ==============================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and
+both clock ports carry the 100 MHz shift clock. Every clock gate is an ICG
+cell behind the wrapper ``spc_clock_gate``, with its test enable on
+``scan_en``.
+
+3.2 Resets
+----------
+
+The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and
+asynchronous at the pins. Each is synchronized once at the top by a
+two-flop ``spc_sync`` in its own domain and then passes a pipeline of
+``RESET_PIPE_STAGES`` (2) plain flops. The pipeline output drives every flop
+of the top and the ``rst_n`` and ``ring_rst_n`` ports of every slice with
+equal latency, so every slice leaves reset in the same cycle. Inside the
+block every reset is synchronous. No flop has an asynchronous reset, because
+no ASAP7 scan flop has one. The enable of every clock gate is ORed with its
+domain's reset, so gated flops take the reset as well.
+
+A core reset is also a reset of the geometry links. The engines are reset
+with the block, hold their links idle with no credits, and restart at
+primitive id 0 on engine 0. While either domain is in reset, its ports
+accept nothing and assert no valid. A reset of one domain alone has the
+following effect.
+
++-------------+--------------------------------------+----------------------------+------------------------------------+
+| reset       | cleared                              | kept                       | afterwards                         |
++=============+======================================+============================+====================================+
+| core alone  | buffers, tags, watermark (to 0),     | ring configuration and     | the core loads the configuration,  |
+|             | bins, record slots, quads in flight, | traffic                    | takes the batch size and tile      |
+|             | status counters, credit counts       |                            | hash, then returns 6 credits per   |
+|             |                                      |                            | link                               |
++-------------+--------------------------------------+----------------------------+------------------------------------+
+| ring alone  | configuration (to defaults), flits   | core state, traffic and    | the core loads the defaults but    |
+|             | in the ring                          | status counters            | keeps the batch size and tile hash |
+|             |                                      |                            | until the next core reset          |
++-------------+--------------------------------------+----------------------------+------------------------------------+
+
+The exact cycles at which a port starts to accept transfers after a reset
+are given in Sevan-SPC interface, section 8.
+
+4. Pipeline
+===========
+
+Records enter on the north edge, cross the upper row of slices on M7 to the
+spine, are steered along the spine to their slice, and leave as quads on the
+south edge after crossing the lower row on M7. The stages are listed below
+with the cycle after the record's arrival.
+
+==============  ==================  ======  ============================================================
+stage           place               cycle   work
+==============  ==================  ======  ============================================================
+link input      north strip         0       ``geN_record`` is captured in an input register with no
+                                            logic ahead of it
+buffer write    north strip         1       tile hash and write into the engine buffer of 6 entries
+dispatch        north strip         2       for each slice the oldest eligible entry among all 24 buffer
+                                            entries, one grant per engine and per slice, a granted entry
+                                            leaves the buffer
+credit out      north strip         3       ``geN_credit`` pulses from a flop
+spine crossbar  spine               3 to 4  4-to-8 steering by grant, two pipeline registers
+slice input     slice               5       record buffer of 12 entries plus 1 reserved
+tile match      slice               6       hit on an open bin or allocation of a free bin in one cycle
+bin write       slice               7 to 8  record slot, fragment and descriptor writes, acceptance
+                                            report
+release         slice                       oldest-releasable pick, bank reads, packing, quad link
+output merge    spine, south strip          round-robin over two slices, skid buffer, registered port
+==============  ==================  ======  ============================================================
+
+The engines' credit counts require the credit to leave at most four cycles
+after the record arrives when nothing holds it. The pipeline uses three,
+and the spare cycle went to the dispatch look-ahead over all 24 entries.
+The tile hash moved out of the arrival cycle because the 590 ps input delay
+leaves 292 ps after the setup uncertainty, and the hash fitted that by an
+estimated 8 ps only.
+
+5. Ordering protocol
+====================
+
+5.1 Order required at the output
+--------------------------------
+
+Quads that cover the same pixel leave in primitive-id order. Quads of
+different pixels have no required order. Primitive ids are 16 bits wide and
+wrap, and every comparison between ids is relative to the window below (Sevan-SPC
+interface, section 1).
+
+5.2 Engine batches
+------------------
+
+The engines own primitives in batches of ``2^k`` consecutive ids,
+round-robin over the four engines, and send their records in id order
+(Sevan-SPC interface, section 6.1). Every primitive ends with exactly one
+record flagged last. A primitive with no coverage sends one empty record,
+which the tracker accepts at dispatch and never sends to a slice.
+
+The batch size and the tile hash are static. The core takes them only at
+its first configuration load after a core reset, and the engines change the
+batch size only across that reset. A change in mid-stream would let the
+tracker guess the wrong next id of an engine and release a bin early.
+
+5.3 Watermark and window
+------------------------
+
+The sequence tracker keeps, for each engine, the ids of the records in its
+buffer and of the dispatched records that no slice has yet accepted. A
+record is accepted once it is written into a bin or has been sent to the
+packer. Each engine contributes one id:
+
+* the oldest id among its buffered and unaccepted records, if any,
+* otherwise its current primitive, until the record flagged last has been
+  accepted,
+* otherwise the next id that it owns.
+
+The watermark W is the oldest of the four contributions. It is the oldest
+primitive that is not yet fully accepted, and every older primitive has
+fully arrived. W is broadcast from flops to the dispatch and to every
+slice (``seq_watermark``). The tracker may take two or three cycles to
+compute it. A stale W is older than the true one, so every decision made
+on it is safe.
+
+Dispatch holds any record whose id is 128 or more ahead of W. A window of
+128 ids is two rounds of batches of 16, which the watermark's round trip of
+about 10 cycles needs for full rate. With a window of 64 the first record of
+an engine's round waits for the previous engine's batch to be accepted, and
+the input rate is bounded at 80 / (15 + 9) = 3.33 records per cycle. The
+cycles in which dispatch holds at least one record for the window are
+counted in ``WINDOW_HOLDS``.
+
+5.4 Dispatch and tags
+---------------------
+
+Dispatch chooses, for each slice, the oldest entry among all 24 buffer
+entries that target it, with one grant per engine and per slice in each
+cycle. A grant needs a slice-input credit, a free tag of the engine and the
+window. Grants from the four buffer heads alone would average 3.27 per
+cycle, below the required rate.
+
+Each engine has 32 tags. A dispatched record carries one, and the slice
+returns it with the acceptance report. One tag of each engine is
+reserved for a record whose id equals W. Without it, younger records can
+hold all 32 tags while the engine's oldest record waits in its buffer, and
+W never advances (second-review case S3).
+
+Each slice input has 12 normal entries and one reserved entry, which only
+a record whose id equals W may use. The slice input picks by age, so no
+younger record can block that record there.
+
+5.5 Release
+-----------
+
+A slice accepts records out of order. Each bin keeps the youngest id among
+its records. A bin is releasable when W is not older than its youngest id
+and no record bound for it is in the tile match or bin write stages. The
+pick closes the bin in the tile match through the same forwarding path that
+merges back-to-back records, so a record that reaches the tile match in the
+cycle of the pick opens a new bin (review finding R1).
+
+A bin lists its records in arrival order. A record that is older than the
+bin's youngest id when it arrives is a late record and goes into a sorted
+list of up to four late records. The packer reads a released bin's records
+in id order by merging the two lists.
+
+5.6 Packing
+-----------
+
+Each of the 16 quad positions of a tile is packed in id order into one open
+quad. The open quad is sent as soon as the next fragment of that position
+covers one of its pixels or has a different draw state, and a quad that
+has been sent never takes a fragment. At the end of a bin every open quad
+is sent. Packing into any quad with free pixels would break per-pixel
+order. With sorted fragments 10 {a}, 11 {a, b} and 12 {b} of one position
+it gives {10a, 12b} and {11a, 11b}, and no order of those two quads is
+correct.
+
+5.7 The oldest primitive
+------------------------
+
+A full bin must not stall the record of primitive W, or W stops and the
+design deadlocks. The record of primitive W (the W record) always finds a
+slice-input entry through the reserved entry and is picked ahead of younger
+records. It is then handled as follows.
+
+* If its bin is full, the packer first emits the bin's records older than W
+  (a partial release), and the W record then goes to the packer unmerged (a
+  bypass).
+* If no record slot is free, the W record is treated as if its bin were
+  full. Its tile's bin, if there is one, is partially released, and the
+  record bypasses. Without this rule, 256 records of primitives 16 to 23 on
+  eight tiles of one slice take every slot while bins are still free, and
+  primitive 0 for a ninth tile of that slice waits forever (second-review
+  case S1).
+* If its tile has no bin and no bin is free, it bypasses, since nothing is
+  held for that tile.
+
+A bypass waits until every closed bin of its tile has been fully read and
+its quads queued. A bypassed record would otherwise overtake older records
+of its tile that are still being read (second-review case S2). Closed bins
+drain without any further change of W, so the wait cannot deadlock.
+
+A record younger than W that finds its bin full, no free bin or no free
+record slot waits in the slice input and is replayed once a release or a
+freed slot changes the answer. A slice-input entry is freed only when its
+record has been written or bypassed. A bin is full when it holds 32 records
+or four late records.
+
+5.8 Rate limits
+---------------
+
+With batches of 4 or fewer, the engines draw neighbouring triangles of one
+tile at the same time, and a mesh then runs at the rate of one slice. The
+tiny-triangle target applies to batches of 16.
+
+The limit of four late records per bin may keep the tiny-triangle run below
+3.4 quads per cycle when the tiles of a mesh do not align with batches of
+16, since records then arrive late for their bins (second-review case S4).
+The specification keeps four late records until the unaligned-mesh run has
+measured the rate. If that figure falls below 3.4, the limit is revisited.
+
+6. Slice
+========
+
+6.1 Pooled storage
+------------------
+
+A slice has ``BINS_PER_SLICE`` open bins, 32 as planned and 24 to 48
+accepted after trial synthesis. Storage is pooled. Each accepted record
+takes one of 256 record slots. Slot ``r`` holds the descriptor in
+descriptor bank ``r[7]`` at address ``r[6:0]`` and the fragments at address
+``r`` of the four bin banks. A stamp covers four quads of distinct parity
+(lane ``l = 2*(quad_y & 1) + (quad_x & 1)``), so its fragments go one to each
+bank, and lane ``l`` of the packer owns bank ``l``. The number of bins
+bounds only the tiles open at once. Fixed regions of 8 slots per bin would
+be filled by a single visit of the mesh to a tile, which brings about 16
+tiny primitives.
+
+A bin keeps its tile, its youngest id, its record count, its in-order list
+(linked by slot) and its late list. A record slot is freed once the packer
+has read it, and a bin once its last record has been read, so neither can
+be reused while it is being read.
+
+The descriptor holds the primitive id, attribute handle, draw state and
+stamp position, and a fragment word holds the 4-bit quad coverage in its
+low bits. The draw state stays in the descriptor and decides which
+fragments may share a quad.
+
+6.2 Memories
+------------
+
+The slice uses these memories.
+
+=================  ===================  =========  ============  ========================================
+wrapper            macro                per slice  size (um)     use
+=================  ===================  =========  ============  ========================================
+``spc_bin_bank``   ``fakeram_256x64``   4          16.72 x 42.0  fragment words, lane ``l`` in bank ``l``
+``spc_desc_bank``  ``fakeram7_128x64``  2          16.72 x 21.6  descriptors, slot ``r`` in bank ``r[7]``
+=================  ===================  =========  ============  ========================================
+
+Each wrapper registers the macro's read data, so data is valid two cycles
+after the read request. The macro's output is unknown after a write or an
+idle cycle and is used only in the cycle after a read. A write wins the
+single port, and a packer read waits. The packer reads only valid slots and
+reads the next bin while it sends the last. The kit's model of
+``fakeram_256x64`` ORs each write into the old word and ``fakeram7_128x64``
+has none, so the project simulates both with its own models.
+
+6.3 Units
+---------
+
+The slice contains these units.
+
+===================  ======================================================================
+unit                 function
+===================  ======================================================================
+``spc_slice_input``  12 entries plus the reserved one, oldest-first pick against W, replay,
+                     credit return
+``spc_tile_match``   tag match over all bins and free-bin allocation in one cycle, late and
+                     full decisions, forwarding of back-to-back records
+``spc_bin_table``    bin state, allocation age, eligibility, oldest-releasable pick
+``spc_bin_writer``   record-slot allocation, bank and descriptor writes, acceptance report
+``spc_packer``       bank reads, bank crossbar to the four lanes, merge of the in-order and
+                     late lists, per-position packing, partial release and bypass
+``spc_quad_out``     quad queue, quad link with 8 credits, status counts
+``spc_ring_node``    ring node with ``CONFIG``, ``OVERFLOW``, ``BYPASS`` and ``QUADS``
+===================  ======================================================================
+
+6.4 Release policy
+------------------
+
+A releasable bin is picked when it is full, when no record has entered it
+for ``release_idle`` cycles (slice ``CONFIG``, 0 releases at once), when
+free bins or free record slots run low, or when a W record needs its
+partial release. Among the candidates the oldest bin by allocation is
+picked first. The packer reads bins in the order of their picks.
+
+6.5 Critical paths
+------------------
+
+The slice has three critical paths: the tile match with bin allocation, the
+bank read through the bank crossbar into the packer, and the
+oldest-releasable pick. Each is kept to one cycle by registering its inputs.
+The free bin and free record slot are chosen one cycle ahead, so that no
+priority encoder over 256 slots sits in the tile-match cycle. The logic is
+written for 14 to 16 gate levels between flops at the slow corner. The
+slack of each path is to be measured at synthesis.
+
+7. Top
+======
+
+The top contains these units.
+
+===================  ======================================================================
+unit                 function
+===================  ======================================================================
+``spc_ge_input``     four copies, link input register, tile hash, buffer of 6 entries,
+                     credit return
+``spc_dispatch``     oldest-first grants per slice and per engine, credit, tag and window
+                     checks, empty-record acceptance
+``spc_in_xbar``      4-to-8 steering with two pipeline registers
+``spc_seq_tracker``  tags, engine contributions and watermark
+``spc_out_merge``    four copies, 8-entry buffer per slice link, round-robin, skid buffer,
+                     port register
+``spc_ring_node``    ring node with ``CONFIG``, ``WINDOW_HOLDS``, ``WATERMARK`` and
+                     ``RECORDS``
+``spc_sync``         two-flop synchronizer wrapper for resets and ring crossings
+===================  ======================================================================
+
+The dispatch and the tracker's search for the oldest id are the top's
+critical paths. Their inputs are registered, and the oldest-id search is
+split over two cycles.
+
+Every slice input is registered at the slice's port and every slice output
+comes from a flop, and the top does the same on its side. A path between a
+slice and the spine therefore contains only the spine wire. The period less
+clock-to-output (50 ps), setup (30 ps) and setup uncertainty (27 ps) leaves
+802 ps, which is split evenly between the spine wire and the slice. The
+slice's ports get these budgets.
+
+==========  ===========  ============  ============================================================
+port group  input delay  output delay  derivation
+==========  ===========  ============  ============================================================
+core links  450 ps       430 ps        50 + 401 and 401 + 30
+ring flit   2,650 ps     2,630 ps      the 4 ns period less 107 ps split in three, because the flit
+                                       passes from slice to slice
+==========  ===========  ============  ============================================================
+
+Each quad link has 8 credits, above its round trip of about five cycles
+(estimate). Two credits over a five-cycle loop would cap the block at
+3.2 quads per cycle.
+
+8. Register ring and crossings
+==============================
+
+The ring carries one flit per ``ring_clk`` cycle from ``ring_in`` through the
+top's node, then slices 0 to 7, and back to ``ring_out``. A flit names a
+node, a register and a read or a write. Each node holds its configuration
+registers (``cfg``) in the ring domain, and the core uses a copy.
+
+The copy is loaded through a request and acknowledge handshake. The ring
+domain sets a dirty flag on every write to ``CONFIG`` and in its reset. The
+core raises a load request when it sees the synchronized dirty flag and
+after its own reset. The ring domain answers the synchronized request by
+copying ``cfg`` into a held register, clearing dirty and raising the
+acknowledge, and the core copies the held register when the synchronized
+acknowledge arrives. The held register is stable while the acknowledge is
+high, so the data is a qualified crossing. A write during a load leaves the
+dirty flag set, and another load follows.
+A toggle-based scheme was rejected because a ring reset alone could return
+the toggle to the value that the core last saw. Status counters count in
+the core domain and reach the ring by a snapshot handshake of the same
+kind. No other signal crosses between the domains. Every crossing is
+constrained by a maximum delay and excluded from hold checks, and each
+such exception has its reason written beside it.
+
+9. Test
+=======
+
+Every flop is a scan flop. Flops are swapped for ``SDFH`` cells by a
+database script after the floorplan and stitched by location after the
+first global placement. ``SDFH`` has only an inverted output, so chains
+invert between cells, which the shift simulation takes into account. The
+chains obey these limits:
+
+* at most 2,000 flops per chain,
+* no chain mixes the two clock domains,
+* no chain ends on the first stage of a synchronizer.
+
+The slice's core flops are estimated at 8,000 to 11,000, which exceeds four
+chains of 2,000, so the slice has six core chains and one ring chain. Six
+chains hold about 1,340 to 1,840 flops each. The top's own core flops must
+stay under 12,000 for its six chains. The ring chain passes through the ring
+flops of every node, fewer than 200 per node (estimate), and so stays under
+2,000 across the nine nodes. The chains are these.
+
+=====  ==================  ===================================  ==================================================
+level  chain               scan ports                           contents
+=====  ==================  ===================================  ==================================================
+slice  core chains 0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``  the slice's core flops
+slice  ring chain          ``scan_in[6]``, ``scan_out[6]``      the slice's ring flops
+top    slice core chains   ``scan_*[6*s+c]``                    chain ``c`` of slice ``s``, wired to top ports
+top    top core chains     ``scan_*[53:48]``                    the top's own core flops
+top    ring chain          ``scan_*[54]``                       slices 0 to 7 through their chain 6, then the
+                                                                top's ring flops
+=====  ==================  ===================================  ==================================================
+
+In the RTL the scan outputs are tied low until stitching, and the ring
+chain is wired through the slices in order.
+
+10. Floorplan and power
+=======================
+
+10.1 Slice
+----------
+
+The slice is a near-square rectangle with all its ports on the edge that
+faces the spine, which is the south edge as designed. It is placed as is in
+the upper row and mirrored (MX) in the lower row. The two pairs of bin banks
+stand as columns of 84 um (two 42 um banks each) along the west and east
+edges, with their pins facing inward. The banks' pins lie on the macro's
+west edge, so the west column is flipped. The two descriptor banks stand
+side by side at the north edge between the columns. Lanes 0 and 1 lie on the
+west side and lanes 2 and 3 on the east. The slice input and tile match lie
+next to the port edge.
+
+Utilization is the standard-cell area of the synthesized netlist with scan
+flops over the core area less the macro area, 50% at the start. The outline
+follows from these figures.
+
+===============================  ==========  ===================================================
+quantity                         value       derivation
+===============================  ==========  ===================================================
+standard-cell area               4,100 um2   estimate for 25,000 instances with scan flops
+macro area                       3,531 um2   4 x 16.72 x 42.0 plus 2 x 16.72 x 21.6
+core area                        11,731 um2  4,100 / 0.50 + 3,531
+height                           104 um      the 84 um column plus a 20 um band at the port edge
+width                            113 um      11,731 / 104
+aspect                           1.09        near square
+logic width between the columns  79.6 um     113 - 2 x 16.72
+===============================  ==========  ===================================================
+
+The cell area is an estimate and is replaced by the synthesized netlist's
+area when the outline is fixed. The final RTL drop takes the slice to 54% in
+this outline.
+
+The slice has about 400 signal pins, all on the south edge. The M5 pitch of
+48 nm gives 2,354 tracks along 113 um, so the pins take under a fifth of
+them. The slice routes on M1 to M6.
+
+10.2 Top
+--------
+
+The top is a rectangle of about 2:1. From north to south it holds the north
+strip (link inputs, buffers and dispatch), the upper row of slices 0 to 3
+from west to east, the spine (crossbar, tracker and output merges), the
+lower row of slices 4 to 7, mirrored, and the south strip (quad-port
+registers). Geometry links are on the north edge, quad ports on the south
+edge, and the ring, scan, clocks and resets on the west edge. Channels
+between slices are plain. They are set to their limit of 12 um, because
+the 2:1 outline turns every micron of width into half a micron of strip
+height. The outline follows from these figures.
+
+==================  ======  =====================================
+quantity            value   derivation
+==================  ======  =====================================
+width               488 um  4 x 113 + 3 x 12
+height              244 um  half the width
+two rows of slices  208 um  2 x 104
+three strips        36 um   244 - 208
+spine               25 um   record nets, below
+north strip         6 um    input registers, buffers and dispatch
+south strip         5 um    quad-port registers
+==================  ======  =====================================
+
+The spine carries the 512 record nets of the four engines along its length
+on M4 and M6, the two horizontal layers that the cells leave free. At the
+pitches of 48 nm (M4) and 64 nm (M6) the two layers give 20.8 + 15.6 = 36.5
+tracks per micron of height, so the record nets fill 14.0 um at full use. A
+25 um spine holds 911 tracks, of which the record nets take 56%. The rest
+carries the watermark, the acceptance reports, the quad links into the
+merges and the local wiring of the crossbar and tracker. A spine of 20 um
+would leave the record nets 70% of the tracks, which is too dense for the
+expected congestion of sixteen 128-bit slice ports. The figure is to be
+confirmed by the first top floorplan and its global-route congestion map.
+
+The north strip of 6 um holds about 2,900 um2. Its input registers and
+buffers come to about 2,300 flops, or 830 um2 of scan flops (estimate).
+Nets that cross a slice use M7 over it. The 512 record nets take 7% of the
+7,625 M7 tracks across the upper row, and the quad ports a similar share
+across the lower row. The roughly 200 west pins enter at the spine, whose
+25 um hold 520 M4 tracks.
+
+10.3 Power
+----------
+
+The slice's grid uses M1 and M2 rails with M5 and M6 straps, and its supply
+pins are the M6 straps. The M5 straps also reach the macros' M4 supply
+pins. The top's grid is M8 and M9, joined to the slices' M6 straps through
+M7 and fed from bumps at a pitch of 35 um or less. Each bump is given as
+source points on the M9 straps under its pad.
+
+The static IR-drop limit of 3% is shared between the levels, since their
+drops add. The slice takes 0.7% (4.4 mV at 0.63 V) and the top 2.3%
+(14.5 mV). The slice gets the smaller share because its current is fed over
+its own straps across at most half its height, while the top carries the
+current of all eight slices from the bumps. With bumps 50 um apart the top
+exceeded a share of 2.0% in the review's estimate. The loads are these.
+
+===================  ======  ===================================
+load                 power   derivation
+===================  ======  ===================================
+bin bank             4 mW    per ``fakeram_256x64``
+descriptor bank      2.5 mW  per ``fakeram7_128x64``
+macros of one slice  21 mW   4 x 4 + 2 x 2.5
+one slice            29 mW   11,752 um2 at 2.5 W/mm2 (estimate)
+whole block          300 mW  119,000 um2 at 2.5 W/mm2 (estimate)
+===================  ======  ===================================
+
+The power density of 2.5 W/mm2 is an estimate until the workload run gives
+the activity, and IR-drop figures that rest on it or on the abstract SRAM
+models are estimates.
+
+11. Verification plan
+=====================
+
+The reference model is a transaction-level SystemVerilog model of the whole
+block written from this specification and Sevan-SPC interface. The
+testbench is self-checking and is written by someone other than the RTL's
+author. It compares every quad port against the model and checks in every
+cycle the rules of Sevan-SPC interface, sections 6 to 9. Every run ends with a
+line that reports pass or fail.
+
+The bench has these runs.
+
+================  ==================================  ========================================================================
+run               covers                              content
+================  ==================================  ========================================================================
+``workload``      target, R3, R4, R12, R16, R17, R19  a record per engine and cycle, primitives of 1 to 8 pixels (about 4) in
+                                                      one stamp, a mesh in screen order, batches of 16, ports always ready
+``batch1``        R4, the small-batch limit           batches of 1, written over the ring and taken at a core reset
+``overlap``       R2, R19                             overlapping small primitives on the same pixels, culled primitives, ids
+                                                      wrapping past 65535
+``large``         R18                                 large primitives over many stamps and tiles
+``hot``           R13, R14, S1, S2                    hot tile with full bins, partial release and bypass, a bin one short of
+                                                      full with two back-to-back records, a new tile during a read-out, all
+                                                      slots used while bins are free, a bypass behind a closed bin
+``pick``          R1                                  records for a tile in the cycles around its bin's pick
+``backpressure``  quad-port holds                     random ``qdN_ready``
+``core_reset``    R7, R8                              a core reset alone in mid-traffic, a record in the first cycle that a
+                                                      credit allows
+``ring_reset``    R5                                  a ring reset alone in mid-traffic after a ``CONFIG`` write, a ring
+                                                      access in the first cycle allowed after it
+``batch_write``   R6                                  a batch-size write in mid-traffic, every register of every node, an
+                                                      unknown node and register
+tags              S3                                  an engine's younger records offered until its tags run out, then its
+                                                      oldest record
+unaligned         S4                                  a mesh whose tiles do not align with batches of 16
+================  ==================================  ========================================================================
+
+The last two runs also hold the counterexamples of the protocol models.
+
+The runs report these figures.
+
+=============================  ============  =============================
+figure                         run           limit
+=============================  ============  =============================
+``quads_per_cycle``            ``workload``  at least 3.4
+``quads_per_cycle_batch1``     ``batch1``    none, reported
+``quads_per_cycle_unaligned``  unaligned     decides the late-record limit
+=============================  ============  =============================
+
+``quads_per_cycle`` is the number of covered pixels delivered per cycle over
+the measurement window, divided by four, so unpacked quads earn nothing.
+The workload run also prints quad words per cycle, the slices' overflow and
+bypass counts and the window-hold cycles, and it gives the activity for the
+power analysis.
+
+Beside the bench, the following checks run:
+
+* a shift simulation that flushes every scan chain,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the two protocol models (section 12), outside CI,
+* the equivalence check of the last netlist of the CI flow against the RTL,
+* sign-off of both levels at the slow and fast corners, with mutants and
+  coverage,
+* a check of the placed slice against the floorplan and scan rules of
+  sections 9 and 10.
+
+12. Protocol model findings
+===========================
+
+The ordering protocol was model-checked in Murphi before its RTL was
+written. One model covers the messages between engines, dispatch, tracker
+and slices, with credits, tags, the window, held bins, partial release and
+bypass, at the smallest size at which requests collide. The other follows
+the slice pipeline cycle by cycle, with the slice input, tile match, bin
+table, release pick, record slots, partial release and bypass. Both check
+per-pixel order, conservation of credits, tags, records and slots, and
+freedom from deadlock. Their results, the decisions their writing required
+and the bench test that covers each counterexample are recorded in the
+documentation of the protocol models.
+
+13. Final RTL drop
+==================
+
+The final RTL drop is a later revision of both levels. It adds 2x2
+coarse-pixel merging in each slice, enabled by a ring register, so that in
+coarse mode a slice reduces coverage per coarse pixel before packing. It
+adds about 2,000 instances per slice, no SRAM and no pin. It lands after
+netlist freeze and is delivered as an ECO on the frozen database, with the
+RTL change as a patch and its own sign-off configuration. That
+configuration has the same limits and a frozen table that keeps the pins
+and the outline. The drop's register and rules will be specified in the
+next revision of this document once they are approved.
