@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile : protocol model checks
+# ============================================================================
+
+BUILD    ?= ../build/model
+RUMUR    ?= rumur
+CC       ?= cc
+THREADS  ?= 4
+TIMEOUT  ?= 360
+
+RUMURFLAGS = --deadlock-detection stuck --threads $(THREADS)
+CFLAGS     = -O2 -mcx16
+LDLIBS     = -lpthread
+
+# Each model passes with every fix on and must fail with one fix off
+PASS_RUNS = spc_protocol
+FAIL_RUNS = spc_protocol_c1 spc_protocol_c2
+
+.PHONY: model check-tool clean
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+model: check-tool $(PASS_RUNS:%=$(BUILD)/%.pass) $(FAIL_RUNS:%=$(BUILD)/%.fail)
+	@echo "model: all runs as expected"
+
+check-tool:
+	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: rumur not found (apt-get install rumur)" >&2; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Variants
+# ----------------------------------------------------------------------------
+$(BUILD)/spc_protocol.m: spc_protocol.m
+	@mkdir -p $(BUILD)
+	cp $< $@
+
+$(BUILD)/spc_protocol_c%.m: spc_protocol.m
+	@mkdir -p $(BUILD)
+	sed 's/^\(  FIX_C$*  *\): true;/\1: false;/' $< > $@
+	grep -q '^  FIX_C$* *: false;' $@
+
+# ----------------------------------------------------------------------------
+# Verifier build and runs
+# ----------------------------------------------------------------------------
+$(BUILD)/%: $(BUILD)/%.m
+	$(RUMUR) $(RUMURFLAGS) --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c $(LDLIBS)
+
+$(BUILD)/%.pass: $(BUILD)/%
+	( time timeout $(TIMEOUT) $< ) > $<.log 2>&1 || { tail -20 $<.log; echo "model: $* failed" >&2; exit 1; }
+	grep -q "No error found" $<.log
+	tail -4 $<.log
+	touch $@
+
+# The run must end in a counterexample, not in a timeout
+$(BUILD)/%.fail: $(BUILD)/%
+	( time timeout $(TIMEOUT) $< ) > $<.log 2>&1; test $$? -ne 124
+	grep -q "error trace for the error" $<.log || { echo "model: $* found no counterexample" >&2; exit 1; }
+	grep -A2 "error trace for the error" $<.log
+	touch $@
+
+clean:
+	rm -rf $(BUILD)
