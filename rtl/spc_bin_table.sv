@@ -1,0 +1,497 @@
+// ============================================================================
+// spc_bin_table.sv : Bin state, release pick and packer job queue
+// ============================================================================
+
+module spc_bin_table
+  import spc_pkg::*;
+#(
+  parameter int BINS      = BINS_PER_SLICE,
+  parameter int BIN_BITS  = $clog2(BINS_PER_SLICE),
+  parameter int BINS_LOW  = 4,
+  parameter int JOB_DEPTH = 4
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+
+  input  logic [ID_BITS-1:0]                      watermark,
+  input  logic [4:0]                              release_idle,
+  input  logic                                    slots_low,
+
+  input  logic                                    tm_valid,
+  input  logic [BINS-1:0]                         tm_match,
+  input  logic [BINS-1:0]                         bw_bin,
+  input  logic                                    commit_valid,
+  input  logic                                    commit_alloc,
+  input  logic                                    commit_late,
+  input  logic [BINS-1:0]                         commit_bin,
+  input  logic [SLOT_BITS-1:0]                    commit_slot,
+  input  logic [ID_BITS-1:0]                      commit_id,
+  input  logic [TILE_COORD_BITS-1:0]              commit_tile_x,
+  input  logic [TILE_COORD_BITS-1:0]              commit_tile_y,
+  input  logic                                    hold_valid,
+  input  logic [BINS-1:0]                         hold_bin,
+
+  output logic [BINS-1:0]                         bin_open,
+  output logic [BINS-1:0]                         bin_held,
+  output logic [BINS-1:0]                         bin_full,
+  output logic [BINS-1:0]                         bin_inorder_empty,
+  output logic [BINS-1:0]                         pick_effect,
+  output logic [BINS-1:0][TILE_COORD_BITS-1:0]    bin_tile_x,
+  output logic [BINS-1:0][TILE_COORD_BITS-1:0]    bin_tile_y,
+  output logic [BINS-1:0][ID_BITS-1:0]            bin_youngest,
+  output logic [BINS-1:0][SLOT_BITS-1:0]          bin_tail,
+  output logic                                    bin_candidate_valid,
+  output logic [BINS-1:0]                         bin_candidate,
+
+  input  logic                                    bypass_partial_request,
+  input  logic                                    bypass_request,
+  input  logic [BIN_BITS-1:0]                     bypass_bin,
+  output logic                                    bypass_partial_pushed,
+  output logic                                    bypass_pushed,
+
+  output logic                                    job_valid,
+  output logic [1:0]                              job_type,
+  output logic [BIN_BITS-1:0]                     job_bin,
+  input  logic                                    job_pop,
+
+  input  logic [BIN_BITS-1:0]                     select_bin,
+  output logic [SLOT_BITS-1:0]                    select_head,
+  output logic [5:0]                              select_inorder_count,
+  output logic [BIN_LATE_MAX-1:0]                 select_late_mask,
+  output logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0]  select_late_slot,
+  output logic [TILE_COORD_BITS-1:0]              select_tile_x,
+  output logic [TILE_COORD_BITS-1:0]              select_tile_y,
+
+  input  logic                                    done_valid,
+  input  logic                                    done_partial,
+  input  logic [BIN_BITS-1:0]                     done_bin,
+  input  logic                                    done_cut,
+  input  logic [SLOT_BITS-1:0]                    done_head,
+  input  logic [5:0]                              done_inorder_count,
+  input  logic [BIN_LATE_MAX-1:0]                 done_late_mask,
+
+  output logic                                    bin_event
+);
+
+  localparam logic [1:0] JOB_FULL    = 2'd0;
+  localparam logic [1:0] JOB_PARTIAL = 2'd1;
+  localparam logic [1:0] JOB_BYPASS  = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Per-bin state
+  // --------------------------------------------------------------------------
+  logic [BINS-1:0]                                allocated;
+  logic [BINS-1:0]                                open;
+  logic [BINS-1:0]                                held;
+  logic [BINS-1:0][SLOT_BITS-1:0]                 head;
+  logic [BINS-1:0][5:0]                           record_count;
+  logic [BINS-1:0][BIN_LATE_MAX-1:0]              late_mask;
+  logic [BINS-1:0][BIN_LATE_MAX-1:0][SLOT_BITS-1:0] late_slot;
+  logic [BINS-1:0][4:0]                           idle;
+  logic [BINS-1:0]                                done_select;
+  logic                                           done_empty;
+
+  logic [5:0] done_record_count;
+
+  assign done_empty        = (done_inorder_count == 6'd0) & (done_late_mask == '0);
+  assign done_record_count = done_inorder_count + 6'($countones(done_late_mask));
+
+  for (genvar b = 0; b < BINS; b++) begin : g_bin
+    logic                                  commit_here;
+    logic                                  done_here;
+    logic [TILE_COORD_BITS-1:0]            tile_x_q;
+    logic [TILE_COORD_BITS-1:0]            tile_y_q;
+    logic [ID_BITS-1:0]                    youngest_q;
+    logic [SLOT_BITS-1:0]                  head_q;
+    logic [SLOT_BITS-1:0]                  tail_q;
+    logic [5:0]                            record_count_q;
+    logic                                  inorder_empty;
+    logic [BIN_LATE_MAX-1:0]               late_mask_q;
+    logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0] late_slot_q;
+    logic [BIN_LATE_MAX-1:0]               late_free;
+
+    assign commit_here = commit_valid & commit_bin[b];
+    assign done_here   = done_valid & done_select[b] & done_partial;
+
+    // First free late position
+    always_comb begin
+      logic found;
+      found     = 1'b0;
+      late_free = '0;
+      for (int k = 0; k < BIN_LATE_MAX; k++) begin
+        if (!late_mask_q[k] && !found) begin
+          late_free[k] = 1'b1;
+          found        = 1'b1;
+        end
+      end
+    end
+
+    // Separate gates per field group keep every load free of a hold
+    // multiplexer. Only the list head and counts take more than one source.
+    logic state_clk;
+    logic tile_clk;
+    logic append_clk;
+    logic append_here;
+
+    assign append_here = commit_here & ~commit_late;
+
+    spc_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (commit_here | done_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    spc_clock_gate u_tile_gate (
+      .clk         (clk),
+      .enable      ((commit_here & commit_alloc) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clk)
+    );
+
+    spc_clock_gate u_append_gate (
+      .clk         (clk),
+      .enable      (append_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (append_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+      tile_x_q <= commit_tile_x;
+      tile_y_q <= commit_tile_y;
+    end
+
+    always_ff @(posedge append_clk) begin
+      youngest_q <= commit_id;
+      tail_q     <= commit_slot;
+    end
+
+    for (genvar k = 0; k < BIN_LATE_MAX; k++) begin : g_late
+      logic                 late_clk;
+      logic [SLOT_BITS-1:0] slot_q;
+
+      spc_clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      ((commit_here & commit_late & late_free[k]) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (late_clk)
+      );
+
+      always_ff @(posedge late_clk) begin
+        slot_q <= commit_slot;
+      end
+
+      assign late_slot_q[k] = slot_q;
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (commit_here) begin
+        if (commit_alloc) begin
+          head_q         <= commit_slot;
+          record_count_q <= 6'd1;
+          late_mask_q    <= '0;
+        end else begin
+          record_count_q <= record_count_q + 6'd1;
+          if (commit_late) begin
+            late_mask_q <= late_mask_q | late_free;
+          end else if (inorder_empty) begin
+            head_q <= commit_slot;
+          end
+        end
+      end else begin
+        if (done_cut) begin
+          head_q <= done_head;
+        end
+        record_count_q <= done_record_count;
+        late_mask_q    <= done_late_mask;
+      end
+    end
+
+    assign bin_tile_x[b]        = tile_x_q;
+    assign bin_tile_y[b]        = tile_y_q;
+    assign bin_youngest[b]      = youngest_q;
+    assign bin_tail[b]          = tail_q;
+    assign head[b]              = head_q;
+    assign record_count[b]      = record_count_q;
+    assign late_mask[b]         = late_mask_q;
+    assign late_slot[b]         = late_slot_q;
+    assign inorder_empty        = record_count_q == 6'($countones(late_mask_q));
+    assign bin_inorder_empty[b] = inorder_empty;
+    assign bin_full[b]          = (&late_mask_q) | (record_count_q == 6'(BIN_RECORDS_MAX));
+  end
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      done_select[b] = done_bin == BIN_BITS'(b);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bin life cycle
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      open      <= '0;
+      held      <= '0;
+    end else begin
+      for (int b = 0; b < BINS; b++) begin
+        if (commit_valid && commit_alloc && commit_bin[b]) begin
+          allocated[b] <= 1'b1;
+          open[b]      <= 1'b1;
+        end
+        if (pick_effect[b]) begin
+          open[b] <= 1'b0;
+        end
+        if (hold_valid && hold_bin[b]) begin
+          held[b] <= 1'b1;
+        end
+        if (done_valid && done_select[b]) begin
+          held[b] <= 1'b0;
+          if (!done_partial || done_empty) begin
+            allocated[b] <= 1'b0;
+            open[b]      <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign bin_open = allocated & open;
+  assign bin_held = held;
+
+  // --------------------------------------------------------------------------
+  // Idle counters
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= '0;
+    end else begin
+      for (int b = 0; b < BINS; b++) begin
+        if (commit_valid && commit_bin[b]) begin
+          idle[b] <= '0;
+        end else if (bin_open[b] && idle[b] != 5'd31) begin
+          idle[b] <= idle[b] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation order
+  // --------------------------------------------------------------------------
+  // One bit per pair (i < j): bin i was allocated before bin j. The
+  // diagonal reads as 1 so that a row masks out its own bin in the pick.
+  logic [BINS-1:0][BINS-1:0] pair_before;
+  logic [BINS-1:0][BINS-1:0] alloc_order;
+  logic [BINS-1:0]           alloc_select;
+
+  assign alloc_select = (commit_valid && commit_alloc) ? commit_bin : '0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BINS; i++) begin
+      for (int j = i + 1; j < BINS; j++) begin
+        if (alloc_select[i]) begin
+          pair_before[i][j] <= 1'b0;
+        end else if (alloc_select[j]) begin
+          pair_before[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < BINS; i++) begin
+      for (int j = 0; j < BINS; j++) begin
+        if (i == j) begin
+          alloc_order[i][j] = 1'b1;
+        end else if (i < j) begin
+          alloc_order[i][j] = pair_before[i][j];
+        end else begin
+          alloc_order[i][j] = ~pair_before[j][i];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free bin candidate
+  // --------------------------------------------------------------------------
+  logic [BINS-1:0]     candidate_mask;
+  logic                next_candidate_valid;
+  logic [BIN_BITS-1:0] next_candidate;
+  logic [BIN_BITS:0]   free_bins;
+  logic                bins_low;
+
+  always_comb begin
+    candidate_mask = ~allocated;
+    if (tm_valid && bin_candidate_valid) begin
+      candidate_mask = candidate_mask & ~bin_candidate;
+    end
+  end
+
+  spc_first_one #(
+    .WIDTH (BINS)
+  ) u_bin_search (
+    .request (candidate_mask),
+    .found   (next_candidate_valid),
+    .index   (next_candidate)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bin_candidate_valid <= 1'b0;
+      bin_candidate       <= '0;
+      free_bins           <= '0;
+      bins_low            <= 1'b0;
+    end else begin
+      bin_candidate_valid <= next_candidate_valid;
+      bin_candidate       <= next_candidate_valid ? (BINS'(1) << next_candidate) : '0;
+      free_bins           <= (BIN_BITS + 1)'($countones(~allocated));
+      bins_low            <= free_bins < (BIN_BITS + 1)'(BINS_LOW);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Release candidates
+  // --------------------------------------------------------------------------
+  logic [BINS-1:0] pick;
+  logic [BINS-1:0] releasable;
+  logic [BINS-1:0] release_due;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      release_due[b] = bin_full[b] | (idle[b] >= release_idle) | slots_low | bins_low;
+      releasable[b]  = bin_open[b] & ~held[b] & ~pick[b] & ~tm_match[b] & ~bw_bin[b]
+                     & ~id_older(watermark, bin_youngest[b]) & release_due[b];
+    end
+  end
+
+  logic [BINS-1:0] release_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_q <= '0;
+    end else begin
+      release_q <= releasable;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Oldest releasable pick
+  // --------------------------------------------------------------------------
+  logic [JOB_DEPTH-1:0][1:0]          job_type_q;
+  logic [JOB_DEPTH-1:0][BIN_BITS-1:0] job_bin_q;
+  logic [$clog2(JOB_DEPTH)-1:0]       job_write_pointer;
+  logic [$clog2(JOB_DEPTH)-1:0]       job_read_pointer;
+  logic [$clog2(JOB_DEPTH):0]         job_count;
+
+  logic [BINS-1:0] pick_candidate;
+  logic [BINS-1:0] pick_winner;
+  logic            pick_allowed;
+
+  // A pending bypass stops new picks. No bin of its tile that was allocated
+  // after it can then be queued ahead of it.
+  always_comb begin
+    pick_candidate = release_q & ~pick & ~held;
+    for (int i = 0; i < BINS; i++) begin
+      pick_winner[i] = pick_candidate[i] & ~(|(pick_candidate & ~alloc_order[i]));
+    end
+    pick_allowed = ~bypass_partial_request & ~bypass_request
+                 & ((job_count + ($clog2(JOB_DEPTH) + 1)'(|pick))
+                    <= ($clog2(JOB_DEPTH) + 1)'(JOB_DEPTH - 2));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      pick <= pick_allowed ? pick_winner : '0;
+    end
+  end
+
+  // A bin that took a record in the pick cycle stays open, and the pick is
+  // dropped. It is picked again later.
+  assign pick_effect = pick & ~bw_bin & ~held;
+
+  logic [BIN_BITS-1:0] pick_index;
+
+  always_comb begin
+    pick_index = '0;
+    for (int b = 0; b < BINS; b++) begin
+      if (pick[b]) begin
+        pick_index = pick_index | BIN_BITS'(b);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packer job queue
+  // --------------------------------------------------------------------------
+  logic                job_push;
+  logic [1:0]          job_push_type;
+  logic [BIN_BITS-1:0] job_push_bin;
+  logic                queue_room;
+
+  always_comb begin
+    queue_room            = job_count < ($clog2(JOB_DEPTH) + 1)'(JOB_DEPTH);
+    job_push              = 1'b0;
+    job_push_type         = JOB_FULL;
+    job_push_bin          = pick_index;
+    bypass_partial_pushed = 1'b0;
+    bypass_pushed         = 1'b0;
+    if (|pick_effect) begin
+      job_push = 1'b1;
+    end else if (!(|pick) && queue_room) begin
+      if (bypass_partial_request) begin
+        job_push              = 1'b1;
+        job_push_type         = JOB_PARTIAL;
+        job_push_bin          = bypass_bin;
+        bypass_partial_pushed = 1'b1;
+      end else if (bypass_request) begin
+        job_push      = 1'b1;
+        job_push_type = JOB_BYPASS;
+        bypass_pushed = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_write_pointer <= '0;
+      job_read_pointer  <= '0;
+      job_count         <= '0;
+    end else begin
+      if (job_push) begin
+        job_write_pointer <= job_write_pointer + 1'b1;
+      end
+      if (job_pop) begin
+        job_read_pointer <= job_read_pointer + 1'b1;
+      end
+      job_count <= job_count + ($clog2(JOB_DEPTH) + 1)'(job_push)
+                             - ($clog2(JOB_DEPTH) + 1)'(job_pop);
+    end
+    if (job_push) begin
+      job_type_q[job_write_pointer] <= job_push_type;
+      job_bin_q[job_write_pointer]  <= job_push_bin;
+    end
+  end
+
+  assign job_valid = job_count != '0;
+  assign job_type  = job_type_q[job_read_pointer];
+  assign job_bin   = job_bin_q[job_read_pointer];
+
+  // --------------------------------------------------------------------------
+  // Packer view of one bin
+  // --------------------------------------------------------------------------
+  assign select_head          = head[select_bin];
+  assign select_inorder_count = record_count[select_bin] - 6'($countones(late_mask[select_bin]));
+  assign select_late_mask     = late_mask[select_bin];
+  assign select_late_slot     = late_slot[select_bin];
+  assign select_tile_x        = bin_tile_x[select_bin];
+  assign select_tile_y        = bin_tile_y[select_bin];
+
+  assign bin_event = (|pick_effect) | done_valid;
+
+endmodule
