@@ -13,8 +13,8 @@ CFLAGS     = -O2 -mcx16
 LDLIBS     = -lpthread
 
 # Each model passes with every fix on and must fail with one fix off
-PASS_RUNS = spc_protocol
-FAIL_RUNS = spc_protocol_c1 spc_protocol_c2
+PASS_RUNS = spc_protocol spc_slice_pipe
+FAIL_RUNS = spc_protocol_c1 spc_protocol_c2 spc_slice_pipe_r1 spc_slice_pipe_r14
 
 .PHONY: model check-tool clean
 .DELETE_ON_ERROR:
@@ -37,6 +37,15 @@ $(BUILD)/spc_protocol_c%.m: spc_protocol.m
 	@mkdir -p $(BUILD)
 	sed 's/^\(  FIX_C$*  *\): true;/\1: false;/' $< > $@
 	grep -q '^  FIX_C$* *: false;' $@
+
+$(BUILD)/spc_slice_pipe.m: spc_slice_pipe.m
+	@mkdir -p $(BUILD)
+	cp $< $@
+
+$(BUILD)/spc_slice_pipe_r%.m: spc_slice_pipe.m
+	@mkdir -p $(BUILD)
+	sed 's/^\(  FIX_R$*  *\): true;/\1: false;/' $< > $@
+	grep -q '^  FIX_R$* *: false;' $@
 
 # ----------------------------------------------------------------------------
 # Verifier build and runs

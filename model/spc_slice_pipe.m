@@ -1,0 +1,658 @@
+-- ============================================================================
+-- spc_slice_pipe.m : Sevan-SPC slice pipeline, cycle by cycle
+-- ============================================================================
+
+-- ----------------------------------------------------------------------------
+-- Constants
+-- ----------------------------------------------------------------------------
+const
+  FIX_R1         : true;
+  FIX_R14        : true;
+
+  PRIMS          : 3;
+  TILES          : 2;
+  NORMAL_ENTRIES : 2;
+  BINS           : 2;
+  SLOTS          : 2;
+  BIN_RECORDS    : 2;
+  BIN_LATE       : 1;
+
+  -- start patterns, 2 ^ (PRIMS * TILES)
+  COVERS         : 64;
+  NO_ARRIVAL     : PRIMS * TILES;
+
+-- ----------------------------------------------------------------------------
+-- Types
+-- ----------------------------------------------------------------------------
+type
+  prim_t  : 0..PRIMS-1;
+  id_t    : 0..PRIMS;
+  tile_t  : 0..TILES-1;
+  entry_t : 0..NORMAL_ENTRIES;
+  bin_t   : 0..BINS-1;
+  slot_t  : 0..SLOTS-1;
+  queue_t : 0..SLOTS-1;
+
+  -- ABSENT: the primitive has no record for this tile in the slice
+  status_t : enum { ABSENT, COMING, INSIDE, ACCEPTED, EMITTED };
+
+  entry_state_t : record
+    valid   : boolean;
+    id      : prim_t;
+    tile    : tile_t;
+    busy    : boolean;
+    waiting : boolean;
+  end;
+
+  slot_use_t : enum { SLOT_FREE, SLOT_BIN, SLOT_READ };
+
+  slot_state_t : record
+    use     : slot_use_t;
+    id      : prim_t;
+    tile    : tile_t;
+    bin     : bin_t;
+    late    : boolean;
+    written : boolean;
+  end;
+
+  bin_use_t : enum { BIN_FREE, BIN_OPEN, BIN_CLOSED };
+
+  bin_state_t : record
+    use      : bin_use_t;
+    tile     : tile_t;
+    youngest : prim_t;
+    count    : 0..BIN_RECORDS;
+    late     : 0..BIN_LATE;
+  end;
+
+  read_t : record
+    slot    : slot_t;
+    bin     : bin_t;
+    full    : boolean;
+    closing : boolean;
+  end;
+
+  outcome_t : enum { FAIL, WRITE, BYPASS };
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+var
+  -- records and watermark
+  status      : array [prim_t] of array [tile_t] of status_t;
+  watermark   : id_t;
+
+  -- slice input
+  entry       : array [entry_t] of entry_state_t;
+
+  -- tile match, bin write and bypass registers
+  tm_valid     : boolean;
+  tm_entry     : entry_t;
+  bw_valid     : boolean;
+  bw_entry     : entry_t;
+  bw_slot      : slot_t;
+  bypass_valid : boolean;
+  bypass_entry : entry_t;
+
+  -- bin table, slot pool and release
+  bin         : array [bin_t] of bin_state_t;
+  slot        : array [slot_t] of slot_state_t;
+  releasable  : array [bin_t] of boolean;
+
+  -- packer
+  reads       : array [queue_t] of read_t;
+  read_count  : 0..SLOTS;
+  last_out    : array [tile_t] of prim_t;
+
+-- ----------------------------------------------------------------------------
+-- Watermark
+-- ----------------------------------------------------------------------------
+-- Oldest primitive with a record that has not arrived or is not accepted
+function accepted_watermark() : id_t;
+begin
+  for p : prim_t do
+    for t : tile_t do
+      if status[p][t] = COMING | status[p][t] = INSIDE then
+        return p;
+      end;
+    end;
+  end;
+  return PRIMS;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Slice input
+-- ----------------------------------------------------------------------------
+function entry_ready(k : entry_t) : boolean;
+begin
+  return entry[k].valid & !entry[k].busy
+    & (!entry[k].waiting | entry[k].id = watermark);
+end;
+
+function oldest_ready(k : entry_t) : boolean;
+begin
+  if !entry_ready(k) then
+    return false;
+  end;
+  for j : entry_t do
+    if j != k & entry_ready(j) then
+      if entry[j].id < entry[k].id | (entry[j].id = entry[k].id & j < k) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function free_normal_entry() : boolean;
+begin
+  for k : entry_t do
+    if k < NORMAL_ENTRIES & !entry[k].valid then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure free_entry(k : entry_t);
+begin
+  undefine entry[k];
+  entry[k].valid := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Bin table helpers
+-- ----------------------------------------------------------------------------
+procedure free_bin(b : bin_t);
+begin
+  undefine bin[b];
+  bin[b].use := BIN_FREE;
+end;
+
+procedure free_slot(s : slot_t);
+begin
+  undefine slot[s];
+  slot[s].use := SLOT_FREE;
+end;
+
+function slot_queued(s : slot_t) : boolean;
+begin
+  for q : queue_t do
+    if q < read_count & reads[q].slot = s then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function bin_queued(b : bin_t) : boolean;
+begin
+  for q : queue_t do
+    if q < read_count & reads[q].bin = b & reads[q].full then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function tile_queued(t : tile_t) : boolean;
+begin
+  for q : queue_t do
+    if q < read_count & slot[reads[q].slot].tile = t then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Records of bin b older than below go to the packer in id order
+procedure queue_bin(b : bin_t; below : id_t; full : boolean);
+var best : slot_t;
+var found : boolean;
+var taken : 0..BIN_RECORDS;
+begin
+  taken := 0;
+  for pass : 0..BIN_RECORDS-1 do
+    found := false;
+    for s : slot_t do
+      if slot[s].use = SLOT_BIN & slot[s].bin = b & slot[s].id < below then
+        if !found | slot[s].id < slot[best].id then
+          best := s;
+          found := true;
+        end;
+      end;
+    end;
+    if found then
+      assert read_count < SLOTS "packer queue overflow";
+      slot[best].use := SLOT_READ;
+      reads[read_count].slot := best;
+      reads[read_count].bin := b;
+      reads[read_count].full := full;
+      reads[read_count].closing := false;
+      read_count := read_count + 1;
+      taken := taken + 1;
+      if slot[best].late then
+        bin[b].late := bin[b].late - 1;
+      end;
+    end;
+  end;
+  bin[b].count := bin[b].count - taken;
+  if full then
+    assert taken > 0 "release of an empty bin";
+    reads[read_count - 1].closing := true;
+  end;
+end;
+
+-- The picked bin is closed and all its records are queued. Without R14 the
+-- bin and its slots are freed here instead of after the last read.
+procedure release_bin(b : bin_t);
+begin
+  queue_bin(b, PRIMS, true);
+  bin[b].use := BIN_CLOSED;
+  if !FIX_R14 then
+    for s : slot_t do
+      if slot[s].use = SLOT_READ & slot[s].bin = b then
+        slot[s].use := SLOT_FREE;
+      end;
+    end;
+    free_bin(b);
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Output
+-- ----------------------------------------------------------------------------
+procedure emit(id : prim_t; tile : tile_t);
+begin
+  assert last_out[tile] <= id "per-pixel order";
+  last_out[tile] := id;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Initial state
+-- ----------------------------------------------------------------------------
+-- pattern gives one bit per primitive and tile
+ruleset pattern : 0..COVERS-1 do
+  startstate "reset"
+  var rest : 0..COVERS-1;
+  begin
+    rest := pattern;
+    for p : prim_t do
+      for t : tile_t do
+        if rest % 2 = 1 then
+          status[p][t] := COMING;
+        else
+          status[p][t] := ABSENT;
+        end;
+        rest := rest / 2;
+      end;
+    end;
+    watermark := 0;
+
+    for k : entry_t do
+      free_entry(k);
+    end;
+    tm_valid := false;
+    undefine tm_entry;
+    bw_valid := false;
+    undefine bw_entry;
+    undefine bw_slot;
+    bypass_valid := false;
+    undefine bypass_entry;
+
+    for b : bin_t do
+      free_bin(b);
+      releasable[b] := false;
+    end;
+    for s : slot_t do
+      free_slot(s);
+    end;
+    undefine reads;
+    read_count := 0;
+    for t : tile_t do
+      last_out[t] := 0;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Clock
+-- ----------------------------------------------------------------------------
+-- One rule firing is one clock cycle. The inputs are the arriving record,
+-- the watermark seen this cycle, the release pick and the quad link.
+ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : boolean do
+  rule "cycle"
+    (arrival = NO_ARRIVAL
+     | (status[arrival / TILES][arrival % TILES] = COMING
+        & (free_normal_entry()
+           | (arrival / TILES = watermark & !entry[NORMAL_ENTRIES].valid))))
+    & next_watermark >= watermark & next_watermark <= accepted_watermark()
+    & (pick = BINS | (releasable[pick] & bin[pick].use = BIN_OPEN))
+    & (ready | read_count > 0 | bypass_valid)
+  ==>
+  var w            : id_t;
+  var input_pick   : entry_t;
+  var input_found  : boolean;
+  var new_slot     : slot_t;
+  var slot_free    : boolean;
+  var new_bin      : bin_t;
+  var bin_free     : boolean;
+  var open_before  : array [bin_t] of boolean;
+  var tile_before  : array [bin_t] of tile_t;
+  var next_release : array [bin_t] of boolean;
+  var bank_write   : boolean;
+  var bypass_clear : boolean;
+  var wake         : boolean;
+  var emitted      : boolean;
+  var x            : entry_state_t;
+  var hit          : boolean;
+  var hit_bin      : bin_t;
+  var full         : boolean;
+  var result       : outcome_t;
+  var k            : entry_t;
+  var s            : slot_t;
+  var b            : bin_t;
+  var placed       : boolean;
+  begin
+    -- Start-of-cycle view
+    w := watermark;
+    input_found := false;
+    for j : entry_t do
+      if oldest_ready(j) then
+        input_pick := j;
+        input_found := true;
+      end;
+    end;
+    slot_free := false;
+    for j : slot_t do
+      if !slot_free & slot[j].use = SLOT_FREE then
+        new_slot := j;
+        slot_free := true;
+      end;
+    end;
+    bin_free := false;
+    for j : bin_t do
+      if !bin_free & bin[j].use = BIN_FREE then
+        new_bin := j;
+        bin_free := true;
+      end;
+      open_before[j] := bin[j].use = BIN_OPEN;
+      if open_before[j] then
+        tile_before[j] := bin[j].tile;
+      else
+        undefine tile_before[j];
+      end;
+    end;
+    bank_write := bw_valid;
+    bypass_clear := bypass_valid;
+    if bypass_valid then
+      bypass_clear := !tile_queued(entry[bypass_entry].tile);
+    end;
+    wake := false;
+    emitted := false;
+
+    -- Eligibility for the pick of the next cycle
+    for j : bin_t do
+      next_release[j] := bin[j].use = BIN_OPEN & bin[j].youngest <= w;
+      if tm_valid & bin[j].use = BIN_OPEN & bin[j].tile = entry[tm_entry].tile then
+        next_release[j] := false;
+      end;
+      if bw_valid & slot[bw_slot].bin = j then
+        next_release[j] := false;
+      end;
+    end;
+
+    -- Packer read, one record per cycle
+    -- A bank write in this cycle wins the port, so the read waits.
+    cover "packer read waits for a bank write" ready & read_count > 0 & bank_write;
+    if ready & read_count > 0 & !bank_write then
+      s := reads[0].slot;
+      b := reads[0].bin;
+      assert slot[s].written "slot read before it was written";
+      assert status[slot[s].id][slot[s].tile] = ACCEPTED "record duplicated";
+      emit(slot[s].id, slot[s].tile);
+      status[slot[s].id][slot[s].tile] := EMITTED;
+      if FIX_R14 then
+        free_slot(s);
+        if reads[0].closing then
+          free_bin(b);
+        end;
+      end;
+      for q : 0..SLOTS-2 do
+        reads[q] := reads[q + 1];
+      end;
+      undefine reads[SLOTS-1];
+      read_count := read_count - 1;
+      emitted := true;
+      wake := true;
+    end;
+
+    -- Bypass out
+    cover "bypass waits for a read of its tile" bypass_valid & !bypass_clear;
+    if ready & bypass_clear & !emitted then
+      k := bypass_entry;
+      emit(entry[k].id, entry[k].tile);
+      assert status[entry[k].id][entry[k].tile] = INSIDE "bypass of a record not inside";
+      status[entry[k].id][entry[k].tile] := EMITTED;
+      free_entry(k);
+      bypass_valid := false;
+      undefine bypass_entry;
+    end;
+
+    -- Bin write and acceptance
+    if bw_valid then
+      slot[bw_slot].written := true;
+      k := bw_entry;
+      status[entry[k].id][entry[k].tile] := ACCEPTED;
+      free_entry(k);
+      bw_valid := false;
+      undefine bw_entry;
+      undefine bw_slot;
+    end;
+
+    -- Release pick
+    if pick < BINS then
+      release_bin(pick);
+      wake := true;
+    end;
+
+    -- Waiting records retry after a read or a release
+    if wake then
+      for j : entry_t do
+        if entry[j].valid then
+          entry[j].waiting := false;
+        end;
+      end;
+    end;
+
+    -- Tile match
+    if tm_valid then
+      k := tm_entry;
+      x := entry[k];
+      hit := false;
+      for j : bin_t do
+        if open_before[j] & tile_before[j] = x.tile & (!FIX_R1 | j != pick) then
+          hit := true;
+          hit_bin := j;
+        end;
+      end;
+      cover "record meets the pick of its bin" pick < BINS & open_before[pick] & tile_before[pick] = x.tile;
+
+      result := FAIL;
+      if hit then
+        full := bin[hit_bin].count = BIN_RECORDS | bin[hit_bin].late = BIN_LATE;
+        if !full & slot_free then
+          result := WRITE;
+        elsif x.id = w & !bypass_valid then
+          result := BYPASS;
+          cover "partial release for a full bin" full;
+          cover "partial release for a missing slot" !full;
+        end;
+      else
+        if bin_free & slot_free then
+          result := WRITE;
+        elsif x.id = w & !bypass_valid then
+          result := BYPASS;
+          cover "bypass with no bin free" !bin_free;
+          cover "bypass for a missing slot with a bin free" bin_free;
+        end;
+      end;
+
+      switch result
+      case WRITE:
+        if !hit then
+          assert !bin_queued(new_bin) "bin reused while being read";
+          hit_bin := new_bin;
+          bin[hit_bin].use := BIN_OPEN;
+          bin[hit_bin].tile := x.tile;
+          bin[hit_bin].youngest := x.id;
+          bin[hit_bin].count := 0;
+          bin[hit_bin].late := 0;
+        end;
+        assert !slot_queued(new_slot) "slot reused while being read";
+        slot[new_slot].use := SLOT_BIN;
+        slot[new_slot].id := x.id;
+        slot[new_slot].tile := x.tile;
+        slot[new_slot].bin := hit_bin;
+        slot[new_slot].late := x.id < bin[hit_bin].youngest;
+        slot[new_slot].written := false;
+        bin[hit_bin].count := bin[hit_bin].count + 1;
+        if x.id < bin[hit_bin].youngest then
+          cover "late record" true;
+          bin[hit_bin].late := bin[hit_bin].late + 1;
+        else
+          bin[hit_bin].youngest := x.id;
+        end;
+        bw_valid := true;
+        bw_entry := k;
+        bw_slot := new_slot;
+
+      -- A missing slot counts as a full bin. The bin's records older than W
+      -- leave first, and a bin left empty is closed like a picked one.
+      case BYPASS:
+        if hit then
+          queue_bin(hit_bin, x.id, false);
+          if bin[hit_bin].count = 0 then
+            reads[read_count - 1].full := true;
+            reads[read_count - 1].closing := true;
+            bin[hit_bin].use := BIN_CLOSED;
+          end;
+          for j : entry_t do
+            if entry[j].valid then
+              entry[j].waiting := false;
+            end;
+          end;
+        end;
+        bypass_valid := true;
+        bypass_entry := k;
+
+      -- A failure in the cycle of a wake still waits. The W record ignores
+      -- the waiting flag, so the lost wake costs time only.
+      case FAIL:
+        cover "record replayed" true;
+        entry[k].busy := false;
+        entry[k].waiting := true;
+      end;
+      tm_valid := false;
+      undefine tm_entry;
+    end;
+
+    -- Slice input pick
+    if input_found then
+      entry[input_pick].busy := true;
+      tm_valid := true;
+      tm_entry := input_pick;
+    end;
+
+    -- Record arrival
+    if arrival < NO_ARRIVAL then
+      placed := false;
+      for j : entry_t do
+        if !placed & !entry[j].valid & (j < NORMAL_ENTRIES | arrival / TILES = w) then
+          cover "reserved entry taken" j = NORMAL_ENTRIES;
+          entry[j].valid := true;
+          entry[j].id := arrival / TILES;
+          entry[j].tile := arrival % TILES;
+          entry[j].busy := false;
+          entry[j].waiting := false;
+          placed := true;
+        end;
+      end;
+      assert placed "no slice-input entry for the arriving record";
+      status[arrival / TILES][arrival % TILES] := INSIDE;
+    end;
+
+    for j : bin_t do
+      releasable[j] := next_release[j];
+    end;
+    watermark := next_watermark;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Completion
+-- ----------------------------------------------------------------------------
+function finished() : boolean;
+begin
+  return watermark = PRIMS & !tm_valid & !bw_valid & !bypass_valid & read_count = 0
+    & (forall p : prim_t do forall t : tile_t do
+         status[p][t] = ABSENT | status[p][t] = EMITTED
+       end end)
+    & (forall b : bin_t do bin[b].use = BIN_FREE end);
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+function places(p : prim_t; t : tile_t) : 0..NORMAL_ENTRIES + 1 + SLOTS;
+var n : 0..NORMAL_ENTRIES + 1 + SLOTS;
+begin
+  n := 0;
+  for k : entry_t do
+    if entry[k].valid & entry[k].id = p & entry[k].tile = t & !(bw_valid & k = bw_entry) then
+      n := n + 1;
+    end;
+  end;
+  for s : slot_t do
+    if (slot[s].use != SLOT_FREE | slot_queued(s)) & slot[s].id = p & slot[s].tile = t then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function binned(b : bin_t; late_only : boolean) : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : slot_t do
+    if slot[s].use = SLOT_BIN & slot[s].bin = b & (slot[s].late | !late_only) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+invariant "no record lost or duplicated"
+  forall p : prim_t do forall t : tile_t do
+    (status[p][t] = INSIDE | status[p][t] = ACCEPTED) -> places(p, t) = 1
+  end end;
+
+invariant "binned record in an open bin"
+  forall s : slot_t do
+    slot[s].use = SLOT_BIN -> bin[slot[s].bin].use = BIN_OPEN
+  end;
+
+invariant "bin count"
+  forall b : bin_t do
+    bin[b].use = BIN_OPEN ->
+      (bin[b].count > 0 & bin[b].count = binned(b, false) & bin[b].late = binned(b, true))
+  end;
+
+invariant "one open bin per tile"
+  forall b : bin_t do forall c : bin_t do
+    (b != c & bin[b].use = BIN_OPEN & bin[c].use = BIN_OPEN) -> bin[b].tile != bin[c].tile
+  end end;
+
+liveness "completion"
+  finished();
