@@ -1,0 +1,146 @@
+# ==============================================================================
+# tools.mk : synthesis, equivalence and simulation tool calls
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+PNR           ?= laypnr
+OPENROAD_GUI  ?= openroad
+SYNTHESIS     ?= gatesyn
+SIMULATOR     ?= poppy
+EQUIVALENCE   ?= eqcheck
+TOOL_THREADS  ?= 4
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The SS corner of the LVT and SLVT cells, unpacked at run time.
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+ASAP7_NLDM     := $(ASAP7_DIR)/lib/NLDM
+SYNTH_LIB_DIR  := build/synth/lib
+SYNTH_LIB_SETS := AO INVBUF OA SEQ SIMPLE
+
+lib_files = $(patsubst %.gz,%,$(addprefix $(SYNTH_LIB_DIR)/,$(notdir \
+              $(foreach vt,$(1),$(foreach set,$(SYNTH_LIB_SETS),$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(set)_$(vt)_SS_*))))))
+
+STD_LIBS        := $(call lib_files,LVT SLVT)
+MACRO_LIBS      := $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram7_128x64.lib
+SYNTH_LEFS      := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+                   $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_RTL := rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SLICE_SDC ?= constraints/spc_slice.func.sdc
+TOP_SDC   ?= constraints/spc_top.func.sdc
+SLICE_LIB ?=
+
+# BINS=N synthesizes the slice with BINS_PER_SLICE = N in a folder of its own.
+BINS ?=
+SLICE_SYNTH_DIR := build/spc_slice/$(if $(BINS),synth_bins$(BINS),synth)
+TOP_SYNTH_DIR   := build/spc_top/synth
+
+# A run happens only when the content of its inputs or settings changes.
+define synth_stamp
+	@mkdir -p $(@D)
+	@{ cat tools/synth.tcl $(SYNTH_RTL) $(1) $(3) 2>/dev/null | sha256sum; echo "$(2)"; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# Several make runs may ask for the same netlist at once. The lock holds the
+# later ones until the first is done, and they then take its result.
+define synth_run
+	@echo "synthesis: $(1) -> $(@D)"
+	@test -f $(2) || { echo "synthesis: constraints $(2) not found" >&2; exit 1; }
+	@exec 9> $(@D)/.lock; flock 9; \
+	if [ -f $@ ] && cmp -s $< $(@D)/synth.sha; then exit 0; fi; \
+	$(SYNTHESIS) tools/synth.tcl top $(1) out $(@D) sdc $(2) \
+	    rtl "$(SYNTH_RTL)" libs "$(STD_LIBS)" macro_libs "$(3)" lefs "$(SYNTH_LEFS)" \
+	    threads $(TOOL_THREADS) $(4) > $(@D)/synth.log 2>&1; \
+	status=$$?; \
+	grep -h 'FLOW-040\|ERROR' $(@D)/synth.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(@D)/synth.log; rm -f $@ $(@D)/synth.sha; exit $$status; fi; \
+	cp $< $(@D)/synth.sha; touch $@
+	@sed -n '1,/^$$/p' $(@D)/cells.txt
+endef
+
+.PHONY: synth-slice synth-top tool-stamps
+
+synth-slice: $(SLICE_SYNTH_DIR)/synth.v
+synth-top: $(TOP_SYNTH_DIR)/synth.v
+
+$(SLICE_SYNTH_DIR)/inputs.sha: tool-stamps
+	$(call synth_stamp,$(SLICE_SDC),bins=$(BINS),$(MACRO_LIBS))
+
+$(TOP_SYNTH_DIR)/inputs.sha: tool-stamps
+	$(call synth_stamp,$(TOP_SDC),slice=$(SLICE_LIB),$(SLICE_LIB))
+
+$(SLICE_SYNTH_DIR)/synth.v: $(SLICE_SYNTH_DIR)/inputs.sha $(STD_LIBS) $(MACRO_LIBS)
+	$(call synth_run,spc_slice,$(SLICE_SDC),$(MACRO_LIBS),$(if $(BINS),bins $(BINS)))
+
+# The top reads the slice as a black box until the slice's own Liberty view
+# is given as SLICE_LIB.
+$(TOP_SYNTH_DIR)/synth.v: $(TOP_SYNTH_DIR)/inputs.sha $(STD_LIBS) $(MACRO_LIBS)
+	$(call synth_run,spc_top,$(TOP_SDC),$(MACRO_LIBS) $(SLICE_LIB),$(if $(SLICE_LIB),,blackbox spc_slice))
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# NETLIST=FILE checks another netlist of the same RTL, such as the placed one.
+NETLIST      ?=
+EQUIV_BUDGET ?= 1800
+
+# The router may also place RVT cells, so the check reads them too.
+EQUIV_LIBS   := $(STD_LIBS) $(call lib_files,RVT) $(MACRO_LIBS)
+EQUIV_COMMON = $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) --budget $(EQUIV_BUDGET) \
+               --clock clk --clock ring_clk --constant scan_en=0 --drop-port scan_out
+
+.PHONY: equiv-slice equiv-top
+
+equiv-slice: $(SLICE_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
+	@echo "equivalence: spc_slice $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v)"
+	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_slice --synth $(SLICE_SYNTH_DIR) --work build/spc_slice/equiv \
+	    --netlist $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v) $(EQUIV_COMMON)
+
+equiv-top: $(TOP_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
+	@echo "equivalence: spc_top $(or $(NETLIST),$(TOP_SYNTH_DIR)/synth.v)"
+	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_top --synth $(TOP_SYNTH_DIR) --work build/spc_top/equiv \
+	    --netlist $(or $(NETLIST),$(TOP_SYNTH_DIR)/synth.v) --blackbox spc_slice $(EQUIV_COMMON)
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+BENCH_FILES ?= tb/files.f
+TEST        ?= workload
+SEED        ?= 1
+
+.PHONY: sim-bench
+
+sim-bench:
+	@test -f $(BENCH_FILES) || { echo "simulation: $(BENCH_FILES) not found" >&2; exit 1; }
+	@mkdir -p build/sim
+	@echo "$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) +test=$(TEST)"
+	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) --threads $(TOOL_THREADS) \
+	    +test=$(TEST) > build/sim/$(TEST).log 2>&1; \
+	status=$$?; cat build/sim/$(TEST).log; \
+	if [ $$status -ne 0 ]; then exit $$status; fi; \
+	grep -q '^BENCH PASS' build/sim/$(TEST).log && ! grep -q 'BENCH FAIL' build/sim/$(TEST).log
