@@ -148,3 +148,17 @@ layout: slice-place slice-views top-place
 # on a constraint that matches nothing, an unconstrained endpoint, an illegal
 # macro or an unconnected supply.
 ci-flow: slice-place
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+.PHONY: ci model
+
+# The test command of the project: sources, bench, slice flow, equivalence,
+# early sign-off and the floorplan check.
+ci:
+	bash scripts/ci.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model

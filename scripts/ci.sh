@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+python=${PYTHON_EXE:-python3}
+slice_def=build/spc_slice/place/spc_slice.def
+slice_netlist=build/spc_slice/place/spc_slice.v
+top_netlist=build/spc_top/synth/synth.v
+passed=0
+failed=0
+
+# Each step stops the run at its first failure.
+step() {
+  local name=$1
+  local start=$SECONDS
+  shift
+  echo "---- $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "---- $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "---- $name: FAILED after $((SECONDS - start)) s"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+}
+
+# The floorplan check must reject a port off the south edge, and say why.
+rejects_bad_port() {
+  local output
+  if output=$("$python" scripts/check_floorplan.py tests/cases/bad_port_edge.def --checks pin_edges); then
+    echo "$output"
+    echo "the floorplan check passed a port on the north edge"
+    return 1
+  fi
+  echo "$output"
+  grep -q '^FAIL  pin_edges' <<< "$output"
+}
+
+# Sources
+step "slice sign-off: lock, design, bench" signoff run signoff/spc_slice.toml --only lock,design,bench
+step "top sign-off: lock, design, bench"   signoff run signoff/spc_top.toml --only lock,design,bench
+
+# Slice through global placement
+step "slice flow to placement"      make ci-flow
+step "placed slice equivalence"     make equiv-slice NETLIST=$slice_netlist EQUIV_BUDGET=900
+step "slice early sign-off"         signoff run signoff/spc_slice.toml --early $slice_def
+
+# Top netlist
+step "top synthesis"                make synth-top
+step "top early sign-off"           signoff run signoff/spc_top.toml --early $top_netlist
+
+# Floorplan and scan
+step "floorplan check"              "$python" scripts/check_floorplan.py $slice_def
+step "floorplan check on a bad DEF" rejects_bad_port
+
+echo "$passed passed, $failed failed"
