@@ -79,10 +79,10 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # The output delays only keep the timer from listing the scan outputs as
 # unconstrained. Shift mode times the chains.
-set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[53:0]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[53:0]}]
-set_output_delay {*}$ring_clock -max 0 [get_ports {scan_out[54]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[54]}]
+set_output_delay {*}$core_clock -max 0 [get_ports {scan_out[55:0]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[55:0]}]
+set_output_delay {*}$ring_clock -max 0 [get_ports {scan_out[56]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[56]}]
 # Scan outputs carry no data while scan_en is held low.
 set_false_path -to [get_ports scan_out*]
 

@@ -38,17 +38,17 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# Core chains (scan_in[53:0]) and core ports
-set core_inputs  [get_ports {scan_in[53:0] ge*_valid ge*_record* qd*_ready}]
-set core_outputs [get_ports {scan_out[53:0] ge*_credit qd*_valid qd*_quad*}]
+# Core chains (scan_in[55:0]) and core ports
+set core_inputs  [get_ports {scan_in[55:0] ge*_valid ge*_record* qd*_ready}]
+set core_outputs [get_ports {scan_out[55:0] ge*_credit qd*_valid qd*_quad*}]
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
 set_input_delay  {*}$core_clock -min    0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min    0 $core_outputs
 
-# Ring chain (scan_in[54]) and ring ports
-set ring_inputs  [get_ports {scan_in[54] ring_in_valid ring_in_flit*}]
-set ring_outputs [get_ports {scan_out[54] ring_out_valid ring_out_flit*}]
+# Ring chain (scan_in[56]) and ring ports
+set ring_inputs  [get_ports {scan_in[56] ring_in_valid ring_in_flit*}]
+set ring_outputs [get_ports {scan_out[56] ring_out_valid ring_out_flit*}]
 set_input_delay  {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay  {*}$ring_clock -min    0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs

@@ -43,8 +43,8 @@ name                dir  width  clock         description
 ``ring_out_valid``  out  1      ``ring_clk``  a flit leaves, from a flop
 ``ring_out_flit``   out  42     ``ring_clk``  flit, from a flop
 ``scan_en``         in   1                    1 in shift mode, 0 in functional mode
-``scan_in``         in   55     shift         chain inputs (section 10)
-``scan_out``        out  55     shift         chain outputs (section 10)
+``scan_in``         in   57     shift         chain inputs (section 10)
+``scan_out``        out  57     shift         chain outputs (section 10)
 ==================  ===  =====  ============  ================================================
 
 3. Slice ports

@@ -305,8 +305,10 @@ measured the rate. If that figure falls below 3.4, the limit is revisited.
 6.1 Pooled storage
 ------------------
 
-A slice has ``BINS_PER_SLICE`` open bins, 32 as planned and 24 to 48
-accepted after trial synthesis. Storage is pooled. Each accepted record
+A slice has ``BINS_PER_SLICE`` open bins, set to 24. The range of 24 to 48
+was accepted after trial synthesis, and 24 comes nearest the planned 25,000
+instances per slice (27,375 instances at 24 bins, 30,570 at 32, 35,578 at 40
+and 37,737 at 48, from the synthesis runs recorded in the run table). Storage is pooled. Each accepted record
 takes one of 256 record slots. Slot ``r`` holds the descriptor in
 descriptor bank ``r[7]`` at address ``r[6:0]`` and the fragments at address
 ``r`` of the four bin banks. A stamp covers four quads of distinct parity
@@ -467,10 +469,10 @@ chains obey these limits:
 * no chain mixes the two clock domains,
 * no chain ends on the first stage of a synchronizer.
 
-The slice's core flops are estimated at 8,000 to 11,000, which exceeds four
-chains of 2,000, so the slice has six core chains and one ring chain. Six
-chains hold about 1,340 to 1,840 flops each. The top's own core flops must
-stay under 12,000 for its six chains. The ring chain passes through the ring
+The first synthesis gave the slice about 10,000 core flops at 24 bins,
+which exceeds four chains of 2,000, so the slice has six core chains and one
+ring chain of about 1,700 and 160 flops. The top has about 14,800 flops of
+its own, which needs eight core chains of about 1,850. The ring chain passes through the ring
 flops of every node, fewer than 200 per node (estimate), and so stays under
 2,000 across the nine nodes. The chains are these.
 
@@ -480,8 +482,8 @@ level  chain               scan ports                           contents
 slice  core chains 0 to 5  ``scan_in[5:0]``, ``scan_out[5:0]``  the slice's core flops
 slice  ring chain          ``scan_in[6]``, ``scan_out[6]``      the slice's ring flops
 top    slice core chains   ``scan_*[6*s+c]``                    chain ``c`` of slice ``s``, wired to top ports
-top    top core chains     ``scan_*[53:48]``                    the top's own core flops
-top    ring chain          ``scan_*[54]``                       slices 0 to 7 through their chain 6, then the
+top    top core chains     ``scan_*[55:48]``                    the top's own core flops
+top    ring chain          ``scan_*[56]``                       slices 0 to 7 through their chain 6, then the
                                                                 top's ring flops
 =====  ==================  ===================================  ==================================================
 

@@ -10,7 +10,7 @@ package spc_pkg;
   localparam int NUM_ENGINES       = 4;
   localparam int NUM_SLICES        = 8;
   localparam int NUM_QUAD_PORTS    = 4;
-  localparam int BINS_PER_SLICE    = 32;
+  localparam int BINS_PER_SLICE    = 24;
   localparam int RECORD_SLOTS      = 256;
   localparam int SLOT_BITS         = 8;
   localparam int ENGINE_FIFO_DEPTH = 6;
@@ -23,7 +23,7 @@ package spc_pkg;
   localparam int BIN_LATE_MAX      = 4;
   localparam int SLICE_CORE_CHAINS = 6;
   localparam int SLICE_SCAN_CHAINS = SLICE_CORE_CHAINS + 1;
-  localparam int TOP_CORE_CHAINS   = 6;
+  localparam int TOP_CORE_CHAINS   = 8;
   localparam int TOP_SCAN_CHAINS   = NUM_SLICES * SLICE_CORE_CHAINS + TOP_CORE_CHAINS + 1;
   localparam int RESET_PIPE_STAGES = 2;
 

@@ -58,9 +58,9 @@ set repair_hold_margin 10
 set scan_enable      scan_en
 set scan_core_clock  clk
 set scan_ring_clock  ring_clk
-set scan_core_heads  {scan_in[48] scan_in[49] scan_in[50] scan_in[51] scan_in[52] scan_in[53]}
-set scan_core_tails  {scan_out[48] scan_out[49] scan_out[50] scan_out[51] scan_out[52] scan_out[53]}
+set scan_core_heads  {scan_in[48] scan_in[49] scan_in[50] scan_in[51] scan_in[52] scan_in[53] scan_in[54] scan_in[55]}
+set scan_core_tails  {scan_out[48] scan_out[49] scan_out[50] scan_out[51] scan_out[52] scan_out[53] scan_out[54] scan_out[55]}
 set scan_ring_heads  {u_slice7/scan_out[6]}
-set scan_ring_tails  {scan_out[54]}
+set scan_ring_tails  {scan_out[56]}
 set scan_max_length  2000
 set sync_first_stage {*stage1_reg*}
