@@ -263,12 +263,16 @@ module spc_dispatch
   // Tag allocation
   // --------------------------------------------------------------------------
   // A tag is taken in the issue cycle, a cycle after its grant, to keep tag
-  // logic off the grant path. The flags assume a grant in every cycle, so they
-  // can read one tag short, and other records then stop one tag earlier too,
-  // which still leaves the reserved tag to primitive W.
+  // logic off the grant path. The busy flags do not yet show the tag being
+  // issued or the tag of this cycle's grant, so both are taken off the free
+  // count, and the grant only selects between thresholds prepared ahead.
+  // Younger records stop at the last free tag, which primitive W must then
+  // be able to take, or the engine stalls.
   logic [NUM_ENGINES-1:0] allocate;
+  logic [NUM_ENGINES-1:0] record_grant;
 
-  assign allocate = issue_valid & ~issue_empty;
+  assign allocate     = issue_valid & ~issue_empty;
+  assign record_grant = engine_grant & ~engine_empty;
 
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < NUM_ENGINES; engine++) begin
@@ -279,17 +283,17 @@ module spc_dispatch
       free_after = free & ~(TAGS_PER_ENGINE'(1) << tag_candidate[engine]);
       count      = saturated_count(free);
       if (!rst_n) begin
-        tag_candidate[engine] <= '0;
-        tags_for_oldest[engine]       <= 1'b0;
-        tags_for_any[engine]       <= 1'b0;
+        tag_candidate[engine]   <= '0;
+        tags_for_oldest[engine] <= 1'b0;
+        tags_for_any[engine]    <= 1'b0;
       end else if (allocate[engine]) begin
-        tag_candidate[engine] <= lowest_tag(free_after);
-        tags_for_oldest[engine]       <= (count >= 3'd3);
-        tags_for_any[engine]       <= (count >= 3'd4);
+        tag_candidate[engine]   <= lowest_tag(free_after);
+        tags_for_oldest[engine] <= record_grant[engine] ? (count >= 3'd3) : (count >= 3'd2);
+        tags_for_any[engine]    <= record_grant[engine] ? (count >= 3'd4) : (count >= 3'd3);
       end else begin
-        tag_candidate[engine] <= lowest_tag(free);
-        tags_for_oldest[engine]       <= (count >= 3'd2);
-        tags_for_any[engine]       <= (count >= 3'd3);
+        tag_candidate[engine]   <= lowest_tag(free);
+        tags_for_oldest[engine] <= record_grant[engine] ? (count >= 3'd2) : (count >= 3'd1);
+        tags_for_any[engine]    <= record_grant[engine] ? (count >= 3'd3) : (count >= 3'd2);
       end
     end
   end
