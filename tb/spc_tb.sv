@@ -1,0 +1,1169 @@
+// ============================================================================
+// spc_tb.sv : self-checking top-level testbench of Sevan-SPC
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module spc_tb;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  real    period_ns = 0.909;
+  real    clk_low_ns;
+  real    clk_high_ns;
+  logic   clk       = 1'b0;
+  logic   ring_clk  = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    clk_low_ns  = $floor(period_ns * 500.0) / 1000.0;
+    clk_high_ns = period_ns - clk_low_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // Odd phase so that the two clock edges drift against each other
+  initial begin
+    #1.337;
+    forever begin
+      #2.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n;
+  logic [3:0]   ge_valid = '0;
+  logic [127:0] ge_record[4];
+  logic [3:0]   ge_credit;
+  logic [3:0]   qd_valid;
+  logic [127:0] qd_quad[4];
+  logic [3:0]   qd_ready = 4'hF;
+  logic         ring_in_valid;
+  logic [41:0]  ring_in_flit;
+  logic         ring_out_valid;
+  logic [41:0]  ring_out_flit;
+  logic [spc_pkg::TOP_SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    foreach (ge_record[e])
+      ge_record[e] = '0;
+  end
+
+  spc_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .ge0_valid      (ge_valid[0]),
+    .ge0_record     (ge_record[0]),
+    .ge0_credit     (ge_credit[0]),
+    .ge1_valid      (ge_valid[1]),
+    .ge1_record     (ge_record[1]),
+    .ge1_credit     (ge_credit[1]),
+    .ge2_valid      (ge_valid[2]),
+    .ge2_record     (ge_record[2]),
+    .ge2_credit     (ge_credit[2]),
+    .ge3_valid      (ge_valid[3]),
+    .ge3_record     (ge_record[3]),
+    .ge3_credit     (ge_credit[3]),
+    .qd0_valid      (qd_valid[0]),
+    .qd0_quad       (qd_quad[0]),
+    .qd0_ready      (qd_ready[0]),
+    .qd1_valid      (qd_valid[1]),
+    .qd1_quad       (qd_quad[1]),
+    .qd1_ready      (qd_ready[1]),
+    .qd2_valid      (qd_valid[2]),
+    .qd2_quad       (qd_quad[2]),
+    .qd2_ready      (qd_ready[2]),
+    .qd3_valid      (qd_valid[3]),
+    .qd3_quad       (qd_quad[3]),
+    .qd3_ready      (qd_ready[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_flit   (ring_in_flit),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_flit  (ring_out_flit),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  spc_ring_agent ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_flit   (ring_in_flit),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_flit  (ring_out_flit)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench objects
+  // --------------------------------------------------------------------------
+  string            test_name = "workload";
+  int               seed      = 1;
+  spc_random        random;
+  spc_ref_model     model;
+  spc_workload      workload;
+  spc_engine_driver engines[4];
+  spc_quad_monitor  monitors[4];
+
+  longint           cycle          = 0;
+  longint           watchdog_cycle = 60000;
+  longint           core_fall      = 0;
+  longint           core_rise      = -1;
+  bit               core_pin_low   = 1'b1;
+  bit               vary_ready     = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random   = new(seed);
+    model    = new();
+    workload = new(model, random);
+    for (int i = 0; i < 4; i++) begin
+      engines[i]  = new(i, model, random);
+      monitors[i] = new(i, model, random);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core clock edge
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    bit           in_window;
+    logic         next_valid[4];
+    logic [127:0] next_record[4];
+    logic         next_ready[4];
+
+    spc_tb_report::cycle = cycle;
+    in_window = (cycle >= core_fall + 7) && (core_pin_low || cycle <= core_rise + 4);
+
+    for (int e = 0; e < 4; e++) begin
+      if (in_window && ge_credit[e] !== 1'b0)
+        spc_tb_report::error($sformatf("ge%0d_credit asserted during core reset", e));
+      engines[e].clock(in_window ? 1'b0 : ge_credit[e], cycle);
+      next_valid[e]  = engines[e].valid;
+      next_record[e] = engines[e].record;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (in_window) begin
+        if (qd_valid[p] !== 1'b0)
+          spc_tb_report::error($sformatf("qd%0d_valid asserted during core reset", p));
+        monitors[p].forget();
+      end else if (cycle >= 7) begin
+        monitors[p].clock(qd_valid[p], qd_quad[p]);
+      end
+      next_ready[p] = monitors[p].ready;
+    end
+
+    for (int e = 0; e < 4; e++) begin
+      ge_valid[e]  <= next_valid[e];
+      ge_record[e] <= next_record[e];
+    end
+    for (int p = 0; p < 4; p++)
+      qd_ready[p] <= next_ready[p];
+
+    if (spc_tb_report::errors >= 20)
+      finish_run();
+    if (cycle >= watchdog_cycle) begin
+      spc_tb_report::error($sformatf("watchdog: test %s still running", test_name));
+      finish_run();
+    end
+    cycle <= cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  task automatic finish_run();
+    for (int e = 0; e < 4; e++)
+      $display("NOTE  ge%0d: %0d records, worst credit return %0d edges after arrival", e,
+               engines[e].sent_total, engines[e].latency_worst);
+    $display("FIGURE cycles %0d", cycle);
+    if (spc_tb_report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", spc_tb_report::errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic set_limits(int limit0, int limit1, int limit2, int limit3);
+    engines[0].limit = limit0;
+    engines[1].limit = limit1;
+    engines[2].limit = limit2;
+    engines[3].limit = limit3;
+  endtask
+
+  task automatic open_engines();
+    for (int e = 0; e < 4; e++) begin
+      engines[e].limit  = 32'h7fff_ffff;
+      engines[e].budget = -1;
+    end
+  endtask
+
+  // Waits until no engine has sent a record for the given number of cycles
+  task automatic wait_quiet(int quiet_cycles);
+    longint start;
+    longint last;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      last = start;
+      for (int e = 0; e < 4; e++)
+        if (engines[e].last_send_cycle > last)
+          last = engines[e].last_send_cycle;
+    end while (cycle - last < quiet_cycles);
+  endtask
+
+  task automatic wait_credits(int timeout, string label);
+    longint start;
+    bit     full;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      full = 1'b1;
+      for (int e = 0; e < 4; e++)
+        if (engines[e].credits != 6)
+          full = 1'b0;
+    end while (!full && cycle - start < timeout);
+    if (!full)
+      for (int e = 0; e < 4; e++)
+        if (engines[e].credits != 6)
+          spc_tb_report::error($sformatf("%s: ge%0d holds %0d credits, expected 6", label, e, engines[e].credits));
+  endtask
+
+  // Core reset alone; the engines reset with the block and restart at id 0
+  task automatic core_reset(int low_cycles);
+    logic [3:0] config_value;
+    @(negedge clk);
+    rst_n        = 1'b0;
+    core_pin_low = 1'b1;
+    core_fall    = cycle;
+    for (int e = 0; e < 4; e++)
+      engines[e].in_reset = 1'b1;
+    for (int n = 1; n <= ((low_cycles > 7) ? low_cycles : 7); n++) begin
+      @(negedge clk);
+      if (n == low_cycles) begin
+        rst_n        = 1'b1;
+        core_pin_low = 1'b0;
+        core_rise    = cycle;
+      end
+    end
+    config_value = ring.top_config;
+    open_engines();
+    model.restart((config_value[2:0] > 3'd4) ? 4 : int'(config_value[2:0]), config_value[3]);
+    for (int e = 0; e < 4; e++) begin
+      engines[e].restart(model.batch_log2);
+      engines[e].in_reset = 1'b0;
+    end
+  endtask
+
+  task automatic power_up();
+    fork
+      begin
+        repeat (16)
+          @(negedge clk);
+        rst_n        = 1'b1;
+        core_pin_low = 1'b0;
+        core_rise    = cycle;
+        for (int e = 0; e < 4; e++)
+          engines[e].in_reset = 1'b0;
+      end
+      begin
+        repeat (10)
+          @(negedge ring_clk);
+        ring.release_reset();
+      end
+    join
+    wait_credits(400, "power-up");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status registers
+  // --------------------------------------------------------------------------
+  logic [31:0] top_status[4];
+  logic [31:0] slice_status[8][4];
+
+  task automatic read_status();
+    int tickets[36];
+    for (int node = 0; node < 9; node++)
+      for (int address = 0; address < 4; address++)
+        ring.post(ring.make_flit(1'b0, node, address, 32'h0), 1'b1, tickets[node * 4 + address]);
+    for (int address = 0; address < 4; address++)
+      ring.collect(tickets[address], top_status[address]);
+    for (int s = 0; s < 8; s++)
+      for (int address = 0; address < 4; address++)
+        ring.collect(tickets[4 + s * 4 + address], slice_status[s][address]);
+  endtask
+
+  function automatic longint slice_sum(int address);
+    longint total;
+    total = 0;
+    for (int s = 0; s < 8; s++)
+      total += slice_status[s][address];
+    return total;
+  endfunction
+
+  // Counters of a drained design match what the bench sent and saw
+  task automatic check_counters(string label);
+    cycles(120);
+    read_status();
+    if (top_status[3] !== 32'(model.nonempty_sent))
+      spc_tb_report::error($sformatf("%s: RECORDS reads %0d, expected %0d", label, top_status[3], model.nonempty_sent));
+    if (top_status[2] !== 32'(model.expected_watermark()))
+      spc_tb_report::error($sformatf("%s: WATERMARK reads %0d, expected %0d", label, top_status[2],
+                                     model.expected_watermark()));
+    for (int s = 0; s < 8; s++)
+      if (slice_status[s][3] !== 32'(model.slice_quads[s]))
+        spc_tb_report::error($sformatf("%s: slice %0d QUADS reads %0d, expected %0d", label, s,
+                                       slice_status[s][3], model.slice_quads[s]));
+  endtask
+
+  task automatic drain(int timeout, string label);
+    longint start;
+    bit     done;
+    open_engines();
+    start = cycle;
+    do begin
+      @(negedge clk);
+      done = model.pending_total == 0;
+      for (int e = 0; e < 4; e++)
+        if (!engines[e].finished())
+          done = 1'b0;
+    end while (!done && cycle - start < timeout);
+    if (!done) begin
+      spc_tb_report::error($sformatf("%s: not drained after %0d cycles, %0d fragments left", label, timeout,
+                                     model.pending_total));
+      model.report_pending(label);
+      finish_run();
+    end
+    wait_credits(60, label);
+    check_counters(label);
+  endtask
+
+  task automatic expect_watermark(int index, string label);
+    logic [31:0] value;
+    cycles(60);
+    ring.read(0, 2, value);
+    if (value !== 32'(16'(index)))
+      spc_tb_report::error($sformatf("%s: WATERMARK reads %0d, expected %0d (engines at %0d %0d %0d %0d)", label,
+                                     value, 16'(index), engines[0].prim, engines[1].prim, engines[2].prim,
+                                     engines[3].prim));
+  endtask
+
+  // One primitive at a time on an idle design, with the credit return timed
+  task automatic quiet_records(int count);
+    int     index;
+    longint worst;
+    for (int e = 0; e < 4; e++) begin
+      engines[e].quiet         = 1'b1;
+      engines[e].latency_worst = 0;
+    end
+    repeat (count) begin
+      index = engines[0].prim;
+      for (int e = 1; e < 4; e++)
+        if (engines[e].prim < index)
+          index = engines[e].prim;
+      set_limits(index + 1, index + 1, index + 1, index + 1);
+      cycles(24);
+    end
+    worst = 0;
+    for (int e = 0; e < 4; e++) begin
+      engines[e].quiet = 1'b0;
+      if (engines[e].latency_worst > worst)
+        worst = engines[e].latency_worst;
+    end
+    spc_tb_report::note($sformatf("quiet records: credit seen at most %0d edges after arrival", worst));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Throughput window
+  // --------------------------------------------------------------------------
+  real window_quads;
+  real window_words;
+
+  task automatic measure(int warm, int length);
+    longint pixels_start;
+    longint quads_start;
+    cycles(warm);
+    pixels_start = model.pixels_delivered;
+    quads_start  = model.quads_delivered;
+    cycles(length);
+    window_quads = real'(model.pixels_delivered - pixels_start) / 4.0 / real'(length);
+    window_words = real'(model.quads_delivered - quads_start) / real'(length);
+    for (int e = 0; e < 4; e++)
+      if (engines[e].finished())
+        spc_tb_report::note($sformatf("ge%0d sent its last record inside the window", e));
+  endtask
+
+  // Slice of hash 0 holding the n-th tile listed for it
+  function automatic void slice_tile(int slice, int n, output int tile_x, output int tile_y);
+    tile_y = n / 16;
+    tile_x = 4 * (2 * (n % 16) + (((slice >> 2) ^ tile_y) & 1)) + (slice & 3);
+  endfunction
+
+  function automatic logic [15:0] random_coverage();
+    logic [15:0] coverage;
+    do
+      coverage = 16'(random.next());
+    while (coverage == 16'h0);
+    return coverage;
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Tiny-triangle mesh at full rate
+  // --------------------------------------------------------------------------
+  task automatic run_mesh_rate(int skip_stamps, int passes, int warm, int length, string figure);
+    workload.mesh(0, 0, 16, 4, passes, skip_stamps, 0);
+    measure(warm, length);
+    $display("FIGURE %s %0.3f", figure, window_quads);
+  endtask
+
+  task automatic test_workload();
+    power_up();
+    run_mesh_rate(0, 10, 400, 2000, "quads_per_cycle");
+    $display("FIGURE quad_words_per_cycle %0.3f", window_words);
+    drain(20000, "workload");
+    for (int s = 0; s < 8; s++)
+      if (model.slice_pixels[s] < 7 * model.slice_quads[s] / 2)
+        spc_tb_report::error($sformatf("workload: slice %0d packed %0d pixels into %0d quads", s,
+                                       model.slice_pixels[s], model.slice_quads[s]));
+    $display("FIGURE overflow_records %0d", slice_sum(1));
+    $display("FIGURE bypass_records %0d", slice_sum(2));
+    $display("FIGURE window_hold_cycles %0d", top_status[1]);
+    for (int s = 0; s < 8; s++)
+      $display("NOTE  slice %0d: OVERFLOW %0d BYPASS %0d QUADS %0d", s, slice_status[s][1],
+               slice_status[s][2], slice_status[s][3]);
+  endtask
+
+  task automatic test_batch1();
+    power_up();
+    ring.write(0, 0, 32'h0);
+    core_reset(10);
+    wait_credits(400, "batch1");
+    workload.mesh(0, 0, 16, 4, 4, 0, 0);
+    measure(200, 700);
+    $display("FIGURE quads_per_cycle_batch1 %0.3f", window_quads);
+    drain(20000, "batch1");
+  endtask
+
+  task automatic test_unaligned();
+    power_up();
+    run_mesh_rate(2, 2, 300, 1000, "quads_per_cycle_unaligned");
+    drain(20000, "unaligned");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Overlapping small primitives, culled primitives, id wrap
+  // --------------------------------------------------------------------------
+  task automatic test_overlap();
+    int tiles_x[$];
+    int tiles_y[$];
+    int tile_x;
+    int tile_y;
+    power_up();
+    tiles_x = '{0, 1, 8, 4};
+    tiles_y = '{0, 0, 0, 1};
+    for (int s = 0; s < 8; s++) begin
+      slice_tile(s, 17, tile_x, tile_y);
+      tiles_x.push_back(tile_x);
+      tiles_y.push_back(tile_y);
+    end
+    for (int n = 0; n < 16; n++)
+      workload.interleaved_quad(tiles_x[n % 4], tiles_y[n % 4], n & 1, (n >> 1) & 1, workload.draw_code(n));
+    workload.overlap(tiles_x, tiles_y, 700, 20, 9);
+    drain(20000, "overlap");
+
+    // Mostly culled primitives up to the wrap of the 16-bit id
+    while (model.next_index() < 65536 - 400) begin
+      if (model.next_index() % 256 == 7)
+        workload.overlap(tiles_x, tiles_y, 1, 0, 2);
+      else
+        workload.empties(1);
+    end
+    workload.overlap(tiles_x, tiles_y, 500, 20, 9);
+    drain(30000, "wrap");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Large primitives over many stamps and tiles
+  // --------------------------------------------------------------------------
+  task automatic test_large();
+    int tiles_x[$];
+    int tiles_y[$];
+    power_up();
+    workload.reserved_noise = 1'b1;
+    for (int e = 0; e < 4; e++)
+      engines[e].idle_noise = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      tiles_x.push_back(random.range(0, 15));
+      tiles_y.push_back(random.range(0, 7));
+    end
+    for (int n = 0; n < 240; n++) begin
+      if (random.chance(40))
+        workload.wide_primitive(random.range(0, 100), random.range(0, 40), random.range(4, 36), random.range(4, 24),
+                       random.range(0, 2), workload.draw_code(random.range(0, 3)));
+      else
+        workload.overlap(tiles_x, tiles_y, 1, 10, 2);
+    end
+    drain(20000, "large");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Hot tiles: full bins, partial release, bypass, slot exhaustion
+  // --------------------------------------------------------------------------
+  logic [31:0] hot_before[8][4];
+
+  task automatic snapshot_slices();
+    read_status();
+    hot_before = slice_status;
+  endtask
+
+  task automatic note_slice(int slice, string label);
+    spc_tb_report::note($sformatf("%s: slice %0d OVERFLOW +%0d BYPASS +%0d QUADS +%0d", label, slice,
+                                  slice_status[slice][1] - hot_before[slice][1],
+                                  slice_status[slice][2] - hot_before[slice][2],
+                                  slice_status[slice][3] - hot_before[slice][3]));
+  endtask
+
+  // Engine 0 holds primitive 0 while 48 younger records pile onto one tile
+  task automatic hot_tile(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 3, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1),
+                     workload.small_coverage(random.range(1, 8)), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      void'(workload.finish());
+    end
+    snapshot_slices();
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    expect_watermark(base, "hot tile, primitive 0 held");
+    open_engines();
+    drain(6000, "hot tile");
+    note_slice(slice, "hot tile");
+    if (slice_status[slice][1] == hot_before[slice][1])
+      spc_tb_report::error("hot tile: OVERFLOW did not count the records that found the bin full");
+    if (slice_status[slice][2] == hot_before[slice][2])
+      spc_tb_report::error("hot tile: BYPASS did not count primitive 0, whose bin was full");
+  endtask
+
+  // A bin one record short of full gets two back-to-back records, then
+  // another tile of the slice arrives while the bin is read out.
+  task automatic almost_full_bin(int slice, int delay);
+    int base;
+    int tile_x;
+    int tile_y;
+    int other_x;
+    int other_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 0, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset >= 16 && offset < 24) begin
+        for (int s = 0; s < 4; s++)
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset == 24) begin
+        slice_tile(slice, 40, other_x, other_y);
+        workload.stamp(other_x, other_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset == 32) begin
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset > 32) begin
+        slice_tile(slice, offset - 32, other_x, other_y);
+        workload.stamp(other_x, other_y, random.range(0, 1), random.range(0, 1), random_coverage(), workload.draw_code(random.range(0, 1)),
+                       8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+
+    // 31 records of tile T, and one record on each of 31 other tiles
+    snapshot_slices();
+    engines[1].budget = 31;
+    set_limits(base, base + 24, base + 32, base + 64);
+    wait_quiet(40);
+
+    // the 32nd and 33rd records of tile T back to back, then the rest of engine 2
+    engines[1].budget = 1;
+    set_limits(base, base + 24, base + 64, base + 64);
+    wait_quiet(40);
+
+    // W passes the bin of tile T
+    engines[1].budget = -1;
+    set_limits(base + 16, base + 24, base + 64, base + 64);
+    cycles(delay);
+    set_limits(base + 16, base + 25, base + 64, base + 64);
+    drain(6000, $sformatf("almost full bin, delay %0d", delay));
+    note_slice(slice, $sformatf("almost full bin, delay %0d", delay));
+  endtask
+
+  // Record slots run out in every slice while bins are free, then
+  // primitives 0 to 7 arrive for a ninth tile of slices 0 to 7. With
+  // reset_when_full the core is reset instead, with every slot in use.
+  task automatic slots_exhausted(bit reset_when_full);
+    int base;
+    int tile_x;
+    int tile_y;
+    int first_slice;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset < 8) begin
+        slice_tile(offset, 8, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset % 16 < 8 && offset >= 16) begin
+        first_slice = 3 * (offset / 16 - 1);
+        for (int slice = first_slice; slice < first_slice + 3 && slice < 8; slice++)
+          for (int t = 0; t < 8; t++) begin
+            slice_tile(slice, t, tile_x, tile_y);
+            for (int s = 0; s < 4; s++)
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)),
+                             workload.draw_code(random.range(0, 1)), 8'(random.next()));
+          end
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    expect_watermark(base, "slots exhausted, primitive 0 held");
+    if (reset_when_full) begin
+      core_reset(6);
+      wait_credits(400, "core reset with every slot in use");
+      return;
+    end
+    set_limits(base + 8, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    expect_watermark(base + 8, "slots exhausted: primitives 0 to 7 did not go through");
+    drain(6000, "slots exhausted");
+  endtask
+
+  // Every bin of every slice is opened while primitive 0 is held, then all
+  // become releasable together. Primitives 0 to 15 cover the same pixels.
+  task automatic mass_release();
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        slice_tile(slice, offset % 32, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, (offset < 16) ? 16'hFFFF : random_coverage(),
+                       workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    expect_watermark(base, "mass release, primitive 0 held");
+    drain(6000, "mass release");
+  endtask
+
+  // A bypass behind a closed bin of its own tile
+  task automatic bypass_behind_bin(int slice, int delay);
+    int base;
+    int tile_x;
+    int tile_y;
+    int other_x;
+    int other_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 0, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset >= 16 && offset < 25) begin
+        for (int s = 0; s < 4; s++)
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset >= 32 && offset < 63) begin
+        slice_tile(slice, offset - 31, other_x, other_y);
+        workload.stamp(other_x, other_y, random.range(0, 1), random.range(0, 1), random_coverage(), workload.draw_code(random.range(0, 1)),
+                       8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+    snapshot_slices();
+    set_limits(base, base + 24, base + 64, base + 64);
+    wait_quiet(40);
+    set_limits(base + 16, base + 24, base + 64, base + 64);
+    cycles(delay);
+    set_limits(base + 16, base + 25, base + 64, base + 64);
+    drain(6000, $sformatf("bypass behind a closed bin, delay %0d", delay));
+    note_slice(slice, $sformatf("bypass behind a closed bin, delay %0d", delay));
+  endtask
+
+  task automatic test_hot();
+    int delays[2] = '{0, 12};
+    int tiles_x[$];
+    int tiles_y[$];
+    int tile_x;
+    int tile_y;
+    power_up();
+    hot_tile(3);
+    slots_exhausted(1'b0);
+    foreach (delays[i])
+      bypass_behind_bin(delays[i] ? 1 : 5, delays[i]);
+    foreach (delays[i])
+      almost_full_bin(delays[i] ? 7 : 6, delays[i]);
+
+    // state left by full slices must not outlive a core reset
+    slots_exhausted(1'b1);
+    for (int s = 0; s < 8; s++) begin
+      slice_tile(s, 4, tile_x, tile_y);
+      tiles_x.push_back(tile_x);
+      tiles_y.push_back(tile_y);
+    end
+    workload.overlap(tiles_x, tiles_y, 300, 10, 9);
+    drain(6000, "traffic after a core reset with full slices");
+    hot_tile(7);
+    workload.empties(1024);
+    mass_release();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records around a bin's release
+  // --------------------------------------------------------------------------
+  task automatic test_pick();
+    int tiles_x[$];
+    int tiles_y[$];
+    power_up();
+    ring.write(0, 0, 32'h0);
+    for (int s = 0; s < 8; s++)
+      ring.write(1 + s, 0, 32'h0);
+    core_reset(10);
+    wait_credits(400, "pick");
+    tiles_x = '{0, 8, 1, 7, 15};
+    tiles_y = '{0, 0, 0, 0, 0};
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int e = 0; e < 4; e++)
+        engines[e].offer_percent = 40 + 20 * phase;
+      workload.overlap(tiles_x, tiles_y, 250, 10, 2);
+      drain(10000, $sformatf("pick, release_idle %0d", phase));
+      for (int s = 0; s < 8; s++)
+        ring.write(1 + s, 0, 32'(phase + 1));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Quad-port back-pressure
+  // --------------------------------------------------------------------------
+  task automatic test_backpressure();
+    int tiles_x[$];
+    int tiles_y[$];
+    int tile_x;
+    int tile_y;
+    power_up();
+    vary_ready = 1'b1;
+    fork
+      while (vary_ready) begin
+        for (int p = 0; p < 4; p++)
+          monitors[p].ready_percent = (random.range(0, 4) == 0) ? 0 : random.range(20, 100);
+        cycles(random.range(20, 150));
+      end
+    join_none
+    for (int e = 0; e < 4; e++)
+      engines[e].idle_noise = 1'b1;
+    workload.mesh(0, 0, 16, 4, 1, 0, 5);
+    for (int s = 0; s < 8; s++) begin
+      slice_tile(s, 2 + s, tile_x, tile_y);
+      tiles_x.push_back(tile_x);
+      tiles_y.push_back(tile_y);
+    end
+    workload.overlap(tiles_x, tiles_y, 300, 10, 2);
+    drain(30000, "backpressure");
+    vary_ready = 1'b0;
+    for (int p = 0; p < 4; p++)
+      monitors[p].ready_percent = 100;
+    for (int p = 0; p < 4; p++)
+      $display("NOTE  qd%0d held %0d cycles by ready", p, monitors[p].stall_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int          tiles_x[$];
+    int          tiles_y[$];
+    power_up();
+    cycles(60);
+    wait_credits(1, "no extra credit after power-up");
+    workload.empties(1);
+    workload.mesh(0, 0, 2, 1, 1, 0, 0);
+    quiet_records(6);
+
+    ring.write(0, 0, 32'hA);
+    for (int s = 0; s < 8; s++)
+      ring.write(1 + s, 0, 32'(3 + s));
+    core_reset(10);
+    wait_credits(400, "first core reset");
+    tiles_x = '{0, 1, 8, 5};
+    tiles_y = '{0, 3, 0, 2};
+    workload.mesh(0, 0, 16, 2, 2, 0, 10);
+    workload.overlap(tiles_x, tiles_y, 600, 10, 2);
+    cycles(500);
+
+    core_reset(5);
+    workload.overlap(tiles_x, tiles_y, 300, 10, 2);
+    workload.mesh(0, 0, 16, 2, 1, 0, 10);
+    ring.read(0, 0, value);
+    for (int s = 0; s < 8; s++)
+      ring.read(1 + s, 0, value);
+    drain(20000, "after a core reset in mid-traffic");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    int          tiles_x[$];
+    int          tiles_y[$];
+    power_up();
+    ring.write(0, 0, 32'hB);
+    for (int s = 0; s < 8; s++)
+      ring.write(1 + s, 0, 32'(s * 3));
+    core_reset(10);
+    wait_credits(400, "ring reset setup");
+
+    tiles_x = '{0, 6, 11, 3};
+    tiles_y = '{0, 1, 2, 5};
+    workload.mesh(0, 0, 16, 4, 2, 0, 5);
+    workload.overlap(tiles_x, tiles_y, 500, 10, 2);
+    cycles(300);
+    ring.reset_ring(10, 1'b1);
+    for (int node = 0; node < 9; node++)
+      ring.read(node, 0, value);
+    drain(20000, "after a ring reset in mid-traffic");
+
+    // defaults take effect at the next core reset
+    core_reset(10);
+    wait_credits(400, "core reset after ring reset");
+    workload.mesh(0, 0, 16, 2, 1, 0, 5);
+    drain(20000, "defaults after both resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access and a batch-size write in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_batch_write();
+    logic [31:0] value;
+    logic [31:0] data;
+    int          tickets[$];
+    int          ticket;
+    power_up();
+    cycles(40);
+
+    // defaults
+    read_status();
+    for (int address = 0; address < 4; address++)
+      if (top_status[address] !== ((address == 0) ? 32'h4 : 32'h0))
+        spc_tb_report::error($sformatf("top register %0d reads %h after reset", address, top_status[address]));
+    for (int s = 0; s < 8; s++)
+      for (int address = 0; address < 4; address++)
+        if (slice_status[s][address] !== ((address == 0) ? 32'h8 : 32'h0))
+          spc_tb_report::error($sformatf("slice %0d register %0d reads %h after reset", s, address,
+                                         slice_status[s][address]));
+
+    // configuration registers, status writes ignored, unknown registers and nodes
+    for (int node = 0; node < 9; node++) begin
+      ring.write(node, 0, random.next());
+      ring.read(node, 0, value);
+      for (int address = 1; address < 16; address++)
+        ring.post(ring.make_flit(1'b1, node, address, random.next()), 1'b1, ticket);
+      for (int address = 1; address < 16; address++) begin
+        ring.post(ring.make_flit(1'b0, node, address, random.next()), 1'b1, ticket);
+        tickets.push_back(ticket);
+      end
+    end
+    foreach (tickets[i]) begin
+      ring.collect(tickets[i], value);
+      if ((i % 15) >= 3 && value !== 32'h0)
+        spc_tb_report::error($sformatf("unknown register reads %h", value));
+      if ((i % 15) < 3 && value !== 32'h0)
+        spc_tb_report::error($sformatf("status register of node %0d was written: reads %h", i / 15, value));
+    end
+    for (int hop = 9; hop < 16; hop++) begin
+      ring.post(ring.make_flit(1'b0, hop, hop & 3, random.next()), 1'b1, ticket);
+      ring.post(ring.make_flit(1'b1, hop, 0, random.next()), 1'b1, ticket);
+    end
+    data = random.next();
+    ring.post({1'b1, 1'b0, 4'd0, 4'd0, data}, 1'b1, ticket);
+    ring.post({1'b1, 1'b1, 4'd3, 4'd0, data}, 1'b1, ticket);
+    ring.settle();
+    for (int node = 0; node < 9; node++)
+      ring.read(node, 0, value);
+    for (int node = 0; node < 9; node++)
+      ring.write(node, 0, (node == 0) ? 32'h4 : 32'h8);
+
+    // a credit per quiet record
+    workload.empties(2);
+    workload.mesh(0, 0, 1, 1, 1, 0, 0);
+    quiet_records(6);
+    drain(2000, "quiet records");
+    release_timing();
+    for (int s = 0; s < 8; s++)
+      ring.write(1 + s, 0, 32'h8);
+
+    // new batch size while the engines go on with batches of 16
+    workload.mesh(0, 0, 16, 2, 1, 0, 0);
+    cycles(150);
+    ring.write(0, 0, 32'h1);
+    drain(20000, "batch size written in mid-traffic");
+
+    core_reset(10);
+    wait_credits(400, "batch size after core reset");
+    if (model.batch_log2 != 1)
+      spc_tb_report::error("bench: batch size 2 not in force");
+    workload.mesh(0, 0, 16, 2, 1, 0, 5);
+    drain(20000, "batches of 2");
+  endtask
+
+  // Release delay of every slice follows its CONFIG register
+  task automatic release_timing();
+    int     settings[2] = '{31, 0};
+    longint latency[2][8];
+    longint sent;
+    int     index;
+    int     tile_x;
+    int     tile_y;
+    int     ticket;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 8; s++)
+        ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'(settings[round])), 1'b1, ticket);
+      ring.settle();
+      cycles(80);
+      for (int s = 0; s < 8; s++) begin
+        index = model.next_index();
+        slice_tile(s, 5, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 0, 16'h0020, workload.draw_code(s), 8'(random.next()));
+        void'(workload.finish());
+        set_limits(index + 1, index + 1, index + 1, index + 1);
+        sent = cycle;
+        while (model.pending_total != 0 && cycle - sent < 300)
+          @(negedge clk);
+        latency[round][s] = cycle - sent;
+        cycles(10);
+      end
+    end
+    for (int s = 0; s < 8; s++)
+      if (latency[0][s] < latency[1][s] + 24)
+        spc_tb_report::error($sformatf("slice %0d: record left after %0d cycles with release_idle 31, %0d with 0",
+                                       s, latency[0][s], latency[1][s]));
+    spc_tb_report::note($sformatf("release after %0d cycles with release_idle 31, %0d with 0 (slice 0)",
+                                  latency[0][0], latency[1][0]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tags, reserved entries and the window
+  // --------------------------------------------------------------------------
+  // Younger records of engine 1 hold its tags while its oldest record waits,
+  // and the slice input of that record is full.
+  task automatic tags_held(int delay);
+    int base;
+    int tile_x[4];
+    int tile_y[4];
+    int slices[4] = '{1, 2, 3, 5};
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int h = 0; h < 4; h++)
+      slice_tile(slices[h], 2, tile_x[h], tile_y[h]);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 16) begin
+        workload.stamp(tile_x[0], tile_y[0], 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset > 16 && offset < 32) begin
+        for (int h = 1; h < 4; h++)
+          workload.stamp(tile_x[h], tile_y[h], h & 1, offset & 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset >= 32 && offset < 48) begin
+        for (int h = 0; h < 2; h++)
+          for (int s = 0; s < 4; s++)
+            workload.stamp(tile_x[h + 2 * (offset >= 40)], tile_y[h + 2 * (offset >= 40)], s & 1, s >> 1,
+                           random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset >= 48 && offset < 60) begin
+        workload.stamp(tile_x[0], tile_y[0], offset & 1, 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 16, base + 64, base + 16);
+    wait_quiet(40);
+    set_limits(base, base + 16, base + 64, base + 64);
+    wait_quiet(40);
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    expect_watermark(base, "tags held, primitive 0 held");
+    cycles(delay);
+    set_limits(base + 16, base + 64, base + 64, base + 64);
+    drain(2500, $sformatf("tags held, delay %0d", delay));
+  endtask
+
+  // Engine 0 holds primitive 0: every record 128 or more ahead must wait
+  task automatic window_hold();
+    int          base;
+    int          tile_x;
+    int          tile_y;
+    longint      records_before;
+    longint      in_window;
+    logic [31:0] holds;
+    logic [31:0] holds_later;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    records_before = model.nonempty_sent;
+    in_window = 0;
+    for (int offset = 0; offset < 192; offset++) begin
+      if (offset % 64 >= 16) begin
+        tile_x = random.range(0, 255);
+        tile_y = random.range(0, 255);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        if (offset < 128)
+          in_window++;
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 192, base + 192, base + 192);
+    wait_quiet(60);
+    cycles(60);
+    read_status();
+    holds = top_status[1];
+    if (top_status[3] !== 32'(records_before + in_window))
+      spc_tb_report::error($sformatf("window: RECORDS reads %0d with W held, expected %0d", top_status[3],
+                                     records_before + in_window));
+    cycles(100);
+    ring.read(0, 1, holds_later);
+    if (!(holds_later > holds && holds > 0))
+      spc_tb_report::error($sformatf("window: WINDOW_HOLDS reads %0d then %0d while records wait", holds,
+                                     holds_later));
+    drain(6000, "window");
+  endtask
+
+  // Younger records take every record slot of a slice while the bin of the
+  // oldest primitive's tile still has room
+  task automatic slots_taken_open_bin(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        slice_tile(slice, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset >= 16 && offset < 32) begin
+        for (int t = 0; t < 16; t++) begin
+          slice_tile(slice, t, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1), random_coverage(), workload.draw_code(random.range(0, 1)),
+                         8'(random.next()));
+        end
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 32, base, base);
+    wait_quiet(60);
+    expect_watermark(base, "slots taken, primitive 0 held");
+    set_limits(base + 1, base + 32, base, base);
+    wait_quiet(60);
+    expect_watermark(base + 1, "slots taken with room in the bin: primitive 0 did not go through");
+    drain(6000, "slots taken with room in the bin");
+  endtask
+
+  // The record of W finds no slot, so older records of its tile are released
+  // and read while waiting records of other tiles are written.
+  task automatic bypass_during_writes(int slice, int delay);
+    int base;
+    int tile_x;
+    int tile_y;
+    int other_x;
+    int other_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 0, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset >= 16 && offset < 24) begin
+        workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset == 24) begin
+        for (int s = 0; s < 4; s++)
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset == 32) begin
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end else if (offset > 32) begin
+        for (int t = 0; t < ((offset >= 56) ? 3 : 2); t++) begin
+          slice_tile(slice, 1 + (offset - 33 + 13 * t) % 31, other_x, other_y);
+          for (int s = 0; s < 4; s++)
+            workload.stamp(other_x, other_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        end
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 24, base + 64, base + 64);
+    wait_quiet(60);
+    set_limits(base + 16, base + 24, base + 64, base + 64);
+    cycles(delay);
+    set_limits(base + 16, base + 25, base + 64, base + 64);
+    drain(8000, $sformatf("bypass while records are written, delay %0d", delay));
+  endtask
+
+  task automatic test_tags();
+    power_up();
+    window_hold();
+    slots_taken_open_bin(4);
+    bypass_during_writes(7, 0);
+    bypass_during_writes(7, 6);
+    for (int delay = 0; delay < 4; delay += 2)
+      tags_held(delay);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test selection
+  // --------------------------------------------------------------------------
+  initial begin
+    #1;
+    case (test_name)
+      "workload":     begin watchdog_cycle = 30000;  test_workload();     end
+      "batch1":       begin watchdog_cycle = 30000;  test_batch1();       end
+      "unaligned":    begin watchdog_cycle = 30000;  test_unaligned();    end
+      "overlap":      begin watchdog_cycle = 90000;  test_overlap();      end
+      "large":        begin watchdog_cycle = 30000;  test_large();        end
+      "hot":          begin watchdog_cycle = 80000;  test_hot();          end
+      "pick":         begin watchdog_cycle = 40000;  test_pick();         end
+      "backpressure": begin watchdog_cycle = 40000;  test_backpressure(); end
+      "core_reset":   begin watchdog_cycle = 30000;  test_core_reset();   end
+      "ring_reset":   begin watchdog_cycle = 30000;  test_ring_reset();   end
+      "batch_write":  begin watchdog_cycle = 30000;  test_batch_write();  end
+      "tags":         begin watchdog_cycle = 30000;  test_tags();         end
+      default:        spc_tb_report::error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,21 @@
+// ============================================================================
+// spc_tb_report.sv : error count and messages of the testbench
+// ============================================================================
+
+class spc_tb_report;
+  static longint cycle  = 0;
+  static int     errors = 0;
+  static int     shown  = 0;
+
+  static function void error(string message);
+    errors++;
+    if (shown < 20) begin
+      shown++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  static function void note(string message);
+    $display("NOTE  cycle %0d: %s", cycle, message);
+  endfunction
+endclass
