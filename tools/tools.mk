@@ -129,17 +129,23 @@ equiv-top: $(TOP_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
 # Simulation
 # ------------------------------------------------------------------------------
 
-BENCH_FILES ?= tb/files.f
+BENCH_FILES ?= build/sim/files.f
 TEST        ?= workload
 SEED        ?= 1
 
 .PHONY: sim-bench
 
-sim-bench:
+# The file list follows design.json: RTL, then the memory and clock-gate
+# models, then the bench.
+build/sim/files.f: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["tests/models/fakeram_256x64.v", "tests/models/fakeram7_128x64.v", "tests/models/ICGx1_ASAP7_75t_L.v"] + d["bench"]["files"]))' > $@
+
+sim-bench: $(BENCH_FILES)
 	@test -f $(BENCH_FILES) || { echo "simulation: $(BENCH_FILES) not found" >&2; exit 1; }
 	@mkdir -p build/sim
 	@echo "$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) +test=$(TEST)"
-	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) --threads $(TOOL_THREADS) \
+	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(TOOL_THREADS) \
 	    +test=$(TEST) > build/sim/$(TEST).log 2>&1; \
 	status=$$?; cat build/sim/$(TEST).log; \
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
