@@ -15,7 +15,8 @@ FORCE_STAMP  := .force
 # Synthesis writes both netlists, each under its own content stamp.
 SLICE_NETLIST := $(SLICE_SYNTH_DIR)/synth.v
 TOP_NETLIST   := $(TOP_SYNTH_DIR)/synth.v
-FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl)))
+ROUTE_COMMON  := flow/common/finish.tcl
+FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 CORNERS       := SS TT FF
 
 # -----------------------------------------------------------------------------
@@ -55,6 +56,8 @@ $(eval $(call layout_stage,spc_slice,pdn,$(SLICE_FLOW) flow/spc_slice/pdn.tcl,bu
 $(eval $(call layout_stage,spc_slice,place,$(SLICE_FLOW) flow/spc_slice/place.tcl,build/spc_slice/pdn/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,clock,$(SLICE_FLOW) flow/spc_slice/clock.tcl,build/spc_slice/place/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,eco,$(SLICE_FLOW) flow/spc_slice/eco.tcl,build/spc_slice/clock/spc_slice.odb))
+$(eval $(call layout_stage,spc_slice,route,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/route.tcl,build/spc_slice/eco/spc_slice.odb))
+$(eval $(call layout_stage,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/final.tcl,build/spc_slice/route/spc_slice.odb))
 
 # -----------------------------------------------------------------------------
 # Slice views for the top
@@ -64,9 +67,9 @@ $(eval $(call layout_stage,spc_slice,eco,$(SLICE_FLOW) flow/spc_slice/eco.tcl,bu
 # against the views of the placed slice, whose clock pin still carries every
 # register. Its clock tree and later stages take the views written behind the
 # slice's own tree.
-#   $(1) view folder   $(2) slice stage
+#   $(1) view folder   $(2) slice stage   $(3) view script, views.tcl if empty
 define slice_views
-$(1)/inputs.sha: $(FORCE_STAMP) build/spc_slice/$(2)/spc_slice.odb $(1)/spc_slice.views.sdc flow/common/views.tcl flow/common/kit.tcl
+$(1)/inputs.sha: $(FORCE_STAMP) build/spc_slice/$(2)/spc_slice.odb $(1)/spc_slice.views.sdc $(or $(3),flow/common/views.tcl) flow/common/kit.tcl
 	@mkdir -p $$(@D)
 	@cat $$(filter-out $(FORCE_STAMP),$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -78,13 +81,13 @@ $(1)/spc_slice.views.sdc: constraints/spc_slice.func.sdc
 $(1)/spc_slice.lef: $(1)/inputs.sha
 	env SDC=$(1)/spc_slice.views.sdc INPUT_DB=build/spc_slice/$(2)/spc_slice.odb VIEW_DIR=$(1) CORNER=SS VIEW=lef \
 	  CLOCK_TREE_BUILT=$(if $(filter place,$(2)),0,1) \
-	  $$(PNR) -exit -no_splash -threads $$(THREADS) flow/common/views.tcl > $(1)/lef.log 2>&1 \
+	  $$(PNR) -exit -no_splash -threads $$(THREADS) $(or $(3),flow/common/views.tcl) > $(1)/lef.log 2>&1 \
 	  || { tail -20 $(1)/lef.log; exit 1; }
 
 $(1)/spc_slice_%.lib: $(1)/inputs.sha
 	env SDC=$(1)/spc_slice.views.sdc INPUT_DB=build/spc_slice/$(2)/spc_slice.odb VIEW_DIR=$(1) CORNER=$$* VIEW=lib \
 	  CLOCK_TREE_BUILT=$(if $(filter place,$(2)),0,1) \
-	  $$(PNR) -exit -no_splash -threads $$(THREADS) flow/common/views.tcl > $(1)/lib_$$*.log 2>&1 \
+	  $$(PNR) -exit -no_splash -threads $$(THREADS) $(or $(3),flow/common/views.tcl) > $(1)/lib_$$*.log 2>&1 \
 	  || { tail -20 $(1)/lib_$$*.log; exit 1; }
 endef
 
@@ -96,6 +99,14 @@ SLICE_CLOCK_LIBS := $(foreach corner,$(CORNERS),$(CLOCK_VIEW_DIR)/spc_slice_$(co
 $(eval $(call slice_views,$(VIEW_DIR),place))
 $(eval $(call slice_views,$(CLOCK_VIEW_DIR),clock))
 
+# The top's routing and final stages time the slices by the views of the
+# routed slice, with extracted wires. Placement and the CI path keep the
+# placed views above.
+ROUTED_VIEW_DIR  := build/spc_slice/views_routed
+SLICE_ROUTED     := $(ROUTED_VIEW_DIR)/spc_slice.lef $(foreach corner,$(CORNERS),$(ROUTED_VIEW_DIR)/spc_slice_$(corner).lib)
+
+$(eval $(call slice_views,$(ROUTED_VIEW_DIR),final,flow/common/routed_views.tcl))
+
 # -----------------------------------------------------------------------------
 # Top stages
 # -----------------------------------------------------------------------------
@@ -104,12 +115,53 @@ $(eval $(call layout_stage,spc_top,pdn,$(TOP_FLOW) flow/spc_top/pdn.tcl,build/sp
 $(eval $(call layout_stage,spc_top,place,$(TOP_FLOW) flow/spc_top/place.tcl,build/spc_top/pdn/spc_top.odb))
 $(eval $(call layout_stage,spc_top,clock,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/clock.tcl,build/spc_top/place/spc_top.odb))
 $(eval $(call layout_stage,spc_top,eco,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/eco.tcl,build/spc_top/clock/spc_top.odb))
+$(eval $(call layout_stage,spc_top,route,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/route.tcl,build/spc_top/eco/spc_top.odb))
+$(eval $(call layout_stage,spc_top,final,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,build/spc_top/route/spc_top.odb))
 
 SLICE_TIMING_floorplan := $(VIEW_DIR)
 SLICE_TIMING_pdn       := $(VIEW_DIR)
 SLICE_TIMING_place     := $(VIEW_DIR)
 SLICE_TIMING_clock     := $(CLOCK_VIEW_DIR)
 SLICE_TIMING_eco       := $(CLOCK_VIEW_DIR)
+SLICE_TIMING_route     := $(ROUTED_VIEW_DIR)
+SLICE_TIMING_final     := $(ROUTED_VIEW_DIR)
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The final DEF is streamed with the platform's layer map, and every cell is
+# then drawn from the kit's GDS. The SRAM banks have no layout in the kit and
+# stay empty, as black boxes. A block's own GDS goes first in GDS_BLOCKS.
+KLAYOUT    ?= klayout
+GDS_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+              $(ASAP7_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS   = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+              $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_EMPTY   = fakeram_256x64 fakeram7_128x64
+
+GDS_RUN = $(KLAYOUT) -zz -r flow/common/gds.py \
+            -rd design=$(basename $(@F)) -rd def_file=$(<:.odb=.def) -rd gds_file=$@.part \
+            -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+            -rd lef_files="$(abspath $(GDS_LEFS) $(GDS_BLOCK_LEFS))" \
+            -rd gds_files="$(abspath $(GDS_BLOCKS) $(GDS_CELLS))" \
+            -rd empty_cells="$(GDS_EMPTY)" \
+            > $(@D)/gds.log 2>&1 \
+            && mv $@.part $@ || { tail -20 $(@D)/gds.log; exit 1; }
+
+build/spc_slice/final/spc_slice.gds: GDS_BLOCK_LEFS =
+build/spc_slice/final/spc_slice.gds: GDS_BLOCKS     =
+build/spc_slice/final/spc_slice.gds: build/spc_slice/final/spc_slice.odb flow/common/gds.py
+	$(GDS_RUN)
+
+# The top takes the slice's own GDS, with the LEF that the top was laid out
+# with.
+build/spc_top/final/spc_top.gds: GDS_BLOCK_LEFS = $(VIEW_DIR)/spc_slice.lef
+build/spc_top/final/spc_top.gds: GDS_BLOCKS     = build/spc_slice/final/spc_slice.gds
+build/spc_top/final/spc_top.gds: build/spc_top/final/spc_top.odb build/spc_slice/final/spc_slice.gds flow/common/gds.py
+	$(GDS_RUN)
 
 # -----------------------------------------------------------------------------
 # Pictures
@@ -128,19 +180,25 @@ build/spc_top/place/spc_top.png: build/spc_top/place/spc_top.odb flow/common/pic
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: slice-floorplan slice-pdn slice-place slice-views slice-clock slice-eco \
-        top-floorplan top-pdn top-place top-clock top-eco layout ci-flow
+        slice-route slice-final slice-routed-views \
+        top-floorplan top-pdn top-place top-clock top-eco top-route top-final layout ci-flow
 
 slice-floorplan: build/spc_slice/floorplan/spc_slice.odb
 slice-pdn:       build/spc_slice/pdn/spc_slice.odb
 slice-place:     build/spc_slice/place/spc_slice.odb build/spc_slice/place/spc_slice.png
 slice-views:     $(SLICE_VIEWS)
+slice-routed-views: $(SLICE_ROUTED)
 slice-clock:     build/spc_slice/clock/spc_slice.odb
 slice-eco:       build/spc_slice/eco/spc_slice.odb
+slice-route:     build/spc_slice/route/spc_slice.odb
+slice-final:     build/spc_slice/final/spc_slice.odb build/spc_slice/final/spc_slice.gds
 top-floorplan:   build/spc_top/floorplan/spc_top.odb
 top-pdn:         build/spc_top/pdn/spc_top.odb
 top-place:       build/spc_top/place/spc_top.odb build/spc_top/place/spc_top.png
 top-clock:       build/spc_top/clock/spc_top.odb
 top-eco:         build/spc_top/eco/spc_top.odb
+top-route:       build/spc_top/route/spc_top.odb
+top-final:       build/spc_top/final/spc_top.odb build/spc_top/final/spc_top.gds
 
 layout: slice-place slice-views top-place
 
@@ -162,3 +220,7 @@ ci:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# Netlist simulations and own sign-off scripts
+-include tools/netlist_sim.mk
+-include scripts/own_checks.mk

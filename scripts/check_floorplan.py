@@ -14,6 +14,9 @@ KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7
 UTILIZATION_TOLERANCE = 0.03
 PIN_CLEARANCE_UM = 5.0
 EDGE_TOLERANCE_UM = 0.5
+# Bank rows snap to 2.16 um from the die origin to put their M4 pins on
+# tracks, so a bank may stand up to one pitch below the north edge.
+BANK_PITCH_UM = 2.16
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 PASS_THROUGH = {"A": "Y", "CLK": "GCLK"}
 CHECKS = ("utilization", "halos", "pin_edges", "macro_orientation", "macro_positions", "scan_chains", "layers")
@@ -177,33 +180,41 @@ def pin_side(master, orientation):
 # Checks
 # ----------------------------------------------------------------------------
 class Check:
-    def __init__(self, layout, masters, settings, top_settings):
+    def __init__(self, layout, masters, settings, top_settings, start_layout=None):
         self.layout, self.masters, self.settings, self.top_settings = layout, masters, settings, top_settings
+        self.start_layout = start_layout
         self.macros = {name: (master, location) for name, (master, location) in layout.components.items()
                        if master in masters and masters[master].is_block and location}
         self.cells = {name: (master, location) for name, (master, location) in layout.components.items()
                       if name not in self.macros}
 
-    def utilization(self):
-        core = self.layout.core
-        macro_area = sum(self.masters[master].width * self.masters[master].height for master, _ in self.macros.values())
-        cell_area = 0.0
-        unknown = set()
-        for master, _ in self.cells.values():
-            if master.startswith(PHYSICAL_CELLS):
+    def cell_area(self, layout):
+        area, unknown = 0.0, set()
+        for master, _ in layout.components.values():
+            if master.startswith(PHYSICAL_CELLS) or (master in self.masters and self.masters[master].is_block):
                 continue
             if master not in self.masters:
                 unknown.add(master)
                 continue
-            cell_area += self.masters[master].width * self.masters[master].height
-        if unknown:
-            return False, f"no LEF for {len(unknown)} masters, such as {sorted(unknown)[:3]}"
+            area += self.masters[master].width * self.masters[master].height
+        return area, unknown
+
+    def utilization(self):
+        core = self.layout.core
+        macro_area = sum(self.masters[master].width * self.masters[master].height for master, _ in self.macros.values())
         free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
         if free <= 0:
             return False, "the macros fill the core"
+        start = self.start_layout or self.layout
+        cell_area, unknown = self.cell_area(start)
+        if unknown:
+            return False, f"no LEF for {len(unknown)} masters, such as {sorted(unknown)[:3]}"
         target = float(self.settings["utilization"])
         value = cell_area / free
         text = f"{100 * value:.1f}% (cells {cell_area:.1f} um2 over {free:.1f} um2 of core less macros; target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})"
+        if self.start_layout:
+            now, _ = self.cell_area(self.layout)
+            text = f"{text} at the floorplan, {100 * now / free:.1f}% in this layout"
         return abs(value - target) <= UTILIZATION_TOLERANCE + 1e-9, text
 
     def halos(self):
@@ -275,14 +286,14 @@ class Check:
             ordered = sorted(boxes.values(), key=lambda box: box[1])
             if len(ordered) == 2 and (abs(ordered[0][0] - ordered[1][0]) > 1e-3 or ordered[1][1] < ordered[0][3] - 1e-3):
                 faults.append(f"the {column} bin banks do not stand in one column")
-            if ordered and abs(ordered[-1][3] - core[3]) > EDGE_TOLERANCE_UM:
+            if ordered and not -EDGE_TOLERANCE_UM <= core[3] - ordered[-1][3] <= BANK_PITCH_UM + EDGE_TOLERANCE_UM:
                 faults.append(f"the {column} column does not reach the north edge")
         west_edge = max((box[2] for box in west.values()), default=core[0])
         east_edge = min((box[0] for box in east.values()), default=core[2])
         if len(descriptors) != 2:
             faults.append(f"{len(descriptors)} descriptor banks (2 wanted)")
         for name, box in descriptors.items():
-            if abs(box[3] - core[3]) > EDGE_TOLERANCE_UM:
+            if not -EDGE_TOLERANCE_UM <= core[3] - box[3] <= BANK_PITCH_UM + EDGE_TOLERANCE_UM:
                 faults.append(f"{plain(name)} is not on the north edge")
             if box[0] < west_edge - 1e-3 or box[2] > east_edge + 1e-3:
                 faults.append(f"{plain(name)} is not between the bin columns")
@@ -420,6 +431,7 @@ def main():
     parser.add_argument("def_file", help="placed slice DEF")
     parser.add_argument("--settings", default="flow/spc_slice/setup.tcl")
     parser.add_argument("--top-settings", default="flow/spc_top/setup.tcl")
+    parser.add_argument("--start-def", help="floorplan DEF whose cells (synthesis with scan flops) set the utilization")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files, beside the kit's cells and memories")
     parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated subset of " + ", ".join(CHECKS))
     args = parser.parse_args()
@@ -430,7 +442,8 @@ def main():
 
     lefs = sorted(KIT_LEF.glob("asap7sc7p5t_28_*_1x_*.lef")) + [KIT_LEF / "fakeram_256x64.lef", KIT_LEF / "fakeram7_128x64.lef"]
     lefs += [Path(path) for path in args.lef]
-    missing = [str(path) for path in lefs + [Path(args.def_file), Path(args.settings)] if not path.is_file()]
+    inputs = lefs + [Path(args.def_file), Path(args.settings)] + ([Path(args.start_def)] if args.start_def else [])
+    missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         print(f"FAIL  inputs             missing {', '.join(missing)}")
         print("floorplan check: 0 passed, 1 failed")
@@ -438,7 +451,8 @@ def main():
 
     settings = read_settings(args.settings)
     top_settings = read_settings(args.top_settings) if Path(args.top_settings).is_file() else None
-    check = Check(Layout(args.def_file), read_lef(lefs), settings, top_settings)
+    start_layout = Layout(args.start_def) if args.start_def else None
+    check = Check(Layout(args.def_file), read_lef(lefs), settings, top_settings, start_layout)
 
     passed = failed = 0
     for name in wanted:

@@ -77,9 +77,15 @@ set desc_height [expr {double([[[$block findInst [lindex $desc_banks 0]] getMast
 
 set west_x  $core_x0
 set east_x  [expr {$core_x0 + [snap [expr {$core_x1 - $core_x0 - $bin_width}] $site_width]}]
-set upper_y [expr {$core_y0 + [snap [expr {$core_y1 - $core_y0 - $bin_height}] $row_height]}]
-set lower_y [expr {$core_y0 + [snap [expr {$core_y1 - $core_y0 - 2 * $bin_height}] $row_height]}]
-set desc_y  [expr {$core_y0 + [snap [expr {$core_y1 - $core_y0 - $desc_height}] $row_height]}]
+
+# The banks' M4 pins lie 0.060 um above a 0.048 um grid of their own. Bank
+# rows therefore snap to 2.16 um from the die origin, the common multiple of
+# the row and the M4 track pitch, which puts every pin on a track. Off track,
+# the router finds no access to them (DRT-0073).
+set bank_pitch_y 2.16
+set upper_y [snap [expr {$core_y1 - $bin_height}] $bank_pitch_y]
+set lower_y [snap [expr {$upper_y - $bin_height}] $bank_pitch_y]
+set desc_y  [snap [expr {$core_y1 - $desc_height}] $bank_pitch_y]
 set middle  [expr {$core_x0 + [snap [expr {($core_x1 - $core_x0) / 2}] $site_width]}]
 
 set placements [list \
