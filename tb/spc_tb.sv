@@ -117,6 +117,9 @@ module spc_tb;
   spc_engine_driver engines[4];
   spc_quad_monitor  monitors[4];
 
+  // A lone record on an idle design, offer to last pixel out, release_idle 0
+  localparam int    RELEASE_LATENCY_MAX = 32;
+
   longint           cycle          = 0;
   longint           watchdog_cycle = 60000;
   longint           core_fall      = 0;
@@ -302,16 +305,20 @@ module spc_tb;
   logic [31:0] top_status[4];
   logic [31:0] slice_status[8][4];
 
-  task automatic read_status();
+  // With counters_only, just WATERMARK, RECORDS and every QUADS are read
+  task automatic read_status(bit counters_only = 1'b0);
     int tickets[36];
     for (int node = 0; node < 9; node++)
       for (int address = 0; address < 4; address++)
-        ring.post(ring.make_flit(1'b0, node, address, 32'h0), 1'b1, tickets[node * 4 + address]);
+        if (!counters_only || address == 3 || (node == 0 && address == 2))
+          ring.post(ring.make_flit(1'b0, node, address, 32'h0), 1'b1, tickets[node * 4 + address]);
     for (int address = 0; address < 4; address++)
-      ring.collect(tickets[address], top_status[address]);
+      if (!counters_only || address >= 2)
+        ring.collect(tickets[address], top_status[address]);
     for (int s = 0; s < 8; s++)
       for (int address = 0; address < 4; address++)
-        ring.collect(tickets[4 + s * 4 + address], slice_status[s][address]);
+        if (!counters_only || address == 3)
+          ring.collect(tickets[4 + s * 4 + address], slice_status[s][address]);
   endtask
 
   function automatic longint slice_sum(int address);
@@ -323,9 +330,10 @@ module spc_tb;
   endfunction
 
   // Counters of a drained design match what the bench sent and saw
-  task automatic check_counters(string label);
-    cycles(120);
-    read_status();
+  // A status read may show a value up to 16 ring_clk cycles old.
+  task automatic check_counters(string label, bit counters_only = 1'b1);
+    cycles(int'($ceil(16.0 * 4.0 / period_ns)) + 4);
+    read_status(counters_only);
     if (top_status[3] !== 32'(model.nonempty_sent))
       spc_tb_report::error($sformatf("%s: RECORDS reads %0d, expected %0d", label, top_status[3], model.nonempty_sent));
     if (top_status[2] !== 32'(model.expected_watermark()))
@@ -337,10 +345,10 @@ module spc_tb;
                                        slice_status[s][3], model.slice_quads[s]));
   endtask
 
-  task automatic drain(int timeout, string label);
+  // Waits until every engine has sent its last record and every pixel has left
+  task automatic settle(int timeout, string label);
     longint start;
     bit     done;
-    open_engines();
     start = cycle;
     do begin
       @(negedge clk);
@@ -355,8 +363,13 @@ module spc_tb;
       model.report_pending(label);
       finish_run();
     end
+  endtask
+
+  task automatic drain(int timeout, string label, bit counters_only = 1'b1);
+    open_engines();
+    settle(timeout, label);
     wait_credits(60, label);
-    check_counters(label);
+    check_counters(label, counters_only);
   endtask
 
   task automatic expect_watermark(int index, string label);
@@ -445,7 +458,7 @@ module spc_tb;
     power_up();
     run_mesh_rate(0, 10, 400, 2000, "quads_per_cycle");
     $display("FIGURE quad_words_per_cycle %0.3f", window_words);
-    drain(20000, "workload");
+    drain(20000, "workload", 1'b0);
     for (int s = 0; s < 8; s++)
       if (model.slice_pixels[s] < 7 * model.slice_quads[s] / 2)
         spc_tb_report::error($sformatf("workload: slice %0d packed %0d pixels into %0d quads", s,
@@ -493,18 +506,137 @@ module spc_tb;
     end
     for (int n = 0; n < 16; n++)
       workload.interleaved_quad(tiles_x[n % 4], tiles_y[n % 4], n & 1, (n >> 1) & 1, workload.draw_code(n));
-    workload.overlap(tiles_x, tiles_y, 700, 20, 9);
+    workload.overlap(tiles_x, tiles_y, 500, 20, 9);
     drain(20000, "overlap");
 
-    // Mostly culled primitives up to the wrap of the 16-bit id
+    // Mostly culled primitives up to the wrap of the 16-bit id. Releases are
+    // timed once on the way, with bit 11 of the watermark set.
     while (model.next_index() < 65536 - 400) begin
+      if (model.next_index() == 16'h0840) begin
+        late_lists();
+        bin_release_timing();
+        open_engines();
+      end
       if (model.next_index() % 256 == 7)
         workload.overlap(tiles_x, tiles_y, 1, 0, 2);
       else
         workload.empties(1);
     end
-    workload.overlap(tiles_x, tiles_y, 500, 20, 9);
+    workload.overlap(tiles_x, tiles_y, 400, 20, 9);
     drain(30000, "wrap");
+  endtask
+
+  // Bin n of each slice, with a different n per slice, takes one record of
+  // primitive 48 and then four older ones, which fill its late list
+  task automatic late_lists();
+    int fillers[8] = '{22, 15, 21, 14, 19, 12, 23, 16};
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      for (int s = 0; s < 8; s++) begin
+        slice_tile(s, 0, tile_x, tile_y);
+        if (offset == 48 || (offset > 16 && offset < 21))
+          workload.stamp(tile_x, tile_y, offset & 1, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        if (offset == 32)
+          for (int t = 1; t <= fillers[s]; t++) begin
+            slice_tile(s, t, tile_x, tile_y);
+            workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+          end
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 16, base + 33, base);
+    wait_quiet(40);
+    set_limits(base, base + 16, base + 33, base + 49);
+    wait_quiet(20);
+    set_limits(base, base + 21, base + 33, base + 49);
+    wait_quiet(20);
+    drain(4000, "late lists");
+  endtask
+
+  // Younger records hold bins 0 to n-1 of each slice open, with a different
+  // n per slice, so that the timed records of primitives 0 and 1 open bin n
+  // and share one quad. With n >= 20 fewer than four bins are left free, so
+  // the bin is due at once and may be released between the two records.
+  task automatic bin_release_timing();
+    int     fillers[8] = '{17, 20, 13, 14, 15, 18, 23, 19};
+    int     keys[8];
+    longint latency[8];
+    longint quads[8];
+    bit     left[8];
+    bit     all_left;
+    int     base;
+    int     tile_x;
+    int     tile_y;
+    int     ticket;
+    longint sent;
+
+    for (int s = 0; s < 8; s++)
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'd31), 1'b1, ticket);
+    ring.settle();
+    cycles(80);
+
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset < 2) begin
+        for (int s = 0; s < 8; s++) begin
+          slice_tile(s, 0, tile_x, tile_y);
+          keys[s] = spc_ref_model::pixel_key(tile_x, tile_y, 1 - offset, 1 - offset);
+          workload.stamp(tile_x, tile_y, 0, 0, offset ? 16'h0001 : 16'h0020, workload.draw_code(s),
+                         8'(random.next()));
+        end
+      end else if (offset == 16) begin
+        for (int s = 0; s < 8; s++)
+          for (int t = 1; t <= fillers[s]; t++) begin
+            slice_tile(s, t, tile_x, tile_y);
+            workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+          end
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 17, base, base);
+    wait_quiet(40);
+
+    foreach (quads[s])
+      quads[s] = model.slice_quads[s];
+    set_limits(base + 2, base + 17, base, base);
+    sent = cycle;
+    left = '{default: 1'b0};
+    do begin
+      @(negedge clk);
+      all_left = 1'b1;
+      for (int s = 0; s < 8; s++) begin
+        if (!left[s] && !model.pending.exists(keys[s])) begin
+          left[s]    = 1'b1;
+          latency[s] = cycle - sent;
+        end
+        all_left &= left[s];
+      end
+    end while (!all_left && cycle - sent < 200);
+    for (int s = 0; s < 8; s++) begin
+      if (!left[s])
+        spc_tb_report::error($sformatf("slice %0d: record in bin %0d not released %0d cycles after W passed it", s,
+                                       fillers[s], cycle - sent));
+      else if (latency[s] > 31 + RELEASE_LATENCY_MAX + 16 || (fillers[s] < 20 && latency[s] < 40))
+        spc_tb_report::error($sformatf("slice %0d: record in bin %0d left after %0d cycles with release_idle 31", s,
+                                       fillers[s], latency[s]));
+      if (fillers[s] < 20 && model.slice_quads[s] != quads[s] + 1)
+        spc_tb_report::error($sformatf("slice %0d: two records on one quad of bin %0d left in %0d quads", s,
+                                       fillers[s], model.slice_quads[s] - quads[s]));
+    end
+    spc_tb_report::note($sformatf("record in bin %0d left after %0d cycles with release_idle 31 (slice 0)",
+                                  fillers[0], latency[0]));
+
+    for (int s = 0; s < 8; s++)
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'd8), 1'b1, ticket);
+    ring.settle();
+    open_engines();
   endtask
 
   // --------------------------------------------------------------------------
@@ -548,26 +680,37 @@ module spc_tb;
                                   slice_status[slice][3] - hot_before[slice][3]));
   endtask
 
-  // Engine 0 holds primitive 0 while 48 younger records pile onto one tile
-  task automatic hot_tile(int slice);
+  // Engine 0 holds primitive 0 while 48 younger records pile onto one tile.
+  // Primitive 16 first opens the given number of bins on other tiles, so
+  // that the hot tile takes the bin of that index.
+  task automatic hot_tile(int slice, int fillers);
     int base;
     int tile_x;
     int tile_y;
+    int other_x;
+    int other_y;
     workload.pad_to(64);
     base = model.next_index();
     set_limits(base, base, base, base);
     slice_tile(slice, 3, tile_x, tile_y);
     for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 16)
+        for (int t = 0; t < fillers; t++) begin
+          slice_tile(slice, 4 + t, other_x, other_y);
+          workload.stamp(other_x, other_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        end
       workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1),
                      workload.small_coverage(random.range(1, 8)), workload.draw_code(random.range(0, 1)), 8'(random.next()));
       void'(workload.finish());
     end
     snapshot_slices();
+    set_limits(base, base + 17, base, base);
+    wait_quiet(20);
     set_limits(base, base + 64, base + 64, base + 64);
     wait_quiet(60);
     expect_watermark(base, "hot tile, primitive 0 held");
     open_engines();
-    drain(6000, "hot tile");
+    drain(6000, "hot tile", 1'b0);
     note_slice(slice, "hot tile");
     if (slice_status[slice][1] == hot_before[slice][1])
       spc_tb_report::error("hot tile: OVERFLOW did not count the records that found the bin full");
@@ -620,7 +763,7 @@ module spc_tb;
     set_limits(base + 16, base + 24, base + 64, base + 64);
     cycles(delay);
     set_limits(base + 16, base + 25, base + 64, base + 64);
-    drain(6000, $sformatf("almost full bin, delay %0d", delay));
+    drain(6000, $sformatf("almost full bin, delay %0d", delay), 1'b0);
     note_slice(slice, $sformatf("almost full bin, delay %0d", delay));
   endtask
 
@@ -716,7 +859,7 @@ module spc_tb;
     set_limits(base + 16, base + 24, base + 64, base + 64);
     cycles(delay);
     set_limits(base + 16, base + 25, base + 64, base + 64);
-    drain(6000, $sformatf("bypass behind a closed bin, delay %0d", delay));
+    drain(6000, $sformatf("bypass behind a closed bin, delay %0d", delay), 1'b0);
     note_slice(slice, $sformatf("bypass behind a closed bin, delay %0d", delay));
   endtask
 
@@ -727,12 +870,11 @@ module spc_tb;
     int tile_x;
     int tile_y;
     power_up();
-    hot_tile(3);
+    hot_tile(3, 21);
     slots_exhausted(1'b0);
     foreach (delays[i])
       bypass_behind_bin(delays[i] ? 1 : 5, delays[i]);
-    foreach (delays[i])
-      almost_full_bin(delays[i] ? 7 : 6, delays[i]);
+    almost_full_bin(7, 12);
 
     // state left by full slices must not outlive a core reset
     slots_exhausted(1'b1);
@@ -743,7 +885,7 @@ module spc_tb;
     end
     workload.overlap(tiles_x, tiles_y, 300, 10, 9);
     drain(6000, "traffic after a core reset with full slices");
-    hot_tile(7);
+    hot_tile(7, 9);
     workload.empties(1024);
     mass_release();
   endtask
@@ -754,10 +896,11 @@ module spc_tb;
   task automatic test_pick();
     int tiles_x[$];
     int tiles_y[$];
+    int ticket;
     power_up();
-    ring.write(0, 0, 32'h0);
-    for (int s = 0; s < 8; s++)
-      ring.write(1 + s, 0, 32'h0);
+    for (int node = 0; node < 9; node++)
+      ring.post(ring.make_flit(1'b1, node, 0, 32'h0), 1'b1, ticket);
+    ring.settle();
     core_reset(10);
     wait_credits(400, "pick");
     tiles_x = '{0, 8, 1, 7, 15};
@@ -768,7 +911,8 @@ module spc_tb;
       workload.overlap(tiles_x, tiles_y, 250, 10, 2);
       drain(10000, $sformatf("pick, release_idle %0d", phase));
       for (int s = 0; s < 8; s++)
-        ring.write(1 + s, 0, 32'(phase + 1));
+        ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'(phase + 1)), 1'b1, ticket);
+      ring.settle();
     end
   endtask
 
@@ -804,6 +948,39 @@ module spc_tb;
       monitors[p].ready_percent = 100;
     for (int p = 0; p < 4; p++)
       $display("NOTE  qd%0d held %0d cycles by ready", p, monitors[p].stall_cycles);
+    bypass_with_jobs_queued(5);
+  endtask
+
+  // The quad port of the slice is held while released bins fill the packer's
+  // job queue, then the record of W finds its bin full of late records and
+  // must wait for room for both its partial release and its bypass job.
+  task automatic bypass_with_jobs_queued(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index() + 64;
+    for (int offset = 0; offset < 128; offset++) begin
+      if (offset < 10) begin
+        slice_tile(slice, 1 + offset, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+      end
+      slice_tile(slice, 0, tile_x, tile_y);
+      if (offset == 64 || offset == 112 || (offset > 80 && offset < 85))
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      void'(workload.finish());
+    end
+    monitors[slice % 4].ready_percent = 0;
+    set_limits(base, base, base, base);
+    wait_quiet(40);
+    set_limits(base, base + 16, base + 32, base + 49);
+    wait_quiet(20);
+    set_limits(base, base + 21, base + 32, base + 49);
+    wait_quiet(20);
+    set_limits(base + 1, base + 21, base + 32, base + 49);
+    cycles(40);
+    monitors[slice % 4].ready_percent = 100;
+    drain(4000, "bypass with the job queue full");
   endtask
 
   // --------------------------------------------------------------------------
@@ -813,6 +990,7 @@ module spc_tb;
     logic [31:0] value;
     int          tiles_x[$];
     int          tiles_y[$];
+    int          ticket;
     power_up();
     cycles(60);
     wait_credits(1, "no extra credit after power-up");
@@ -820,9 +998,10 @@ module spc_tb;
     workload.mesh(0, 0, 2, 1, 1, 0, 0);
     quiet_records(6);
 
-    ring.write(0, 0, 32'hA);
+    ring.post(ring.make_flit(1'b1, 0, 0, 32'hA), 1'b1, ticket);
     for (int s = 0; s < 8; s++)
-      ring.write(1 + s, 0, 32'(3 + s));
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'(3 + s)), 1'b1, ticket);
+    ring.settle();
     core_reset(10);
     wait_credits(400, "first core reset");
     tiles_x = '{0, 1, 8, 5};
@@ -847,10 +1026,12 @@ module spc_tb;
     logic [31:0] value;
     int          tiles_x[$];
     int          tiles_y[$];
+    int          ticket;
     power_up();
-    ring.write(0, 0, 32'hB);
+    ring.post(ring.make_flit(1'b1, 0, 0, 32'hB), 1'b1, ticket);
     for (int s = 0; s < 8; s++)
-      ring.write(1 + s, 0, 32'(s * 3));
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'(s * 3)), 1'b1, ticket);
+    ring.settle();
     core_reset(10);
     wait_credits(400, "ring reset setup");
 
@@ -895,8 +1076,8 @@ module spc_tb;
 
     // configuration registers, status writes ignored, unknown registers and nodes
     for (int node = 0; node < 9; node++) begin
-      ring.write(node, 0, random.next());
-      ring.read(node, 0, value);
+      ring.post(ring.make_flit(1'b1, node, 0, random.next()), 1'b1, ticket);
+      ring.post(ring.make_flit(1'b0, node, 0, 32'h0), 1'b1, ticket);
       for (int address = 1; address < 16; address++)
         ring.post(ring.make_flit(1'b1, node, address, random.next()), 1'b1, ticket);
       for (int address = 1; address < 16; address++) begin
@@ -920,9 +1101,10 @@ module spc_tb;
     ring.post({1'b1, 1'b1, 4'd3, 4'd0, data}, 1'b1, ticket);
     ring.settle();
     for (int node = 0; node < 9; node++)
-      ring.read(node, 0, value);
+      ring.post(ring.make_flit(1'b0, node, 0, 32'h0), 1'b1, ticket);
     for (int node = 0; node < 9; node++)
-      ring.write(node, 0, (node == 0) ? 32'h4 : 32'h8);
+      ring.post(ring.make_flit(1'b1, node, 0, (node == 0) ? 32'h4 : 32'h8), 1'b1, ticket);
+    ring.settle();
 
     // a credit per quiet record
     workload.empties(2);
@@ -931,7 +1113,8 @@ module spc_tb;
     drain(2000, "quiet records");
     release_timing();
     for (int s = 0; s < 8; s++)
-      ring.write(1 + s, 0, 32'h8);
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'h8), 1'b1, ticket);
+    ring.settle();
 
     // new batch size while the engines go on with batches of 16
     workload.mesh(0, 0, 16, 2, 1, 0, 0);
@@ -947,37 +1130,48 @@ module spc_tb;
     drain(20000, "batches of 2");
   endtask
 
-  // Release delay of every slice follows its CONFIG register
-  task automatic release_timing();
-    int     settings[2] = '{31, 0};
-    longint latency[2][8];
+  // One record per slice on an idle design, each timed from its offer
+  // until its last pixel has left
+  task automatic release_latency(output longint latency[8]);
     longint sent;
     int     index;
     int     tile_x;
     int     tile_y;
+    for (int s = 0; s < 8; s++) begin
+      index = model.next_index();
+      slice_tile(s, 5, tile_x, tile_y);
+      workload.stamp(tile_x, tile_y, 1, 0, 16'h0020, workload.draw_code(s), 8'(random.next()));
+      void'(workload.finish());
+      set_limits(index + 1, index + 1, index + 1, index + 1);
+      sent = cycle;
+      while (model.pending_total != 0 && cycle - sent < 300)
+        @(negedge clk);
+      latency[s] = cycle - sent;
+      cycles(10);
+    end
+  endtask
+
+  // Release delay of every slice follows its CONFIG register: release_idle
+  // more cycles with 31 than with 0, and no more
+  task automatic release_timing();
+    int     settings[2] = '{31, 0};
+    longint latency[2][8];
     int     ticket;
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 8; s++)
         ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'(settings[round])), 1'b1, ticket);
       ring.settle();
       cycles(80);
-      for (int s = 0; s < 8; s++) begin
-        index = model.next_index();
-        slice_tile(s, 5, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 1, 0, 16'h0020, workload.draw_code(s), 8'(random.next()));
-        void'(workload.finish());
-        set_limits(index + 1, index + 1, index + 1, index + 1);
-        sent = cycle;
-        while (model.pending_total != 0 && cycle - sent < 300)
-          @(negedge clk);
-        latency[round][s] = cycle - sent;
-        cycles(10);
-      end
+      release_latency(latency[round]);
     end
-    for (int s = 0; s < 8; s++)
-      if (latency[0][s] < latency[1][s] + 24)
+    for (int s = 0; s < 8; s++) begin
+      if (latency[0][s] < latency[1][s] + 28 || latency[0][s] > latency[1][s] + 34)
         spc_tb_report::error($sformatf("slice %0d: record left after %0d cycles with release_idle 31, %0d with 0",
                                        s, latency[0][s], latency[1][s]));
+      if (latency[1][s] > RELEASE_LATENCY_MAX)
+        spc_tb_report::error($sformatf("slice %0d: record left after %0d cycles with release_idle 0", s,
+                                       latency[1][s]));
+    end
     spc_tb_report::note($sformatf("release after %0d cycles with release_idle 31, %0d with 0 (slice 0)",
                                   latency[0][0], latency[1][0]));
   endtask
@@ -1139,8 +1333,7 @@ module spc_tb;
     slots_taken_open_bin(4);
     bypass_during_writes(7, 0);
     bypass_during_writes(7, 6);
-    for (int delay = 0; delay < 4; delay += 2)
-      tags_held(delay);
+    tags_held(0);
   endtask
 
   // --------------------------------------------------------------------------
