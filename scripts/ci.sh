@@ -43,8 +43,8 @@ rejects_bad_port() {
 }
 
 # Sources
-step "slice sign-off: lock, design, bench" signoff run signoff/spc_slice.toml --only lock,design,bench
-step "top sign-off: lock, design, bench"   signoff run signoff/spc_top.toml --only lock,design,bench
+step "slice sign-off: lock, design, bench, mutants" signoff run signoff/spc_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-slice
+step "top sign-off: lock, design, bench, mutants"   signoff run signoff/spc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top
 
 # Slice through global placement
 step "slice flow to placement"      make ci-flow
@@ -56,7 +56,7 @@ step "top synthesis"                make synth-top
 step "top early sign-off"           signoff run signoff/spc_top.toml --early $top_netlist
 
 # Floorplan and scan
-step "floorplan check"              "$python" scripts/check_floorplan.py $slice_def
+step "floorplan check"              "$python" scripts/check_floorplan.py $slice_def --start-def build/spc_slice/floorplan/spc_slice.def
 step "floorplan check on a bad DEF" rejects_bad_port
 
 echo "$passed passed, $failed failed"
