@@ -24,49 +24,49 @@ for a margin or a rule that was missing, and low for a corner case.
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | id  | failing case                   | severity | fix                            | covered by                    | status |
 +=====+================================+==========+================================+===============================+========+
-| R1  | a bin is picked while a record | high     | no release with a record in    | ``pick`` run, slice pipeline  | open   |
+| R1  | a bin is picked while a record | high     | no release with a record in    | ``pick`` run, slice pipeline  | closed |
 |     | for its tile is in tile match  |          | flight, and the pick closes    | model                         |        |
 |     | or bin write, and the record   |          | the bin through the tile-match |                               |        |
 |     | is lost or overtakes an older  |          | forwarding path                |                               |        |
 |     | one for the same pixel         |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R2  | packing into any quad with     | high     | one open quad per position,    | ``overlap`` run               | open   |
+| R2  | packing into any quad with     | high     | one open quad per position,    | ``overlap`` run               | closed |
 |     | room turns fragments 10 {a},   |          | filled in id order and sent    |                               |        |
 |     | 11 {a, b} and 12 {b} into two  |          | when the next fragment         |                               |        |
 |     | quads that no order makes      |          | overlaps it                    |                               |        |
 |     | correct                        |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R3  | a window of 64 ids holds the   | high     | window of 128 ids              | ``workload`` run,             | open   |
+| R3  | a window of 64 ids holds the   | high     | window of 128 ids              | ``workload`` run,             | closed |
 |     | input to 3.33 records per      |          |                                | ``WINDOW_HOLDS``              |        |
 |     | cycle with batches of 16       |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R4  | dispatch from the four buffer  | high     | oldest of all 24 entries per   | ``workload`` and ``batch1``   | open   |
+| R4  | dispatch from the four buffer  | high     | oldest of all 24 entries per   | ``workload`` and ``batch1``   | closed |
 |     | heads averages 3.27 grants per |          | slice, 32 tags per engine,     | runs                          |        |
 |     | cycle, and batches of 1 put    |          | small-batch limit stated       |                               |        |
 |     | neighbouring triangles on one  |          |                                |                               |        |
 |     | slice                          |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R5  | two writes and a ring reset    | high     | configuration loaded by        | ``ring_reset`` and            | open   |
+| R5  | two writes and a ring reset    | high     | configuration loaded by        | ``ring_reset`` and            | closed |
 |     | alone leave the core on the    |          | request and acknowledge after  | ``core_reset`` runs           |        |
 |     | old configuration while the    |          | every write and after either   |                               |        |
 |     | ring reads the default         |          | reset, links closed until the  |                               |        |
 |     |                                |          | first load                     |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R6  | a batch size changed in mid-   | high     | batch size and tile hash taken | ``batch_write`` run           | open   |
+| R6  | a batch size changed in mid-   | high     | batch size and tile hash taken | ``batch_write`` run           | closed |
 |     | stream makes the tracker skip  |          | only at the first load after a |                               |        |
 |     | an id that is still buffered,  |          | core reset                     |                               |        |
 |     | and a bin leaves early         |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R7  | a core reset alone returns     | high     | a core reset also resets the   | ``core_reset`` run            | open   |
+| R7  | a core reset alone returns     | high     | a core reset also resets the   | ``core_reset`` run            | closed |
 |     | extra credits and restarts the |          | links, the engines restart at  |                               |        |
 |     | tracker at id 0 while the      |          | id 0 and receive six credits   |                               |        |
 |     | engines go on near id 1,000    |          | after the first load           |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R8  | a closed clock gate keeps an   | medium   | every gate held open during    | ``core_reset`` run, four-     | open   |
+| R8  | a closed clock gate keeps an   | medium   | every gate held open during    | ``core_reset`` run, four-     | closed |
 |     | idle bin's tag through a core  |          | its domain's reset             | state reset simulation        |        |
 |     | reset                          |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R9  | square slices of 107 um in a   | high     | descriptor banks at the north  | first top floorplan and its   | open   |
+| R9  | square slices of 107 um in a   | high     | descriptor banks at the north  | first top floorplan and its   | closed |
 |     | 2:1 top leave 17 um for three  |          | edge, 84 um bank columns,      | congestion map                |        |
 |     | strips, and the spine alone    |          | slice of 113 x 104 um, spine   |                               |        |
 |     | needs 20 um                    |          | of 25 um                       |                               |        |
@@ -80,62 +80,62 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | the input delay by about 8 ps  |          | cycle                          |                               |        |
 |     | (estimate)                     |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R12 | fixed regions of 8 slots per   | high     | 256 pooled record slots, bins  | ``workload`` run, slice       | open   |
+| R12 | fixed regions of 8 slots per   | high     | 256 pooled record slots, bins  | ``workload`` run, slice       | closed |
 |     | bin fill on one mesh visit,    |          | bound only the open tiles      | pipeline model                |        |
 |     | giving 2.47 quads per cycle at |          |                                |                               |        |
 |     | 32 bins and 1.12 at 48         |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R13 | two back-to-back records for a | high     | slice-input entry freed only   | ``hot`` run, slice pipeline   | open   |
+| R13 | two back-to-back records for a | high     | slice-input entry freed only   | ``hot`` run, slice pipeline   | closed |
 |     | bin one record short of full,  |          | once its record is written,    | model                         |        |
 |     | and the second has already     |          | failed records replayed, 12    |                               |        |
 |     | left the slice input when it   |          | entries plus the reserved one  |                               |        |
 |     | fails                          |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R14 | a bin freed at its pick is     | high     | slots freed once read, a bin   | ``hot`` run, slice pipeline   | open   |
+| R14 | a bin freed at its pick is     | high     | slots freed once read, a bin   | ``hot`` run, slice pipeline   | closed |
 |     | reallocated to another tile    |          | once its last record is read   | model                         |        |
 |     | while the packer still reads   |          |                                |                               |        |
 |     | it                             |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R15 | a quad with pixels of three    | high     | each covered pixel carries its | every quad checked against    | open   |
+| R15 | a quad with pixels of three    | high     | each covered pixel carries its | every quad checked against    | closed |
 |     | primitives needs about 268     |          | primitive id and attribute     | the reference model           |        |
 |     | bits to carry their payloads   |          | handle, and the draw state     |                               |        |
 |     |                                |          | decides which fragments share  |                               |        |
 |     |                                |          | a quad                         |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R16 | a packer that reads a bin and  | medium   | writes win the bank port, and  | ``workload`` run              | open   |
+| R16 | a packer that reads a bin and  | medium   | writes win the bank port, and  | ``workload`` run              | closed |
 |     | only then sends it gives 3.37  |          | the packer reads the next bin  |                               |        |
 |     | quads per cycle, and bank      |          | while it sends the last        |                               |        |
 |     | writes and reads had no rule   |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R17 | a figure in quad words per     | medium   | ``quads_per_cycle`` counts     | ``workload`` run              | open   |
+| R17 | a figure in quad words per     | medium   | ``quads_per_cycle`` counts     | ``workload`` run              | closed |
 |     | cycle passes a design that     |          | covered pixels divided by      |                               |        |
 |     | does not pack                  |          | four, quad words printed       |                               |        |
 |     |                                |          | beside it                      |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R18 | an engine whose primitive      | low      | an engine contributes its      | ``large`` run, protocol model | open   |
+| R18 | an engine whose primitive      | low      | an engine contributes its      | ``large`` run, protocol model | closed |
 |     | spans two tiles looks idle     |          | current primitive until its    |                               |        |
 |     | after the first record, and W  |          | last record is accepted        |                               |        |
 |     | passes a primitive that is     |          |                                |                               |        |
 |     | still arriving                 |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R19 | empty records pile onto one    | low      | empty records accepted at      | ``overlap`` and ``workload``  | open   |
+| R19 | empty records pile onto one    | low      | empty records accepted at      | ``overlap`` and ``workload``  | closed |
 |     | slice, and two quad-link       |          | dispatch, 8 credits per quad   | runs                          |        |
 |     | credits over a five-cycle loop |          | link                           |                               |        |
 |     | cap the block at 3.2 quads per |          |                                |                               |        |
 |     | cycle                          |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| S1  | 256 records of primitives 16   | high     | for the record of primitive W  | ``hot`` run, slice pipeline   | open   |
+| S1  | 256 records of primitives 16   | high     | for the record of primitive W  | ``hot`` run, slice pipeline   | closed |
 |     | to 23 on eight tiles of one    |          | a missing slot counts as a     | model                         |        |
 |     | slice take every record slot,  |          | full bin, so its tile's bin is |                               |        |
 |     | and primitive 0 for a ninth    |          | partially released and the     |                               |        |
 |     | tile waits forever             |          | record bypasses                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| S2  | a bypassed record overtakes    | high     | a bypass waits until every     | ``hot`` run, slice pipeline   | open   |
+| S2  | a bypassed record overtakes    | high     | a bypass waits until every     | ``hot`` run, slice pipeline   | closed |
 |     | older records of its tile in a |          | closed bin of its tile has     | model                         |        |
 |     | closed bin that is still being |          | been read and its quads queued |                               |        |
 |     | read                           |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| S3  | younger records hold all 32    | high     | one tag of each engine kept    | tags run, protocol model      | open   |
+| S3  | younger records hold all 32    | high     | one tag of each engine kept    | tags run, protocol model      | closed |
 |     | tags of an engine, and its     |          | for the record of primitive W  |                               |        |
 |     | oldest record never dispatches |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
@@ -145,3 +145,29 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | tiles do not align with        |          |                                |                               |        |
 |     | batches of 16                  |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+
+3. Closing runs
+===============
+
+A finding is closed when its covering test or run passes on the design.
+The runs that closed the findings are listed below, with the commit they
+were made from.
+
+========================  ===================================================================
+findings                  closing run
+========================  ===================================================================
+R1 to R8, R12 to R19      the bench's twelve runs, all passing at commit b4252de, and the two
+                          protocol models (``make model``)
+S1, S2                    ``hot`` run with the second-review cases c1 and c2, and the
+                          protocol model's runs without those rules, which fail as expected
+S3                        ``tags`` run, which hung at W = 400 before the fix of commit 178a022
+                          and passes since
+R9                        the top's global route (run 004): no overflow, spine 40.5 um
+========================  ===================================================================
+
+R10 and R11 stay open until the top has been signed off. The slice's own
+drop is 0.39% against its share of 0.7% (run 002). S4 stays open: the
+unaligned mesh runs at 0.834 quads per cycle against 3.533 for the aligned
+workload, below the target of 3.4, and four late records per bin are kept
+until the packer's late list is redesigned.
+

@@ -1,5 +1,5 @@
 =====================================
-Run 006: own checks and flat timing
+Run 007: own checks and flat timing
 =====================================
 
 1. Run

@@ -1,0 +1,28 @@
+=================
+Sevan-SPC run log
+=================
+
+1. Runs
+=======
+
+Every run that decided something is listed below, with the commit it was
+made from. WNS is setup slack at SS and hold is the worst hold slack that
+the run judged; a dash means that the run did not judge the figure. Area is
+the standard-cell area with scan flops, or the design area that the flow
+reports where marked (d).
+
+=====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
+run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC    area (um2)    record
+=====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
+008    7f9dd95  slice  synthesis, 24 bins   -21 est.  -         -           -         -      8,360         008-synthesis-bins.rst
+009    8035f73  slice  placement            +97.4     0         -           -         -      9,434 (d)     009-first-placement.rst
+009    8035f73  top    placement            +47.8     0         -           -         -      132,690 (d)   009-first-placement.rst
+001    554eac3  slice  routed, GDS          +68.1     0         +11.4 SS    0         0      9,737 (d)     001-slice-route.rst
+002    554eac3  slice  sign-off             +73.6     0         -51.7       0         0      6,140         002-slice-signoff.rst
+004    554eac3  top    routed, sign-off     +9.7      0         -58.4       0         0      133,670 (d)   004-top-route.rst
+003    5588e34  both   scan and reset sims  -         -         -           -         -      -             003-scan-and-reset-sim.rst
+007    eefabcf  both   flat timing          +16.2     0         -40.6 FF    -         -      -             007-own-checks.rst
+=====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
+
+Runs 001, 002 and 004 were made from the working tree just before the
+commit named, which holds the scripts they ran.
