@@ -5,7 +5,7 @@
 include  = "signoff/spc_top.limits.toml"
 name     = "spc_top-$variant"
 design   = "design.json"
-patience = 3
+patience = 6
 
 [vars]
 variant = "base"
@@ -34,9 +34,9 @@ sdc  = ["constraints/spc_top.shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "spc_slice"
-lef  = "build/spc_slice/views/spc_slice.lef"
+lef  = "build/spc_slice/views_routed/spc_slice.lef"
 gds  = "build/spc_slice/final/spc_slice.gds"
-lib  = { slow = "build/spc_slice/views/spc_slice_SS.lib", typical = "build/spc_slice/views/spc_slice_TT.lib", fast = "build/spc_slice/views/spc_slice_FF.lib" }
+lib  = { slow = "build/spc_slice/views_routed/spc_slice_SS.lib", typical = "build/spc_slice/views_routed/spc_slice_TT.lib", fast = "build/spc_slice/views_routed/spc_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

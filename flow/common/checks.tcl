@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------------------
 # Each object query is wrapped while the SDC is read, and every pattern is
 # looked up alone, so a list with one stale name is caught too.
-proc read_sdc_checked {file} {
+proc read_sdc_checked {file {mode ""}} {
   set ::sdc_unmatched {}
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {
@@ -42,7 +42,11 @@ proc read_sdc_checked {file} {
     }]
   }
 
-  set failed [catch {read_sdc $file} message]
+  if {$mode eq ""} {
+    set failed [catch {read_sdc $file} message]
+  } else {
+    set failed [catch {read_sdc -mode $mode $file} message]
+  }
 
   foreach query $queries {
     rename ::$query {}
@@ -166,4 +170,23 @@ proc check_supplies {nets} {
     check_power_grid -net $net
   }
   puts "check_supplies: every supply pin connected, grid of $nets whole"
+}
+
+# -----------------------------------------------------------------------------
+# Names shared by a net and an instance
+# -----------------------------------------------------------------------------
+# Verilog keeps nets and instances in one name space, so readers downstream
+# refuse a netlist in which the two share a name.
+proc check_net_names {} {
+  set block  [ord::get_db_block]
+  set shared {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend shared [$net getName]
+    }
+  }
+  if {[llength $shared] > 0} {
+    error "[llength $shared] nets share the name of an instance: [lrange $shared 0 9]"
+  }
+  puts "check_net_names: no net shares the name of an instance"
 }

@@ -65,25 +65,6 @@ proc route_marker_count {drc_report summary} {
 }
 
 # -----------------------------------------------------------------------------
-# Names shared by a net and an instance
-# -----------------------------------------------------------------------------
-# Verilog keeps nets and instances in one name space, so a netlist in which a
-# buffer and its output net share a name (as the scan enable tree makes them)
-# is refused by readers downstream. Such nets get a suffix.
-proc unique_net_names {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr count
-    }
-  }
-  puts "unique_net_names: $count nets renamed"
-}
-
-# -----------------------------------------------------------------------------
 # Save a routed stage
 # -----------------------------------------------------------------------------
 # The database and DEF are written before extraction, which drops the

@@ -29,19 +29,24 @@ proc kit_read_lefs {macros block_lefs} {
 # -----------------------------------------------------------------------------
 # Cell libraries go first because the first library read sets the units (ps,
 # fF). The SRAM views are typical only, so one file serves every corner.
-proc kit_read_libs {corner macros block_libs} {
+proc kit_lib_files {corner macros block_libs} {
   global lib_dir
+  set files {}
   foreach vt {LVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    lappend files $lib_dir/$macro.lib
   }
-  foreach lib $block_libs {
-    read_liberty $lib
+  return [concat $files $block_libs]
+}
+
+proc kit_read_libs {corner macros block_libs} {
+  foreach file [kit_lib_files $corner $macros $block_libs] {
+    read_liberty $file
   }
 }
 

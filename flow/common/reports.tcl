@@ -108,6 +108,17 @@ proc report_vt_mix {file} {
 }
 
 # -----------------------------------------------------------------------------
+# Hold by scene
+# -----------------------------------------------------------------------------
+proc report_hold_scenes {file scenes} {
+  set out [open $file w]
+  foreach scene $scenes {
+    puts $out [format "%-10s %9.1f ps" $scene [sta::worst_slack -min -scene $scene]]
+  }
+  close $out
+}
+
+# -----------------------------------------------------------------------------
 # Stage report
 # -----------------------------------------------------------------------------
 proc report_stage {dir} {

@@ -208,7 +208,9 @@ proc scan_stitch {clock heads tails first_stage_pattern max_length report} {
 # -----------------------------------------------------------------------------
 # The enable reaches every flop and clock gate. Loads are grouped by location,
 # fanout at a time, each group gets a buffer at its centre, and the buffers are
-# grouped again until one level fits under the port.
+# grouped again until one level fits under the port. Each buffer's output net
+# takes the suffix _out, because a netlist in which a net and an instance share
+# a name is refused downstream.
 proc scan_enable_tree {port master fanout} {
   set db     [ord::get_db]
   set block  [ord::get_db_block]
@@ -263,7 +265,7 @@ proc scan_enable_tree {port master fanout} {
       set members [lrange $ordered $first [expr {$first + $fanout - 1}]]
       set name    "scan_enable_l${level}_[incr group]"
       set inst    [odb::dbInst_create $block $buffer $name]
-      set output  [odb::dbNet_create $block $name]
+      set output  [odb::dbNet_create $block ${name}_out]
       [$inst findITerm Y] connect $output
       set x 0
       set y 0

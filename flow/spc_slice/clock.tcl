@@ -29,6 +29,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold  -hold_margin  $repair_hold_margin
+
+# -----------------------------------------------------------------------------
+# Hold at the fast corner and in scan shift
+# -----------------------------------------------------------------------------
+stage_scenes {SS FF}
+estimate_parasitics -placement
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $repair_hold_margin_scenes -hold_missed_only
+set_dont_use $hold_delay_cells
+
 detailed_placement
 check_placement -verbose
 
@@ -38,4 +48,6 @@ check_supplies {VDD VSS}
 estimate_parasitics -placement
 report_clock_skew > $stage_dir/skew.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $stage_dir/hold.rpt
+report_hold_scenes $stage_dir/hold_scenes.rpt $hold_scenes
+check_port_buffers
 stage_save

@@ -2,12 +2,13 @@
 # setup.tcl : spc_slice design settings
 # =============================================================================
 
-set design     spc_slice
-set netlist    $::env(NETLIST)
-set sdc_file   $::env(SDC)
-set kit_macros {fakeram_256x64 fakeram7_128x64}
-set block_lefs {}
-set block_libs {SS {} FF {} TT {}}
+set design         spc_slice
+set netlist        $::env(NETLIST)
+set sdc_file       $::env(SDC)
+set shift_sdc_file $::env(SHIFT_SDC)
+set kit_macros     {fakeram_256x64 fakeram7_128x64}
+set block_lefs     {}
+set block_libs     {SS {} FF {} TT {}}
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -41,7 +42,13 @@ set repair_setup_margin 30
 # -----------------------------------------------------------------------------
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the
 # repair keeps 10 ps in hand.
-set repair_hold_margin 10
+set repair_hold_margin        10
+
+# At the fast corner and in scan shift a 10 ps margin more than doubled the
+# hold buffers, so those scenes keep 4 ps. The HB delay cells, which the
+# platform bars with the other *xp* cells, are allowed for hold alone.
+set repair_hold_margin_scenes 4
+set hold_delay_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -55,3 +62,8 @@ set scan_ring_heads  {scan_in[6]}
 set scan_ring_tails  {scan_out[6]}
 set scan_max_length  2000
 set sync_first_stage {*stage1_reg*}
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+set port_buffer_cell BUFx4_ASAP7_75t_L

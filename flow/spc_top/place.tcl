@@ -30,8 +30,14 @@ global_placement -timing_driven -incremental -density $place_density
 check_endpoints $stage_dir/unconstrained.rpt
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+place_port_buffers $port_buffer_cell
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
+stage_scenes SS
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
@@ -41,6 +47,8 @@ check_placement -verbose
 
 check_macros
 check_supplies {VDD VSS}
+check_port_buffers
+check_net_names
 
 estimate_parasitics -placement
 stage_save

@@ -40,6 +40,6 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
-unique_net_names
+check_net_names
 
 route_save $physical_cells

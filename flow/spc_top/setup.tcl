@@ -2,11 +2,12 @@
 # setup.tcl : spc_top design settings
 # =============================================================================
 
-set design     spc_top
-set netlist    $::env(NETLIST)
-set sdc_file   $::env(SDC)
-set kit_macros {fakeram_256x64 fakeram7_128x64}
-set block_lefs [list build/spc_slice/views/spc_slice.lef]
+set design         spc_top
+set netlist        $::env(NETLIST)
+set sdc_file       $::env(SDC)
+set shift_sdc_file $::env(SHIFT_SDC)
+set kit_macros     {fakeram_256x64 fakeram7_128x64}
+set block_lefs     [list build/spc_slice/views/spc_slice.lef]
 
 # Placement times the slices by the views of the placed slice. The clock tree
 # and later stages use those written behind the slice's own tree.
@@ -50,7 +51,13 @@ set repair_setup_margin 30
 # -----------------------------------------------------------------------------
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the
 # repair keeps 10 ps in hand.
-set repair_hold_margin 10
+set repair_hold_margin        10
+
+# At the fast corner and in scan shift a 10 ps margin more than doubled the
+# hold buffers, so those scenes keep 4 ps. The HB delay cells, which the
+# platform bars with the other *xp* cells, are allowed for hold alone.
+set repair_hold_margin_scenes 4
+set hold_delay_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -64,3 +71,8 @@ set scan_ring_heads  {u_slice7/scan_out[6]}
 set scan_ring_tails  {scan_out[56]}
 set scan_max_length  2000
 set sync_first_stage {*stage1_reg*}
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+set port_buffer_cell BUFx4_ASAP7_75t_L
