@@ -12,6 +12,7 @@ slice_netlist=build/spc_slice/place/spc_slice.v
 top_netlist=build/spc_top/synth/synth.v
 passed=0
 failed=0
+listed=0
 
 # Each step stops the run at its first failure.
 step() {
@@ -49,6 +50,7 @@ listed_step() {
     echo "$passed passed, $failed failed"
     exit 1
   fi
+  listed=$((listed + 1))
   echo "---- $name: failed as listed in signoff/pending"
 }
 
@@ -81,4 +83,5 @@ step "top early sign-off"           signoff run signoff/spc_top.toml --early $to
 step "floorplan check"              "$python" scripts/check_floorplan.py $slice_def --start-def build/spc_slice/floorplan/spc_slice.def
 step "floorplan check on a bad DEF" rejects_bad_port
 
+echo "$listed listed misses run (signoff/pending)"
 echo "$passed passed, $failed failed"
