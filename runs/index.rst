@@ -22,7 +22,11 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 004    554eac3  top    routed, sign-off     +9.7      0         -58.4       0         0      133,670 (d)   004-top-route.rst
 003    5588e34  both   scan and reset sims  -         -         -           -         -      -             003-scan-and-reset-sim.rst
 007    eefabcf  both   flat timing          +16.2     0         -40.6 FF    -         -      -             007-own-checks.rst
+005    6eb7840  slice  routed, sign-off     +68.1     0         +1.3        0         0      6,234         005-hold-and-port-buffers.rst
+006    6eb7840  top    routed, sign-off     -5.8      -9.2      -1.3        0         0      76,099 cells  006-top-signoff.rst
+010    d20d145  slice  sign-off, PASS       +67.7     0         +1.3        0         0      6,234         010-slice-signoff-pass.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
-Runs 001, 002 and 004 were made from the working tree just before the
-commit named, which holds the scripts they ran.
+Runs 001, 002, 004, 005 and 006 were made from the working tree just
+before the commit named, which holds the scripts they ran. Run 007 read
+the layouts of runs 002 and 004, before the hold repair of run 005.
