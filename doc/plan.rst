@@ -680,9 +680,48 @@ bypass, at the smallest size at which requests collide. The other follows
 the slice pipeline cycle by cycle, with the slice input, tile match, bin
 table, release pick, record slots, partial release and bypass. Both check
 per-pixel order, conservation of credits, tags, records and slots, and
-freedom from deadlock. Their results, the decisions their writing required
-and the bench test that covers each counterexample are recorded in the
-documentation of the protocol models.
+freedom from deadlock. Their sizes, run times and what each leaves out are
+recorded in the documentation of the protocol models.
+
+The models found these counterexamples, each of which is now a bench case.
+
+======================================  ==========================================  ==========================
+case                                    rule that removes it                        bench case
+======================================  ==========================================  ==========================
+record 0 finds no slot while the only   a missing slot counts as a full bin for     ``hot`` (second review c1)
+slot holds record 1, and no bin can     the record of W
+be released                             
+record 1 of W bypasses right after a    a bypass waits until every closed bin of    ``hot`` (second review c2)
+partial release of its tile and         its tile has been read
+leaves before record 0                  
+a record merges into a bin in the       the pick closes the bin in tile match       ``pick``
+cycle of its pick and is lost           
+a bin freed at its pick is taken by a   slots and bins are freed after their last   ``hot``
+new tile while the packer reads it      read                                        
+======================================  ==========================================  ==========================
+
+Writing the models settled these rules, which the sections above state:
+
+* an engine moves on to its next owned id when its last-flagged record has
+  arrived in its buffer, and its pending records hold the watermark until
+  they are accepted,
+* dispatch picks for each slice the oldest record that passes the window,
+  tag and credit checks,
+* the record of W takes a normal slice-input entry if one is free and the
+  reserved entry otherwise,
+* a full bin takes no record, and a bin whose youngest id equals W is
+  releasable,
+* records sent out by a partial release leave the bin at once, and their
+  slots are freed when they are read,
+* slot and bin availability are decided in tile match, so a record that
+  passes tile match is always written, and replay starts only there.
+
+The RTL accepts the record of W when its bypass is decided, one cycle
+before it is sent. Its order behind the partial release then rests on the
+packer's job queue, which takes the partial release ahead of the bypass,
+and on the bin table, which starts no pick while a bypass waits. The slice
+pipeline model shows that acceptance at that point breaks per-pixel order
+without those two mechanisms, which the model does not contain.
 
 13. Final RTL drop
 ==================
