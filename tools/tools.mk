@@ -8,6 +8,7 @@
 
 PNR           ?= laypnr
 OPENROAD_GUI  ?= openroad
+EXTRACTOR     ?= openroad
 SYNTHESIS     ?= gatesyn
 SIMULATOR     ?= poppy
 EQUIVALENCE   ?= eqcheck
