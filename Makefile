@@ -16,7 +16,7 @@ FORCE_STAMP  := .force
 SLICE_NETLIST := $(SLICE_SYNTH_DIR)/synth.v
 TOP_NETLIST   := $(TOP_SYNTH_DIR)/synth.v
 ROUTE_COMMON  := flow/common/finish.tcl
-FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
+FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl flow/common/extract.tcl $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 CORNERS       := SS TT FF
 
 # -----------------------------------------------------------------------------
@@ -36,7 +36,7 @@ build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha
 	@start=$$$$(date +%s); \
 	env NETLIST=$$(NETLIST_$(1)) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
 	  STAGE_DIR=$$(@D) INPUT_DB=$(4) \
-	  SLICE_TIMING=$$(SLICE_TIMING_$(2)) \
+	  SLICE_TIMING=$$(SLICE_TIMING_$(2)) EXTRACTOR=$$(EXTRACTOR) \
 	  $$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1)/$(2).tcl > $$(@D)/log 2>&1 \
 	  || { tail -20 $$(@D)/log; rm -f $$@; exit 1; }; \
 	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/time.txt
@@ -117,7 +117,8 @@ $(eval $(call layout_stage,spc_top,place,$(TOP_FLOW) flow/spc_top/place.tcl,buil
 $(eval $(call layout_stage,spc_top,clock,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/clock.tcl,build/spc_top/place/spc_top.odb))
 $(eval $(call layout_stage,spc_top,eco,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/eco.tcl,build/spc_top/clock/spc_top.odb))
 $(eval $(call layout_stage,spc_top,route,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/route.tcl,build/spc_top/eco/spc_top.odb))
-$(eval $(call layout_stage,spc_top,final,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,build/spc_top/route/spc_top.odb))
+$(eval $(call layout_stage,spc_top,route_eco,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/common/extract.tcl flow/spc_top/route_eco.tcl,build/spc_top/route/spc_top.odb))
+$(eval $(call layout_stage,spc_top,final,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,build/spc_top/route_eco/spc_top.odb))
 
 SLICE_TIMING_floorplan := $(VIEW_DIR)
 SLICE_TIMING_pdn       := $(VIEW_DIR)
@@ -125,6 +126,7 @@ SLICE_TIMING_place     := $(VIEW_DIR)
 SLICE_TIMING_clock     := $(CLOCK_VIEW_DIR)
 SLICE_TIMING_eco       := $(CLOCK_VIEW_DIR)
 SLICE_TIMING_route     := $(ROUTED_VIEW_DIR)
+SLICE_TIMING_route_eco := $(ROUTED_VIEW_DIR)
 SLICE_TIMING_final     := $(ROUTED_VIEW_DIR)
 
 # -----------------------------------------------------------------------------
@@ -182,7 +184,7 @@ build/spc_top/place/spc_top.png: build/spc_top/place/spc_top.odb flow/common/pic
 # -----------------------------------------------------------------------------
 .PHONY: slice-floorplan slice-pdn slice-place slice-views slice-clock slice-eco \
         slice-route slice-final slice-routed-views \
-        top-floorplan top-pdn top-place top-clock top-eco top-route top-final layout ci-flow
+        top-floorplan top-pdn top-place top-clock top-eco top-route top-route-eco top-final layout ci-flow
 
 slice-floorplan: build/spc_slice/floorplan/spc_slice.odb
 slice-pdn:       build/spc_slice/pdn/spc_slice.odb
@@ -199,6 +201,7 @@ top-place:       build/spc_top/place/spc_top.odb build/spc_top/place/spc_top.png
 top-clock:       build/spc_top/clock/spc_top.odb
 top-eco:         build/spc_top/eco/spc_top.odb
 top-route:       build/spc_top/route/spc_top.odb
+top-route-eco:   build/spc_top/route_eco/spc_top.odb
 top-final:       build/spc_top/final/spc_top.odb build/spc_top/final/spc_top.gds
 
 layout: slice-place slice-views top-place

@@ -67,8 +67,8 @@ rejects_bad_port() {
 }
 
 # Sources
-step "slice sign-off: lock, design, bench, mutants" signoff run signoff/spc_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-slice
-step "top sign-off: lock, design, bench, mutants"   signoff run signoff/spc_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top
+step "slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice
+step "top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
 
 # Slice through global placement
 step "slice flow to placement"      make ci-flow
