@@ -116,10 +116,12 @@ EQUIV_COMMON = $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(TOOL_THREAD
 
 .PHONY: equiv-slice equiv-top
 
-equiv-slice: $(SLICE_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
+# The slice RTL reads x past its last bin, which lets any value of the
+# netlist pass there. tools/equiv/spc_slice_x.txt lists those sources.
+equiv-slice: $(SLICE_SYNTH_DIR)/synth.v $(EQUIV_LIBS) tools/equiv/spc_slice_x.txt
 	@echo "equivalence: spc_slice $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v)"
 	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_slice --synth $(SLICE_SYNTH_DIR) --work build/spc_slice/equiv \
-	    --netlist $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v) $(EQUIV_COMMON)
+	    --netlist $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v) --x-sources tools/equiv/spc_slice_x.txt $(EQUIV_COMMON)
 
 equiv-top: $(TOP_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
 	@echo "equivalence: spc_top $(or $(NETLIST),$(TOP_SYNTH_DIR)/synth.v)"

@@ -18,6 +18,7 @@ clocks=()
 blackboxes=()
 drop_ports=()
 constants=()
+x_sources=""
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -32,6 +33,7 @@ while [ $# -gt 0 ]; do
     --blackbox)    blackboxes+=("$2"); shift 2 ;;
     --drop-port)   drop_ports+=("$2"); shift 2 ;;
     --constant)    constants+=("$2"); shift 2 ;;
+    --x-sources)   x_sources=$(realpath "$2"); shift 2 ;;
     *) echo "run.sh: unknown argument $1" >&2; exit 5 ;;
   esac
 done
@@ -42,7 +44,7 @@ for name in top netlist synth_dir work; do
     exit 5
   fi
 done
-for file in "$netlist" "$synth_dir/rtl.f" "$synth_dir/stages/hints.lec"; do
+for file in "$netlist" "$synth_dir/rtl.f" "$synth_dir/stages/hints.lec" ${x_sources:+"$x_sources"}; do
   if [ ! -f "$file" ]; then
     echo "run.sh: $file is missing" >&2
     exit 5
@@ -92,6 +94,27 @@ fi
 cp -r "$synth_dir/stages" in/stages
 
 # ------------------------------------------------------------------------------
+# Unknown values of the RTL
+# ------------------------------------------------------------------------------
+
+# Where the RTL reads x, dont_care lets any value of the netlist pass. It is
+# given only when every x, z, undriven net and case pragma that the reference
+# names is in the list, so a new source stops the check until it is
+# looked at.
+golden_x=free
+if [ -n "$x_sources" ]; then
+  grep -E '^(x|z|undriven|full_case|parallel_case) ' in/ref.findings | sort -u > x_found.txt || true
+  grep -v -E '^(#|[[:space:]]*$)' "$x_sources" | sort -u > x_listed.txt || true
+  unlisted=$(comm -23 x_found.txt x_listed.txt)
+  if [ -n "$unlisted" ]; then
+    echo "run.sh: unknown values of the RTL missing from $x_sources:" >&2
+    echo "$unlisted" >&2
+    exit 4
+  fi
+  golden_x=dont_care
+fi
+
+# ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
 
@@ -108,7 +131,7 @@ join() {
   echo "verilog_design2_top: $top"
   echo "liberty_files: [$(join "${libs[@]}")]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(join "${clocks[@]}")]"
   if [ ${#clocks[@]} -gt 1 ]; then
@@ -133,7 +156,7 @@ join() {
 status=0
 "$equivalence" --config job.yaml > eqcheck.out 2>&1 || status=$?
 verdict=$(grep -o 'Verdict: .*' eqcheck.out | tail -1)
-printf '%-10s %s\n' netlist "$netlist" exit "$status" seconds "$SECONDS" > result.txt
+printf '%-10s %s\n' netlist "$netlist" golden_x "$golden_x" exit "$status" seconds "$SECONDS" > result.txt
 printf '%s\n' "${verdict:-Verdict: none (eqcheck printed no verdict)}" >> result.txt
 cat result.txt
 exit "$status"
