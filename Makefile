@@ -249,6 +249,10 @@ signoff:
 build/spc_top/final/spc_top.png: build/spc_top/final/spc_top.odb flow/common/picture.tcl
 	PICTURE_MACROS="fakeram_256x64 fakeram7_128x64" PICTURE_LEFS="$(VIEW_DIR)/spc_slice.lef" $(PICTURE_RUN)
 
-doc-pictures: build/spc_top/final/spc_top.png
+build/spc_slice/final/spc_slice.png: build/spc_slice/final/spc_slice.odb flow/common/picture.tcl
+	PICTURE_MACROS="fakeram_256x64 fakeram7_128x64" PICTURE_LEFS="" $(PICTURE_RUN)
+
+doc-pictures: build/spc_top/final/spc_top.png build/spc_slice/final/spc_slice.png
 	@mkdir -p doc/images
-	convert $< -resize 800x doc/images/spc_top.png
+	convert build/spc_top/final/spc_top.png -resize 800x doc/images/spc_top.png
+	convert build/spc_slice/final/spc_slice.png -resize 640x doc/images/spc_slice.png

@@ -71,11 +71,11 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | strips, and the spine alone    |          | slice of 113 x 104 um, spine   |                               |        |
 |     | needs 20 um                    |          | of 25 um                       |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R10 | with bumps 50 um apart the top | medium   | shares of 0.7% (slice) and     | IR check at both levels       | open   |
+| R10 | with bumps 50 um apart the top | medium   | shares of 0.7% (slice) and     | IR check at both levels       | closed |
 |     | exceeds a 2.0% share of the IR |          | 2.3% (top), bumps at 35 um or  |                               |        |
 |     | drop at an estimated 2.5 W/mm2 |          | less                           |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R11 | the tile hash in the arrival   | medium   | input register with no logic   | placed timing of the ``ge``   | open   |
+| R11 | the tile hash in the arrival   | medium   | input register with no logic   | placed timing of the ``ge``   | closed |
 |     | cycle fits the 292 ps left by  |          | ahead of it, hash in the next  | ports at the slow corner      |        |
 |     | the input delay by about 8 ps  |          | cycle                          |                               |        |
 |     | (estimate)                     |          |                                |                               |        |
@@ -163,11 +163,13 @@ S1, S2                    ``hot`` run with the second-review cases c1 and c2, an
 S3                        ``tags`` run, which hung at W = 400 before the fix of commit 178a022
                           and passes since
 R9                        the top's global route (run 004): no overflow, spine 40.5 um
+R10                       sign-off's IR check at both levels: 0.39% in the slice against 0.7%
+                          (run 010) and 1.33% at the top against 2.3% (run 011)
+R11                       the top's signed-off timing at SS (run 011): the ``ge`` link inputs
+                          meet setup, the worst by 8.1 ps at ``ge1_record[65]``
 ========================  ===================================================================
 
-R10 and R11 stay open until the top has been signed off. The slice's own
-drop is 0.39% against its share of 0.7% (run 002). S4 stays open: the
-unaligned mesh runs at 0.834 quads per cycle against 3.533 for the aligned
-workload, below the target of 3.4, and four late records per bin are kept
-until the packer's late list is redesigned.
+S4 stays open: the unaligned mesh runs at 0.834 quads per cycle against
+3.533 for the aligned workload, below the target of 3.4, and four late
+records per bin are kept until the packer's late list is redesigned.
 

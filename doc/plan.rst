@@ -735,3 +735,33 @@ RTL change as a patch and its own sign-off configuration. That
 configuration has the same limits and a frozen table that keeps the pins
 and the outline. The drop's register and rules will be specified in the
 next revision of this document once they are approved.
+
+14. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit 178a022. Every later change to
+``rtl/`` needs a reason from a report, a review or a failing test, given in
+its commit and in the run log. The final RTL drop of section 13 comes as a
+patch on top of the frozen RTL.
+
+The frozen RTL gives the sizes below, from which the outlines are fixed for
+both revisions. The slice figures come from run 010 and the top's from
+run 011.
+
+=======================================  ====================================================
+figure                                   value
+=======================================  ====================================================
+slice cells after synthesis              27,369, of which 10,041 flops and 526 clock gates
+slice area after synthesis               4,829 um2 of standard cells and 3,531 um2 of SRAMs
+slice standard-cell area with scan       5,652.5 um2
+slice core                               127.764 x 116.100 um (14,833 um2)
+slice die                                129.924 x 118.260 um (1.10:1)
+slice utilization at the floorplan       50.0% (cells over core less SRAMs)
+slice utilization as routed              55.2%
+top core                                 552.420 x 293.220 um
+top die                                  554.148 x 295.380 um (1.88:1)
+=======================================  ====================================================
+
+Utilization is the standard-cell area over the core area less the area of
+the six SRAMs (11,302 um2). The drop's 2,000 instances per slice are
+expected to take the slice to about 54% in the same outline.

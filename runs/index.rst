@@ -25,8 +25,12 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 005    6eb7840  slice  routed, sign-off     +68.1     0         +1.3        0         0      6,234         005-hold-and-port-buffers.rst
 006    6eb7840  top    routed, sign-off     -5.8      -9.2      -1.3        0         0      76,099 cells  006-top-signoff.rst
 010    d20d145  slice  sign-off, PASS       +67.7     0         +1.3        0         0      6,234         010-slice-signoff-pass.rst
+011    6990319  top    ECO, sign-off, PASS  +8.1      0         +3.2        0         0      76,092 cells  011-top-route-eco.rst
+011    6990319  both   flat timing          +19.9     0         -8.0 FF     -         -      -             011-top-route-eco.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
-before the commit named, which holds the scripts they ran. Run 007 read
+before the commit named, which holds the scripts they ran. Run 011 was made
+from commit 6990319 with the top's slack and record rows taken out of
+``signoff/pending``. Run 007 read
 the layouts of runs 002 and 004, before the hold repair of run 005.
