@@ -44,7 +44,8 @@ file mkdir $out_dir/lib
 # The kit's clock gates carry a `when` condition on their clock arcs, under
 # which the timer passes no edge through a gate whose test enable is held at 1.
 # The condition is dropped in a run-time copy, or every register behind a
-# gate goes untimed in shift mode.
+# gate goes untimed in shift mode. Each session writes its own copy, since
+# sessions of one corner run side by side.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -54,7 +55,7 @@ foreach vt {LVT SLVT} {
   set text [read $source]
   close $source
   regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
-  set copy $out_dir/lib/asap7sc7p5t_SEQ_${vt}_${corner}.lib
+  set copy $out_dir/lib/asap7sc7p5t_SEQ_${vt}_${corner}_$mode.lib
   set sink [open $copy w]
   puts -nonewline $sink $text
   close $sink

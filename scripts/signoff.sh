@@ -25,6 +25,9 @@ run make own-checks SLICE_RUN=build/signoff/spc_slice-base TOP_RUN=build/signoff
 run make scan-sim-slice scan-sim-top scan-sim-broken
 run make reset-sim-slice reset-sim-top reset-sim-broken
 
+# Hand-off views of the signed-off layouts
+run make handoff
+
 if [ ${#failed[@]} -ne 0 ]; then
   printf 'failed: %s\n' "${failed[@]}"
   exit 1

@@ -81,6 +81,17 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_placing_again
+
+# -----------------------------------------------------------------------------
+# Slice scan heads
+# -----------------------------------------------------------------------------
+# Flat timing read the hold of the first scan flop behind scan_in[4] of slices
+# 0 and 4 at FF 8.0 and 7.4 ps short, which the slice's timing view hides
+# (run 011). Each of those slice pins gets a delay cell in front of it.
+foreach pin {u_slice0/scan_in[4] u_slice4/scan_in[4]} {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $pin] \
+    -buffer_name scan_head_delay -net_name scan_head_net
+}
 set_dont_use $hold_delay_cells
 
 # -----------------------------------------------------------------------------
