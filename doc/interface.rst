@@ -458,8 +458,8 @@ cells. The top's scan ports are mapped as follows.
 index                chain
 ===================  ============================================================
 ``6*s+c`` (0 to 47)  core chain ``c`` (0 to 5) of slice ``s``
-48 to 53             the top's core chains 0 to 5
-54                   ring chain, through slices 0 to 7 (their chain 6) and then
+48 to 55             the top's core chains 0 to 7
+56                   ring chain, through slices 0 to 7 (their chain 6) and then
                      the top's ring flops
 ===================  ============================================================
 

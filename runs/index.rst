@@ -27,6 +27,8 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 010    d20d145  slice  sign-off, PASS       +67.7     0         +1.3        0         0      6,234         010-slice-signoff-pass.rst
 011    6990319  top    ECO, sign-off, PASS  +8.1      0         +3.2        0         0      76,092 cells  011-top-route-eco.rst
 011    6990319  both   flat timing          +19.9     0         -8.0 FF     -         -      -             011-top-route-eco.rst
+012    d63ac0d  top    scan heads, PASS     +8.1      0         +3.2        0         0      76,094 cells  012-flat-hold-and-handoff.rst
+012    d63ac0d  both   flat timing          +19.9     0         +2.3 FF     -         -      -             012-flat-hold-and-handoff.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just

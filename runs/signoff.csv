@@ -28,7 +28,7 @@ spc_top-base,bench_quads_per_cycle,3.533
 spc_top-base,bench_quads_per_cycle_batch1,3.021
 spc_top-base,bench_quads_per_cycle_unaligned,0.834
 spc_top-base,bench_window_hold_cycles,0
-spc_top-base,cell_area_um2,11519.1
+spc_top-base,cell_area_um2,11519.3
 spc_top-base,core_area_um2,161981
 spc_top-base,die_area_um2,163684
 spc_top-base,excepted_endpoints,485

@@ -1,0 +1,226 @@
+===========================
+Sevan-SPC integration notes
+===========================
+
+1. Block
+========
+
+Sevan-SPC is delivered as the hard block ``spc_top``, one per graphics
+cluster. It contains eight copies of the hard block ``spc_slice``
+(``u_slice0`` to ``u_slice7``), each with six SRAMs. Slices 0 to 3 form the
+row above the spine and slices 4 to 7 the row below it, mirrored (MX). The
+layout is that of run 012 for the top and run 010 for the slice, both
+signed off as revision ``base``. Ports and protocols are given in Sevan-SPC
+interface, sections 2 to 9.
+
+The physical figures are listed below.
+
+=================  ==================================================
+item               value
+=================  ==================================================
+die                554.148 x 295.380 um (1.88:1)
+slice die          129.924 x 118.260 um, routed on M1 to M6
+routing            signals on M1 to M7, supply grid on M1 to M9
+supply pins        ``VDD`` and ``VSS``, 32 straps each on M9
+SRAMs              32 ``fakeram_256x64`` and 16 ``fakeram7_128x64``
+=================  ==================================================
+
+1.1 Signal pins
+---------------
+
+Every signal pin lies on one of three edges, as the table below shows.
+Positions are measured from the south-west corner of the die. The west pins
+lie within the spine, where no slice blocks the low layers.
+
+=====  =====  ====================================  ====  ===============================
+edge   layer  ports                                 pins  position
+=====  =====  ====================================  ====  ===============================
+north  M5     geometry links ``geN_*``              520   x from 283.0 to 340.7 um
+south  M5     quad ports ``qdN_*``                  520   four groups, below
+west   M4     clocks, resets, ring, ``scan_*``      205   y from 125.8 to 164.2 um
+=====  =====  ====================================  ====  ===============================
+
+Each link and each quad port takes a group of 130 pins, about 12.4 um
+wide. From west to east the links lie in the order ``ge2``, ``ge0``,
+``ge3``, ``ge1``, and the quad ports start at x = 89.6 um (``qd0``),
+167.3 um (``qd1``), 398.5 um (``qd2``) and 520.6 um (``qd3``).
+
+1.2 Supply pins
+---------------
+
+Each supply has 32 straps of 1.6 um on M9, running the height of the core.
+The ``VDD`` straps are centred at x = 8.064 + 17.5k um (k from 0 to 31), and
+each ``VSS`` strap lies 3.2 um west of its ``VDD`` strap. Straps on M8 and
+M7 carry the current down to the slices' M6 straps.
+
+2. Clocks and resets
+====================
+
+The block has two clocks, asynchronous to each other, and each has its own
+tree from its pin. Both were closed with 27 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation, at SS (0.63 V, 100 C) for setup and
+at SS and FF for hold. The table below gives the mean insertion delay from
+each pin to the top's own registers, as measured at sign-off.
+
+============  ========  ======  ======  ======
+clock         period    SS      TT      FF
+============  ========  ======  ======  ======
+``clk``       909 ps    441 ps  332 ps  270 ps
+``ring_clk``  4.0 ns    311 ps  234 ps  192 ps
+============  ========  ======  ======  ======
+
+No port register of ``clk`` lies more than 25.5 ps from that mean at SS,
+and none of ``ring_clk`` more than 1.0 ps. The port budgets of section 3
+count from the mean arrival. The cluster's clock tree must therefore
+deliver each clock to its pin earlier than to the cluster's own registers
+by the insertion delay above, so that the engines and quad receivers are
+clocked in step with the port registers.
+
+The resets ``rst_n`` and ``ring_rst_n`` are active low and may be asserted
+and deasserted asynchronously. Each feeds one two-flop synchronizer in its
+own domain and then two pipeline stages, and the logic behind every port is
+out of reset from the sixth rising edge after the pin is sampled high
+(Sevan-SPC interface, section 8). Each reset must be held low for at least
+four cycles of its clock, and both must be asserted at power-up. A core
+reset also resets the geometry links, so the engines must be reset with the
+block (Sevan-SPC specification, section 3.2). The wire from each reset pin to
+its synchronizer is bounded to 909 ps inside the block, and no budget is set
+outside it.
+
+3. Port timing
+==============
+
+The constraints ``spc_top.func.sdc`` and ``spc_top.shift.sdc`` give the time
+allowed outside the block as input and output delays. The functional
+budgets are listed below. Every minimum delay is 0 ps.
+
+================================  ============  ========  ========
+ports                             clock         outside   period
+================================  ============  ========  ========
+``geN_valid``, ``geN_record`` in  ``clk``       590 ps    909 ps
+``geN_credit`` out                ``clk``       590 ps    909 ps
+``qdN_ready`` in                  ``clk``       410 ps    909 ps
+``qdN_valid``, ``qdN_quad`` out   ``clk``       410 ps    909 ps
+``ring_in_*`` in                  ``ring_clk``  2,000 ps  4,000 ps
+``ring_out_*`` out                ``ring_clk``  2,000 ps  4,000 ps
+================================  ============  ========  ========
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
+output to see 4 fF. Each data port has a ``BUFx4`` port buffer of its own
+inside the block. The worst setup path of the block at SS runs from
+``ge1_record[65]`` to its input register with 8.1 ps of slack, so the
+budget of the geometry links must be met in full.
+
+The project's files source the sign-off command's SDC procedures, whose
+``at_mean_arrival`` takes as reference the register nearest the mean clock
+arrival. The hand-off copies of section 6 are written by the timer from the
+routed top at SS instead, with each budget's reference register named, so
+that they stand alone. At TT and FF a chip-level timer may choose another
+reference register within the skew of section 2.
+
+In shift mode both clock pins carry the 10 ns shift clock and ``scan_en`` is
+held at 1 by case analysis. Every data and scan port then has 4,000 ps
+outside, counted from ``clk`` for the core chains (``scan_*[55:0]``) and
+core ports and from ``ring_clk`` for the ring chain (``scan_*[56]``) and
+ring ports.
+
+4. Power
+========
+
+The block has one supply pair. Static IR drop is limited to 3% of the
+supply, shared as 2.3% in the top and 0.7% in each slice (Sevan-SPC
+specification, section 10.3). Sign-off measured the drops below from the
+power of the workload run at TT.
+
+=====  ======  ===  ============================================
+level  limit   run  measured
+=====  ======  ===  ============================================
+slice  0.7%    010  0.39% (2.72 mV)
+top    2.3%    012  1.32% on ``VDD``, 1.33% on ``VSS`` (9.33 mV)
+sum    3%      012  1.72%
+=====  ======  ===  ============================================
+
+The grid is laid out for bumps at a pitch of 35 um or less, with one M9
+strap of each supply under every bump. Sign-off fed each supply through all
+32 of its M9 straps as ideal sources along their length, so the drop in the
+bumps and the package is not included above.
+
+The workload run at TT gives 401.6 mW for the block, of which the eight
+slices take 381.5 mW (47.7 mW each) and the top's own cells 20.1 mW. The
+SRAMs are abstract models, so their share of the slice figure is an
+estimate.
+
+5. Test
+=======
+
+Every flop is a scan flop, and the chains were stitched by placement. The
+block has 57 chains on ``scan_in`` and ``scan_out``, listed below.
+
+===================  ===========================================  ============  ==============
+index                chain                                        clock         flops
+===================  ===========================================  ============  ==============
+``6*s+c`` (0 to 47)  core chain ``c`` (0 to 5) of slice ``s``     ``clk``       1,647 or 1,648
+48 to 55             the top's core chains                        ``clk``       1,835 or 1,836
+56                   ring chain, slices 0 to 7 then the top       ``ring_clk``  1,406
+===================  ===========================================  ============  ==============
+
+Each scan flop drives the next from its inverted output, so a chain of odd
+length returns its input inverted. These are the chains at even indices up
+to 46 and chains 48, 49, 50, 52, 53 and 54. In functional mode ``scan_en``
+must be 0, and the functional constraints hold ``scan_en`` and every
+``scan_in`` at 0 by case analysis and exclude ``scan_out`` from timing.
+Run 003 flushed all 57 chains of the routed netlists in simulation without
+delays. Capture cycles and test patterns have not been checked.
+
+6. Hand-off views
+=================
+
+The views are built from the signed-off layouts into ``build/handoff`` with
+the command below, which also writes a ``MANIFEST`` of SHA-256 sums.
+
+::
+
+   make handoff
+
+The views of the top are listed below. The folder ``spc_slice`` holds the
+same set for the slice, without the SDC.
+
+=======================================  ================================================
+file                                     content
+=======================================  ================================================
+``spc_top.gds``                          layout, with the slice's layout merged in
+``spc_top.lef``                          abstract view
+``spc_top_SS.lib``, ``_TT``, ``_FF``     timing model of each corner
+``spc_top.v``                            routed netlist, instantiating ``spc_slice``
+``spc_top.spef``                         parasitics from the extractor that sign-off uses
+``spc_top.func.sdc``, ``.shift.sdc``     constraints of both modes, references resolved
+=======================================  ================================================
+
+Each timing model is written from the functional constraints without the
+port driving cells, with the slices timed by their routed views. The SRAMs
+are ASAP7's abstract ``fakeram_256x64`` and ``fakeram7_128x64``, with
+typical timing views only. Their cells are empty in the GDS, and DRC and
+LVS treat them as black boxes.
+
+7. Known limits
+===============
+
+The block leaves the items below open at hand-off. The first is listed as
+an open item of sign-off.
+
+=========================  ======================================================================
+item                       state
+=========================  ======================================================================
+unaligned mesh             0.834 quads per cycle against 3.4, because four late records per bin
+                           stall the bins (Sevan-SPC design review, S4)
+hold margins at FF         3.2 ps at the top, 1.3 ps in the slice, 2.3 ps flat in both modes
+SRAM models                abstract, with estimated timing and power and no layout
+DRC coverage               336 of the top's 1,680 windows, without the 14 rules that stock
+                           blocks also break
+slice RTL                  x read where the bin table's 5-bit index passes its 24 bins, taken as
+                           don't-care by the equivalence check
+views                      not yet read back into a chip-level flow
+=========================  ======================================================================
+
+The final RTL drop (Sevan-SPC specification, section 13) comes as an ECO on
+this database and keeps the pins and the outline.
