@@ -49,6 +49,31 @@ Flat timing passes in all four sessions.
 The two scan heads are no longer among the 20 worst hold ends of ``clk`` in
 shift mode at FF, the last of which has +4.0 ps.
 
+Each functional session of flat timing now also writes the clock arrival
+at the top's port registers and on both sides of each slice boundary
+(``build/own_checks_012/flat/func.CORNER.clock.rpt``). The arrivals at SS
+are summarized below, in ps, with the skew across a boundary taken as the
+mean arrival at the slice registers fed by the top less that at the top
+registers that feed them.
+
+==========================================  ========  ======  ======  ======
+registers                                   clock     min     mean    max
+==========================================  ========  ======  ======  ======
+top, driving output ports                   clk       450.5   469.6   493.5
+top, fed by input ports                     clk       316.8   469.8   499.3
+top, at the ring ports                      ring_clk  329.4   331.0   332.1
+slice 0, fed by the top                     clk       368.2   445.5   467.3
+==========================================  ========  ======  ======  ======
+
+The skew across the boundary at SS is -25.2 to -52.4 ps for ``clk``
+(slices 7 and 1) and -3.7 to +2.8 ps for ``ring_clk``. At FF it is -11.3 to
+-25.8 ps for ``clk``. The slices' registers are clocked earlier than the
+top's registers that feed them, which costs those paths setup slack and
+gives them hold slack; flat setup at SS still has +19.9 ps. The wide spread
+of the top's registers fed by input ports comes from registers behind
+logic, such as those that ``qdN_ready`` reaches, and not from the port
+registers, whose spread sign-off limits (25.5 ps at SS, run 011).
+
 The top's whole sign-off gives ``SIGNOFF PASS spc_top-base`` again, with 29
 checks passed, in 46 minutes. Its figures equal those of run 011 and were
 written to ``runs/signoff.csv``.

@@ -102,6 +102,87 @@ report_parasitic_annotation > $stem.annotation.rpt
 report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $stem.$check.rpt
 
+# ----------------------------------------------------------------------------
+# Clock arrival at the port registers and across the slice boundary
+# ----------------------------------------------------------------------------
+# Insertion delay is the arrival of the rising edge at a register's clock pin,
+# late at SS and early at FF. Skew across the boundary is the difference of
+# the mean arrivals of the top registers that feed a slice and of the slice
+# registers that they feed.
+proc clock_pins_of {pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set clock_pin [get_pins -quiet [file dirname $name]/CLK]
+    if {[llength $clock_pin]} {
+      lappend clock_pins $clock_pin
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+# One line for each clock that reaches the registers, and the mean arrival of
+# each clock.
+proc arrival_summary {label clock_pins} {
+  global side
+  set times [dict create]
+  foreach pin $clock_pins {
+    set clocks [get_property $pin clocks]
+    set time   [get_property $pin arrival_${side}_rise]
+    if {[llength $clocks] == 1 && $time ne ""} {
+      dict lappend times [get_name $clocks] $time
+    }
+  }
+  set lines {}
+  set means [dict create]
+  dict for {clock list} $times {
+    set list [lsort -real $list]
+    set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    dict set means $clock $mean
+    lappend lines [format "%-40s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $label $clock [llength $list] \
+      [lindex $list 0] $mean [lindex $list end] [expr {[lindex $list end] - [lindex $list 0]}]]
+  }
+  return [list $lines $means]
+}
+
+if {$mode eq "func"} {
+  set clock_report [open $stem.clock.rpt w]
+  puts $clock_report [format "%-40s %-9s %6s %8s %8s %8s %8s" registers clock count min_ps mean_ps max_ps spread]
+
+  set inputs  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
+  set outputs [get_fanin -to [all_outputs] -startpoints_only -flat]
+  puts $clock_report [join [lindex [arrival_summary "top, fed by input ports" [clock_pins_of $inputs]] 0] \n]
+  puts $clock_report [join [lindex [arrival_summary "top, driving output ports" [clock_pins_of $outputs]] 0] \n]
+
+  foreach slice $slices {
+    set slice_inputs [get_pins -of_objects [get_cells $slice] -filter "direction == input"]
+    set slice_inputs [lsearch -all -inline -not -regexp [lmap pin $slice_inputs {get_full_name $pin}] {/(clk|ring_clk)$}]
+    set pins [get_pins $slice_inputs]
+    set launch  {}
+    foreach pin [clock_pins_of [get_fanin -to $pins -startpoints_only -flat]] {
+      if {![string match $slice/* [get_full_name $pin]]} {
+        lappend launch $pin
+      }
+    }
+    set capture {}
+    foreach pin [clock_pins_of [get_fanout -from $pins -endpoints_only -flat]] {
+      if {[string match $slice/* [get_full_name $pin]]} {
+        lappend capture $pin
+      }
+    }
+    lassign [arrival_summary "$slice, top registers feeding it" $launch] launch_lines launch_means
+    lassign [arrival_summary "$slice, its registers fed by the top" $capture] capture_lines capture_means
+    puts $clock_report [join [concat $launch_lines $capture_lines] \n]
+    dict for {clock mean} $capture_means {
+      if {[dict exists $launch_means $clock]} {
+        puts $clock_report [format "%-40s %-9s %+.1f ps" "$slice, skew across the boundary" $clock \
+          [expr {$mean - [dict get $launch_means $clock]}]]
+      }
+    }
+  }
+  close $clock_report
+}
+
 set worst   [worst_slack -$side]
 set total   [total_negative_slack -$side]
 set failing [sta::endpoint_violation_count $side]
