@@ -637,26 +637,139 @@ run               covers                              content
                                                       unknown node and register
 tags              S3                                  an engine's younger records offered until its tags run out, then its
                                                       oldest record
-unaligned         S4                                  a mesh whose tiles do not align with batches of 16
+unaligned         target, S4, T1                      the tiny-triangle mesh with a varying number of primitives per stamp,
+                                                      so that batch boundaries fall anywhere in a tile (section 11.1)
+shifted           S4                                  the aligned mesh of ``workload`` shifted by eight primitives, so that
+                                                      each tile takes the second half of one batch and the first half of the
+                                                      next
+replay            T2                                  every record slot in use, two back-to-back records of one engine and
+                                                      tile that cover the same pixel, one slot freed between them
 ================  ==================================  ========================================================================
 
 The last two runs also hold the counterexamples of the protocol models.
 
 The runs report these figures.
 
-=============================  ============  =============================
-figure                         run           limit
-=============================  ============  =============================
-``quads_per_cycle``            ``workload``  at least 3.4
-``quads_per_cycle_batch1``     ``batch1``    none, reported
-``quads_per_cycle_unaligned``  unaligned     decides the late-record limit
-=============================  ============  =============================
+=============================  =============  =============================
+figure                         run            limit
+=============================  =============  =============================
+``quads_per_cycle``            ``workload``   at least 3.4
+``quads_per_cycle_unaligned``  ``unaligned``  at least 3.4
+``quads_per_cycle_shifted``    ``shifted``    none, reported
+``quads_per_cycle_batch1``     ``batch1``     none, reported
+=============================  =============  =============================
 
 ``quads_per_cycle`` is the number of covered pixels delivered per cycle over
 the measurement window, divided by four, so unpacked quads earn nothing.
 The workload run also prints quad words per cycle, the slices' overflow and
 bypass counts and the window-hold cycles, and it gives the activity for the
-power analysis.
+power analysis. The ``unaligned`` and ``shifted`` runs print the same
+figures and the counters of section 11.2.
+
+11.1 Tiny-triangle runs
+-----------------------
+
+Both tiny-triangle runs draw a mesh of tiny triangles in screen order:
+tiles left to right and top to bottom, the four stamps of a tile in the
+order (0,0), (1,0), (0,1), (1,1), and the pixels of a stamp in a serpentine
+order, so that each primitive covers neighbouring pixels of one stamp.
+Every primitive covers 1 to 8 pixels of one stamp, about 4 on average, and
+sends one record flagged last. The ids are owned in batches of 16,
+round-robin over the four engines, every engine offers a record in every
+cycle that its credits allow, and the quad ports are always ready. Each pass
+over the mesh uses one draw state, so that neighbouring passes cover the
+same pixels with different draw states.
+
+* ``workload`` (aligned). Each stamp is cut into exactly four primitives,
+  so every tile holds 16 primitives and lines up with one engine's batch.
+* ``unaligned``. Each stamp is cut into a varying number of primitives: the
+  pixels of the stamp are taken in order in runs whose sizes are drawn
+  uniformly from 1 to 7, the last run taking what is left. A stamp holds
+  about 4 primitives on average and 3 to 16 at the extremes, a tile about
+  16, and batch boundaries fall anywhere inside a tile.
+* ``shifted``. The aligned mesh with its first eight primitives left out,
+  so that each tile takes the second half of one engine's batch and the
+  first half of the next engine's. It is a directed case with no limit.
+
+The figure of each run is counted over a fixed measurement window that
+starts after a warm-up in which every slice has begun to send quads and
+ends before the engines have offered their last record, so that neither the
+fill nor the drain of the block counts. The run's
+definition is fixed before any design change that it is meant to judge,
+and it is not changed afterwards.
+
+11.2 Performance counters
+-------------------------
+
+The bench counts, for each slice, where the time goes, and prints one line
+``COUNTER <run> slice<k> <name> <value>`` for each counter and slice, and
+one line ``COUNTER <run> top <name> <value>`` for each counter of the top,
+at the end of the ``workload``, ``unaligned`` and ``shifted`` runs. The
+counters are taken over the same window as the figure. They read the
+observation points below, which every revision of the RTL keeps under the
+same names and meanings.
+
+=======================  ==========================================================================
+counter                  meaning (per slice, over the window)
+=======================  ==========================================================================
+``cycles``               cycles in the window
+``wait_late``            cycles in which at least one slice-input entry waits because its bin's
+                         late list was full when the record was last sent back (zero in a design
+                         without a late list)
+``wait_full``            cycles in which at least one entry waits because its bin held the most
+                         records a bin may hold
+``wait_bin``             cycles in which at least one entry waits because its tile had no bin and
+                         no bin was free, or its tile's bin was closed and held
+``wait_slot``            cycles in which at least one entry waits because no record slot was free
+``replays``              picks of an entry whose record had been sent back before
+``input_occupancy``      mean number of occupied slice-input entries per cycle
+``full_bins_before_w``   mean number of full bins per cycle that are not yet releasable, because
+                         W is not older than their youngest id
+``packer_busy``          cycles in which the packer is reading a released bin
+``packer_reads``         bank reads issued by the packer
+``packer_write_wait``    cycles in which the packer is reading a bin and a bin write holds the
+                         bank port
+``packer_reads_per_busy``  ``packer_reads`` divided by ``packer_busy``
+``window_holds``         (top) cycles in which dispatch holds at least one record for the window
+``tag_stalls_e<n>``      (top) cycles in which engine ``n`` has a buffered record inside the window
+                         and no free tag
+=======================  ==========================================================================
+
+A record's wait reason is the one that the tile match found when it last
+sent the record back: ``wait_full`` if its bin was full and held the most
+records a bin may hold, ``wait_late`` if its bin was full with fewer records
+than that, ``wait_bin`` if its tile had no open bin it could use and no bin
+was free or the tile's bin was held, and ``wait_slot`` otherwise. A record
+that is picked again stops waiting until it is sent back again.
+
+The observation points, named from each ``spc_slice`` instance, are these.
+
+====================================  =============================================================
+signal                                meaning
+====================================  =============================================================
+``pick_valid``, ``pick_entry``        the slice input picks entry ``pick_entry`` for the tile match
+``fail_valid``, ``fail_entry``        the tile match sends the record of entry ``fail_entry`` back
+``u_tile_match.any_hit``              the record's tile has an open bin that it may join
+``u_tile_match.any_blocked``          the record's tile has an open bin that is held
+``u_tile_match.hit``                  one-hot bin that the record joins
+``u_tile_match.hit_full``             that bin is full
+``u_tile_match.bin_candidate_valid``  a free bin is available
+``u_tile_match.slot_candidate_valid`` a free record slot is available
+``u_bin_table.record_count``          records held by each bin
+``bin_open``, ``bin_full``            each bin is open, each bin is full
+``bin_youngest``                      youngest id of each bin
+``watermark``                         the watermark W as the slice sees it
+``u_slice_input.entry_valid``         occupied slice-input entries, the reserved one included
+``u_packer.read_active``              the packer is reading a released bin
+``read_enable``, ``bank_write``       a packer bank read, a bin write
+====================================  =============================================================
+
+At the top, ``window_hold`` (dispatch holds a record for the window),
+``u_dispatch.tags_for_any`` (engine ``n`` has a free tag for any record),
+``entry_ready`` (each engine's buffer entry holds a record not yet
+dispatched), ``entry_empty`` (that record is an empty one, which needs no
+tag) and ``entry_in_window`` (that record is inside the window) are read
+from ``spc_top``.
 
 Beside the bench, the following checks run:
 

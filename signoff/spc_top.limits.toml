@@ -75,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_quads_per_cycle"
 min = 3.4
+
+# Tiny-triangle throughput on a mesh whose tiles do not line up with batches
+[[goal]]
+figure = "bench_quads_per_cycle_unaligned"
+min = 3.4
