@@ -682,11 +682,12 @@ same pixels with different draw states.
 
 * ``workload`` (aligned). Each stamp is cut into exactly four primitives,
   so every tile holds 16 primitives and lines up with one engine's batch.
-* ``unaligned``. Each stamp is cut into a varying number of primitives: the
-  pixels of the stamp are taken in order in runs whose sizes are drawn
-  uniformly from 1 to 7, the last run taking what is left. A stamp holds
-  about 4 primitives on average and 3 to 16 at the extremes, a tile about
-  16, and batch boundaries fall anywhere inside a tile.
+* ``unaligned``. Each stamp is cut into 3, 4 or 5 primitives with equal
+  chance, at cut points drawn at random among the 15 gaps of the serpentine
+  order so that every primitive covers 1 to 8 pixels. A stamp holds 4
+  primitives and a primitive 4 pixels on average, a tile holds 12 to 20
+  primitives and 16 on average, and batch boundaries fall anywhere inside a
+  tile.
 * ``shifted``. The aligned mesh with its first eight primitives left out,
   so that each tile takes the second half of one engine's batch and the
   first half of the next engine's. It is a directed case with no limit.
