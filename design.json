@@ -76,7 +76,9 @@
       "+test=ring_reset",
       "+test=batch_write",
       "+test=tags",
-      "+test=unaligned"
+      "+test=unaligned",
+      "+test=shifted",
+      "+test=replay"
     ]
   },
   "spec": "doc/plan.rst",

@@ -190,6 +190,8 @@ module spc_tb;
   // Helpers
   // --------------------------------------------------------------------------
   task automatic finish_run();
+    foreach (spc_tb_report::deferred[i])
+      $display("%s", spc_tb_report::deferred[i]);
     for (int e = 0; e < 4; e++)
       $display("NOTE  ge%0d: %0d records, worst credit return %0d edges after arrival", e,
                engines[e].sent_total, engines[e].latency_worst);
@@ -412,14 +414,20 @@ module spc_tb;
   // --------------------------------------------------------------------------
   real window_quads;
   real window_words;
+  bit  window_open = 1'b0;   // also read by spc_counters.sv
 
   task automatic measure(int warm, int length);
     longint pixels_start;
     longint quads_start;
     cycles(warm);
+    for (int s = 0; s < 8; s++)
+      if (model.slice_quads[s] == 0)
+        spc_tb_report::note($sformatf("slice %0d had sent no quad when the window opened", s));
     pixels_start = model.pixels_delivered;
     quads_start  = model.quads_delivered;
+    window_open  = 1'b1;
     cycles(length);
+    window_open  = 1'b0;
     window_quads = real'(model.pixels_delivered - pixels_start) / 4.0 / real'(length);
     window_words = real'(model.quads_delivered - quads_start) / real'(length);
     for (int e = 0; e < 4; e++)
@@ -454,21 +462,29 @@ module spc_tb;
     $display("FIGURE %s %0.3f", figure, window_quads);
   endtask
 
+  // Window of the three tiny-triangle runs
+  localparam int MESH_WARM   = 400;
+  localparam int MESH_WINDOW = 2000;
+
+  task automatic print_status_figures(string suffix);
+    $display("FIGURE overflow_records%s %0d", suffix, slice_sum(1));
+    $display("FIGURE bypass_records%s %0d", suffix, slice_sum(2));
+    $display("FIGURE window_hold_cycles%s %0d", suffix, top_status[1]);
+    for (int s = 0; s < 8; s++)
+      $display("NOTE  slice %0d: OVERFLOW %0d BYPASS %0d QUADS %0d", s, slice_status[s][1],
+               slice_status[s][2], slice_status[s][3]);
+  endtask
+
   task automatic test_workload();
     power_up();
-    run_mesh_rate(0, 10, 400, 2000, "quads_per_cycle");
+    run_mesh_rate(0, 10, MESH_WARM, MESH_WINDOW, "quads_per_cycle");
     $display("FIGURE quad_words_per_cycle %0.3f", window_words);
     drain(20000, "workload", 1'b0);
     for (int s = 0; s < 8; s++)
       if (model.slice_pixels[s] < 7 * model.slice_quads[s] / 2)
         spc_tb_report::error($sformatf("workload: slice %0d packed %0d pixels into %0d quads", s,
                                        model.slice_pixels[s], model.slice_quads[s]));
-    $display("FIGURE overflow_records %0d", slice_sum(1));
-    $display("FIGURE bypass_records %0d", slice_sum(2));
-    $display("FIGURE window_hold_cycles %0d", top_status[1]);
-    for (int s = 0; s < 8; s++)
-      $display("NOTE  slice %0d: OVERFLOW %0d BYPASS %0d QUADS %0d", s, slice_status[s][1],
-               slice_status[s][2], slice_status[s][3]);
+    print_status_figures("");
   endtask
 
   task automatic test_batch1();
@@ -482,10 +498,68 @@ module spc_tb;
     drain(20000, "batch1");
   endtask
 
-  task automatic test_unaligned();
+  // --------------------------------------------------------------------------
+  // Unaligned and shifted meshes
+  // --------------------------------------------------------------------------
+  // The unaligned mesh cuts its stamps as spc_workload::varying_cut does,
+  // and the shifted mesh leaves out its first SHIFTED_STAMPS stamps. These
+  // cuts, the values below and the window define both runs and must not
+  // change, so that their figures judge the design alone.
+  localparam int SHIFTED_STAMPS = 2;
+  localparam int MESH_WIDTH     = 16;
+  localparam int MESH_HEIGHT    = 4;
+  localparam int MESH_SEED      = 11;
+  localparam int MESH_LEAD      = 512;
+
+  bit mesh_stop;
+
+  function automatic int slowest_engine();
+    int slowest;
+    slowest = engines[0].prim;
+    for (int e = 1; e < 4; e++)
+      if (engines[e].prim < slowest)
+        slowest = engines[e].prim;
+    return slowest;
+  endfunction
+
+  // Rows are added while the engines come within MESH_LEAD primitives of the
+  // end, so that the run ends soon after its window at any rate.
+  task automatic feed_mesh(spc_random source, bit varying, int skip_stamps);
+    int row;
+    row = 0;
+    while (!mesh_stop) begin
+      if (model.next_index() - slowest_engine() < MESH_LEAD) begin
+        workload.mesh_row(source, row / MESH_HEIGHT, row % MESH_HEIGHT, MESH_WIDTH, varying,
+                          (row == 0) ? skip_stamps : 0);
+        row++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  task automatic run_mesh_window(string name, bit varying, int skip_stamps);
+    spc_random source;
+    source    = new(seed + MESH_SEED);
+    mesh_stop = 1'b0;
     power_up();
-    run_mesh_rate(2, 2, 300, 1000, "quads_per_cycle_unaligned");
-    drain(20000, "unaligned");
+    fork
+      feed_mesh(source, varying, skip_stamps);
+    join_none
+    measure(MESH_WARM, MESH_WINDOW);
+    mesh_stop = 1'b1;
+    $display("FIGURE quads_per_cycle_%s %0.3f", name, window_quads);
+    $display("FIGURE quad_words_per_cycle_%s %0.3f", name, window_words);
+    drain(20000, name, 1'b0);
+    print_status_figures({"_", name});
+  endtask
+
+  task automatic test_unaligned();
+    run_mesh_window("unaligned", 1'b1, 0);
+  endtask
+
+  task automatic test_shifted();
+    run_mesh_window("shifted", 1'b0, SHIFTED_STAMPS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1337,6 +1411,76 @@ module spc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Replay with every record slot in use
+  // --------------------------------------------------------------------------
+  localparam int REPLAY_RECORDS = 16;
+
+  // Read by spc_counters.sv, which notes the decisions on the stream
+  int replay_slice = -1;
+  int replay_first = -1;
+
+  // Primitive 0, on another slice, holds W. Primitive 16 takes one slot of
+  // the slice and primitives 48 to 63 take the other 255 on 16 tiles. Engine
+  // 0 then lets W pass to primitive 17, which engine 1 holds, so that the bin
+  // of primitive 16 alone drains and frees one slot. Primitives 32 to 47
+  // share pixel 0 of a new tile and are sent back to back by engine 2, the
+  // given number of cycles after engine 0 is let go, so that the record
+  // that takes the freed slot (B) can be written while the one before it
+  // (A), just sent back for want of a slot, still waits.
+  task automatic replay_one_slot(int slice, int delay);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0 || offset == 17) begin
+        slice_tile((slice + 1) % 8, offset, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset == 16) begin
+        slice_tile(slice, 16, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 32 && offset < 32 + REPLAY_RECORDS) begin
+        slice_tile(slice, 17, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
+                       8'(random.next()));
+      end else if (offset >= 48) begin
+        for (int t = 0; t < 4; t++) begin
+          slice_tile(slice, 4 * ((offset - 48) / 4) + t, tile_x, tile_y);
+          for (int s = 0; s < 4; s++)
+            if (offset < 63 || t < 3 || s < 3)
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)),
+                             workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        end
+      end
+      void'(workload.finish());
+    end
+    replay_slice = slice;
+    replay_first = base + 32;
+
+    set_limits(base, base + 17, base + 32, base + 64);
+    wait_quiet(20);
+    expect_watermark(base, "replay, primitive 0 held");
+    set_limits(base + 16, base + 17, base + 32, base + 64);
+    cycles(delay);
+    set_limits(base + 16, base + 17, base + 48, base + 64);
+    wait_quiet(40);
+    open_engines();
+    settle(3000, $sformatf("replay, delay %0d", delay));
+  endtask
+
+  // On the frozen RTL the slot frees 33 cycles after engine 0 is let go, and
+  // any delay from 0 to 24 keeps the stream in the tile match in that cycle.
+  task automatic test_replay();
+    int delays[2] = '{8, 20};
+    power_up();
+    foreach (delays[i])
+      replay_one_slot(2 + 3 * i, delays[i]);
+    drain(2000, "replay");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   initial begin
@@ -1345,6 +1489,8 @@ module spc_tb;
       "workload":     begin watchdog_cycle = 30000;  test_workload();     end
       "batch1":       begin watchdog_cycle = 30000;  test_batch1();       end
       "unaligned":    begin watchdog_cycle = 30000;  test_unaligned();    end
+      "shifted":      begin watchdog_cycle = 30000;  test_shifted();      end
+      "replay":       begin watchdog_cycle = 30000;  test_replay();       end
       "overlap":      begin watchdog_cycle = 90000;  test_overlap();      end
       "large":        begin watchdog_cycle = 30000;  test_large();        end
       "hot":          begin watchdog_cycle = 80000;  test_hot();          end

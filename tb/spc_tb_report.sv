@@ -6,6 +6,7 @@ class spc_tb_report;
   static longint cycle  = 0;
   static int     errors = 0;
   static int     shown  = 0;
+  static string  deferred[$];
 
   static function void error(string message);
     errors++;
@@ -17,5 +18,10 @@ class spc_tb_report;
 
   static function void note(string message);
     $display("NOTE  cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Printed at the end of the run, ahead of the verdict
+  static function void defer(string line);
+    deferred.push_back(line);
   endfunction
 endclass

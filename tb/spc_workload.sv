@@ -124,6 +124,89 @@ class spc_workload;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Tiny-triangle mesh, one tile row at a time
+  // --------------------------------------------------------------------------
+  // A stamp of the unaligned mesh is cut into VARYING_PARTS_MIN to
+  // VARYING_PARTS_MAX primitives with equal chance. The cut points are drawn
+  // among the 15 gaps of the serpentine order, again until no primitive
+  // covers more than PART_PIXELS_MAX pixels.
+  localparam int VARYING_PARTS_MIN = 3;
+  localparam int VARYING_PARTS_MAX = 5;
+  localparam int PART_PIXELS_MAX   = 8;
+
+  // Four runs as in mesh()
+  function void aligned_cut(spc_random source, output int sizes[$]);
+    do begin
+      sizes = '{source.range(1, 7), source.range(1, 7), source.range(1, 7)};
+      sizes.push_back(16 - sizes[0] - sizes[1] - sizes[2]);
+    end while (sizes[3] < 1 || sizes[3] > PART_PIXELS_MAX);
+  endfunction
+
+  function void varying_cut(spc_random source, output int sizes[$]);
+    int parts;
+    int cuts[$];
+    int gap;
+    bit taken;
+    bit too_large;
+    int previous;
+    parts = source.range(VARYING_PARTS_MIN, VARYING_PARTS_MAX);
+    do begin
+      cuts.delete();
+      while (cuts.size() < parts - 1) begin
+        gap   = source.range(1, 15);
+        taken = 1'b0;
+        foreach (cuts[i])
+          taken |= cuts[i] == gap;
+        if (!taken)
+          cuts.push_back(gap);
+      end
+      cuts.sort();
+      cuts.push_back(16);
+      sizes.delete();
+      previous  = 0;
+      too_large = 1'b0;
+      foreach (cuts[i]) begin
+        sizes.push_back(cuts[i] - previous);
+        too_large |= cuts[i] - previous > PART_PIXELS_MAX;
+        previous = cuts[i];
+      end
+    end while (too_large);
+  endfunction
+
+  // Every draw comes from source alone, so the primitives of a row do not
+  // depend on when the row is added.
+  function void mesh_row(spc_random source, int pass, int tile_y, int width, bit varying, int skip_stamps);
+    int          sizes[$];
+    int          pixel;
+    int          skipped;
+    logic [15:0] coverage;
+
+    skipped = 0;
+    for (int tx = 0; tx < width; tx++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (skipped < skip_stamps) begin
+          skipped++;
+          continue;
+        end
+        if (varying)
+          varying_cut(source, sizes);
+        else
+          aligned_cut(source, sizes);
+        pixel = 0;
+        foreach (sizes[part]) begin
+          coverage = '0;
+          repeat (sizes[part]) begin
+            coverage[mesh_order[pixel]] = 1'b1;
+            pixel++;
+          end
+          stamp(tx, tile_y, s & 1, s >> 1, coverage, draw_code(pass), 8'(source.next()));
+          void'(finish());
+        end
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Small primitives piled on a few stamps
   // --------------------------------------------------------------------------
   function void overlap(int tiles_x[$], int tiles_y[$], int count, int cull_percent, int draw_states);
