@@ -238,10 +238,16 @@ pick closes the bin in the tile match through the same forwarding path that
 merges back-to-back records, so a record that reaches the tile match in the
 cycle of the pick opens a new bin (review finding R1).
 
-A bin lists its records in arrival order. A record that is older than the
-bin's youngest id when it arrives is a late record and goes into a sorted
-list of up to four late records. The packer reads a released bin's records
-in id order by merging the two lists.
+A bin keeps four record lists, one per engine, each in arrival order.
+Every engine sends its records in id order, and the slice keeps the records
+of one engine for one tile in that order through waits and replays
+(section 5.7), so each list is sorted by id. A bin's youngest id is the
+youngest of all its records, whichever list holds it. There are no late
+records and no limit on them.
+
+The packer reads a released bin's records in id order by merging the four
+list heads by id, at up to one record per cycle (section 5.9). Order inside
+a bin therefore follows the ids and not the arrival.
 
 5.6 Packing
 -----------
@@ -282,9 +288,38 @@ drain without any further change of W, so the wait cannot deadlock.
 
 A record younger than W that finds its bin full, no free bin or no free
 record slot waits in the slice input and is replayed once a release or a
-freed slot changes the answer. A slice-input entry is freed only when its
-record has been written or bypassed. A bin is full when it holds 32 records
-or four late records.
+freed slot changes the answer. The wake that replays it reaches every entry
+that waits when it arrives, and it arrives once the freed slot or bin has
+reached the tile match's candidates, so a record sent back in the cycle of
+a release still sees it. A waiting record whose id becomes W is picked
+again in every cycle without a wake, since W changing is not an event that
+wakes records. A slice-input entry is freed only when its record has been
+written or bypassed. A bin is full when it holds 32 records.
+
+A bin whose partial release has been decided is held. It takes no record
+until the release has ended, so no record can join a list that the release
+is reading, and a record for its tile waits. The W record is accepted when
+its bypass is decided, in the tile match, and a written record when it is
+written, also in the tile match's cycle, so a slice reports at most one
+acceptance per cycle.
+
+A waiting record blocks the younger records of its own engine and tile, and
+no others. The slice input notes, when a record enters, which occupied
+entries hold records of the same engine and tile, and it does not pick the
+record while any of them waits. An entry that is freed drops out of every
+other entry's note, so a younger record that reuses it never holds an older
+one. Dispatch grants an engine's records for one slice in id order, which
+this rule relies on. A record that the tile match sends back in
+one cycle can already have a younger record of its engine and tile behind
+it in the pipeline, picked in the same cycle. The tile match therefore also
+sends back a record whose engine and tile equal those of the record that it
+sent back in the previous cycle (design review T2). A record sent back by
+this rule waits like any other and is itself remembered for the next
+cycle. Slot and bin
+availability are decided in the tile match, so one cycle covers the race.
+Without the rule, with every slot in use, record 40 of engine 0 fails for a
+slot while record 41 for the same tile and pixel is picked, a slot frees,
+41 is written first and engine 0's list holds 41 ahead of 40.
 
 5.8 Rate limits
 ---------------
@@ -293,11 +328,48 @@ With batches of 4 or fewer, the engines draw neighbouring triangles of one
 tile at the same time, and a mesh then runs at the rate of one slice. The
 tiny-triangle target applies to batches of 16.
 
-The limit of four late records per bin may keep the tiny-triangle run below
-3.4 quads per cycle when the tiles of a mesh do not align with batches of
-16, since records then arrive late for their bins (second-review case S4).
-The specification keeps four late records until the unaligned-mesh run has
-measured the rate. If that figure falls below 3.4, the limit is revisited.
+The first design kept one list in arrival order and up to four late records
+per bin. On a mesh whose tiles do not line up with batches of 16, the
+younger engine's records reach a tile first, the older ones arrive late,
+and the fifth late record waits for W (second-review case S4). The
+unaligned run measured 0.834 quads per cycle with it, which the four
+engine lists remove.
+
+5.9 Merge
+---------
+
+The merge must run at one record per cycle. At 3.4 quads per cycle a slice
+receives a record every 2.35 cycles on average, the bin write takes the
+bank port for one cycle of each record, and the read of each record needs
+another. About 15% of the port's cycles are spare. A merge that waited
+for each next head's id from the descriptor bank would need two cycles a
+record and bring a slice down to about 2.6 quads per cycle (design review
+T1).
+
+The packer therefore reads ahead. It keeps a queue of four entries for each
+list. An entry is reserved when its bank read is issued and is filled two
+cycles later with the fields that packing needs: the record's slot, id,
+attribute handle, draw state, stamp position and the 4-bit coverage of each
+lane, about 60 bits, and the job it belongs to. Each cycle
+without a bin write, the reader issues one read, for the list of the
+current read job that has the fewest reserved entries and records left to
+read, the lowest engine first among equals. The next slot of a list comes
+from the link flops, so reads follow each other without a wait. The merge
+compares the ids of the four queue heads, which are held in flops, and
+emits the oldest once every list that still has records of the bin has a
+filled head. A list whose records have all been read and whose queue holds
+none of them is finished.
+
+Once every record of a bin has been read, the reader starts the next job's
+reads behind it. Each queue entry carries the job it belongs to, and the
+merge takes only entries of the job it is merging, so the next bin's heads
+are read while the last records of the bin are still merged. A partial
+release reads and merges the same way and stops at the first head that is
+not older than the W record that started it, whose id is held with the
+bypass. The live W may move past younger records of the bin while the
+release runs and must not extend it. The records that it has read but not sent stay in the
+bin, whose list heads are written back, and no later job starts its reads
+until the partial release has ended.
 
 6. Slice
 ========
@@ -318,10 +390,12 @@ bounds only the tiles open at once. Fixed regions of 8 slots per bin would
 be filled by a single visit of the mesh to a tile, which brings about 16
 tiny primitives.
 
-A bin keeps its tile, its youngest id, its record count, its in-order list
-(linked by slot) and its late list. A record slot is freed once the packer
-has read it, and a bin once its last record has been read, so neither can
-be reused while it is being read.
+A bin keeps its tile, its youngest id, its record count and, for each of
+the four engines, a list of its records linked by slot (head slot, tail
+slot and a flag for an empty list). The link of each slot is held in flops
+beside the slot. A record slot is freed once the packer has sent its
+record, and a bin once its last record has been sent, so neither can be
+reused while it is being read.
 
 The descriptor holds the primitive id, attribute handle, draw state and
 stamp position, and a fragment word holds the 4-bit quad coverage in its
@@ -357,13 +431,15 @@ The slice contains these units.
 unit                 function
 ===================  ======================================================================
 ``spc_slice_input``  12 entries plus the reserved one, oldest-first pick against W, replay,
-                     credit return
-``spc_tile_match``   tag match over all bins and free-bin allocation in one cycle, late and
-                     full decisions, forwarding of back-to-back records
+                     blocking behind a waiting record of the same engine and tile, credit
+                     return
+``spc_tile_match``   tag match over all bins and free-bin allocation in one cycle, full
+                     decision, send-back of the next record of a failed record's engine and
+                     tile, forwarding of back-to-back records
 ``spc_bin_table``    bin state, allocation age, eligibility, oldest-releasable pick
 ``spc_bin_writer``   record-slot allocation, bank and descriptor writes, acceptance report
-``spc_packer``       bank reads, bank crossbar to the four lanes, merge of the in-order and
-                     late lists, per-position packing, partial release and bypass
+``spc_packer``       read-ahead of the four engine lists, bank crossbar to the four lanes,
+                     merge by id, per-position packing, partial release and bypass
 ``spc_quad_out``     quad queue, quad link with 8 credits, status counts
 ``spc_ring_node``    ring node with ``CONFIG``, ``OVERFLOW``, ``BYPASS`` and ``QUADS``
 ===================  ======================================================================
@@ -380,9 +456,12 @@ picked first. The packer reads bins in the order of their picks.
 6.5 Critical paths
 ------------------
 
-The slice has three critical paths: the tile match with bin allocation, the
-bank read through the bank crossbar into the packer, and the
+The slice has four critical paths: the tile match with bin allocation, the
+bank read through the bank crossbar into the packer's queues, the merge of
+the four queue heads by id with the reader's choice of list, and the
 oldest-releasable pick. Each is kept to one cycle by registering its inputs.
+The merge compares registered heads, and the reader chooses from registered
+counts of reserved entries.
 The free bin and free record slot are chosen one cycle ahead, so that no
 priority encoder over 256 slots sits in the tile-match cycle. The logic is
 written for 14 to 16 gate levels between flops at the slow corner. The
@@ -624,9 +703,10 @@ run               covers                              content
 ``overlap``       R2, R19                             overlapping small primitives on the same pixels, culled primitives, ids
                                                       wrapping past 65535
 ``large``         R18                                 large primitives over many stamps and tiles
-``hot``           R13, R14, S1, S2                    hot tile with full bins, partial release and bypass, a bin one short of
+``hot``           R13, R14, S1, S2, T2 to T5          hot tile with full bins, partial release and bypass, a bin one short of
                                                       full with two back-to-back records, a new tile during a read-out, all
-                                                      slots used while bins are free, a bypass behind a closed bin
+                                                      slots used while bins are free, a bypass behind a closed bin, the
+                                                      replay cases below
 ``pick``          R1                                  records for a tile in the cycles around its bin's pick
 ``backpressure``  quad-port holds                     random ``qdN_ready``
 ``core_reset``    R7, R8                              a core reset alone in mid-traffic, a record in the first cycle that a
@@ -637,14 +717,23 @@ run               covers                              content
                                                       unknown node and register
 tags              S3                                  an engine's younger records offered until its tags run out, then its
                                                       oldest record
-unaligned         target, S4, T1                      the tiny-triangle mesh with a varying number of primitives per stamp,
-                                                      so that batch boundaries fall anywhere in a tile (section 11.1)
-shifted           S4                                  the aligned mesh of ``workload`` shifted by eight primitives, so that
-                                                      each tile takes the second half of one batch and the first half of the
-                                                      next
-replay            T2                                  every record slot in use, two back-to-back records of one engine and
-                                                      tile that cover the same pixel, one slot freed between them
+unaligned         target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
+                                                      so that batch boundaries fall anywhere in a tile, then the aligned mesh
+                                                      shifted by eight primitives (section 11.1)
 ================  ==================================  ========================================================================
+
+The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
+
+* every record slot of a slice in use, two back-to-back records of one
+  engine and tile that cover the same pixel, and one slot freed in the cycle
+  that the first is sent back (T2),
+* the same, with the second record arriving one or more cycles after the
+  first was sent back and the slot freed while the first waits,
+* a full bin whose partial release is decided while W then moves past the
+  bin's younger primitives, with a record of the W record's engine and tile
+  right behind it (T3, T5),
+* one full bin in an otherwise idle slice, a younger record of another
+  engine sent back on it, and W then advancing to that record (T4).
 
 The last two runs also hold the counterexamples of the protocol models.
 
@@ -655,7 +744,7 @@ figure                         run            limit
 =============================  =============  =============================
 ``quads_per_cycle``            ``workload``   at least 3.4
 ``quads_per_cycle_unaligned``  ``unaligned``  at least 3.4
-``quads_per_cycle_shifted``    ``shifted``    none, reported
+``quads_per_cycle_shifted``    ``unaligned``  none, reported
 ``quads_per_cycle_batch1``     ``batch1``     none, reported
 =============================  =============  =============================
 
@@ -663,8 +752,8 @@ figure                         run            limit
 the measurement window, divided by four, so unpacked quads earn nothing.
 The workload run also prints quad words per cycle, the slices' overflow and
 bypass counts and the window-hold cycles, and it gives the activity for the
-power analysis. The ``unaligned`` and ``shifted`` runs print the same
-figures and the counters of section 11.2.
+power analysis. The ``unaligned`` run prints the same figures for both of
+its meshes.
 
 11.1 Tiny-triangle runs
 -----------------------
@@ -688,9 +777,10 @@ same pixels with different draw states.
   primitives and a primitive 4 pixels on average, a tile holds 12 to 20
   primitives and 16 on average, and batch boundaries fall anywhere inside a
   tile.
-* ``shifted``. The aligned mesh with its first eight primitives left out,
-  so that each tile takes the second half of one engine's batch and the
-  first half of the next engine's. It is a directed case with no limit.
+* The shifted mesh, drawn by the ``unaligned`` run after its figure. The
+  aligned mesh with its first eight primitives left out, so that each tile
+  takes the second half of one engine's batch and the first half of the
+  next engine's. It is a directed case with no limit.
 
 The figure of each run is counted over a fixed measurement window that
 starts after a warm-up in which every slice has begun to send quads and
@@ -705,7 +795,7 @@ and it is not changed afterwards.
 The bench counts, for each slice, where the time goes, and prints one line
 ``COUNTER <run> slice<k> <name> <value>`` for each counter and slice, and
 one line ``COUNTER <run> top <name> <value>`` for each counter of the top,
-at the end of the ``workload``, ``unaligned`` and ``shifted`` runs. The
+for the ``workload`` run and each mesh of the ``unaligned`` run. The
 counters are taken over the same window as the figure. They read the
 observation points below, which every revision of the RTL keeps under the
 same names and meanings.
@@ -725,7 +815,7 @@ counter                  meaning (per slice, over the window)
 ``replays``              picks of an entry whose record had been sent back before
 ``input_occupancy``      mean number of occupied slice-input entries per cycle
 ``full_bins_before_w``   mean number of full bins per cycle that are not yet releasable, because
-                         W is not older than their youngest id
+                         W is older than their youngest id
 ``packer_busy``          cycles in which the packer is reading a released bin
 ``packer_reads``         bank reads issued by the packer
 ``packer_write_wait``    cycles in which the packer is reading a bin and a bin write holds the
@@ -743,7 +833,10 @@ than that, ``wait_bin`` if its tile had no open bin it could use and no bin
 was free or the tile's bin was held, and ``wait_slot`` otherwise. A record
 that is picked again stops waiting until it is sent back again.
 
-The observation points, named from each ``spc_slice`` instance, are these.
+The counters are kept in a bench file of their own, which reaches inside
+the design and is therefore compiled only into the simulator runs of the
+RTL that print them, not into sign-off's bench. The observation points,
+named from each ``spc_slice`` instance, are these.
 
 ====================================  =============================================================
 signal                                meaning
@@ -812,6 +905,14 @@ a record merges into a bin in the       the pick closes the bin in tile match   
 cycle of its pick and is lost           
 a bin freed at its pick is taken by a   slots and bins are freed after their last   ``hot``
 new tile while the packer reads it      read                                        
+record 1 finds no slot while record 2   the tile match sends back a record of the   ``replay``
+of its engine and tile is picked, a     engine and tile sent back in the previous
+slot frees, and engine 0's list holds   cycle
+2 ahead of 1                            
+record 1 waits for a slot, record 2 of  a waiting record blocks the younger         ``replay``
+its engine and tile arrives and is      records of its engine and tile
+picked once a slot frees, and the list  
+holds 2 ahead of 1                      
 ======================================  ==========================================  ==========================
 
 Writing the models settled these rules, which the sections above state:

@@ -14,7 +14,8 @@ LDLIBS     = -lpthread
 
 # Each model passes with every fix on and must fail with one fix off
 PASS_RUNS = spc_protocol spc_slice_pipe
-FAIL_RUNS = spc_protocol_c1 spc_protocol_c2 spc_slice_pipe_r1 spc_slice_pipe_r14
+FAIL_RUNS = spc_protocol_c1 spc_protocol_c2 \
+            spc_slice_pipe_r1 spc_slice_pipe_r14 spc_slice_pipe_t2 spc_slice_pipe_b
 
 .PHONY: model check-tool clean
 .DELETE_ON_ERROR:
@@ -29,23 +30,27 @@ check-tool:
 # ----------------------------------------------------------------------------
 # Variants
 # ----------------------------------------------------------------------------
+# The suffix names the fix that is switched off (_t2 clears FIX_T2)
+define fix_off
+	@mkdir -p $(BUILD)
+	fix=FIX_$$(echo $* | tr a-z A-Z); \
+	sed "s/^\(  $$fix  *\): true;/\1: false;/" $< > $@; \
+	grep -q "^  $$fix *: false;" $@
+endef
+
 $(BUILD)/spc_protocol.m: spc_protocol.m
 	@mkdir -p $(BUILD)
 	cp $< $@
 
-$(BUILD)/spc_protocol_c%.m: spc_protocol.m
-	@mkdir -p $(BUILD)
-	sed 's/^\(  FIX_C$*  *\): true;/\1: false;/' $< > $@
-	grep -q '^  FIX_C$* *: false;' $@
+$(BUILD)/spc_protocol_%.m: spc_protocol.m
+	$(fix_off)
 
 $(BUILD)/spc_slice_pipe.m: spc_slice_pipe.m
 	@mkdir -p $(BUILD)
 	cp $< $@
 
-$(BUILD)/spc_slice_pipe_r%.m: spc_slice_pipe.m
-	@mkdir -p $(BUILD)
-	sed 's/^\(  FIX_R$*  *\): true;/\1: false;/' $< > $@
-	grep -q '^  FIX_R$* *: false;' $@
+$(BUILD)/spc_slice_pipe_%.m: spc_slice_pipe.m
+	$(fix_off)
 
 # ----------------------------------------------------------------------------
 # Verifier build and runs

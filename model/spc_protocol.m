@@ -21,7 +21,6 @@ const
   NORMAL_ENTRIES : 1;
   TAGS           : 2;
   BIN_RECORDS    : 2;
-  BIN_LATE       : 1;
   SLOTS          : 1;
   QUEUE          : 2;
 
@@ -61,10 +60,11 @@ type
 
   bin_state_t : enum { BIN_FREE, BIN_OPEN, BIN_CLOSED };
 
+  -- records in arrival order, the valid ones first
   bin_record_t : record
-    valid : boolean;
-    id    : id_t;
-    late  : boolean;
+    valid  : boolean;
+    id     : id_t;
+    engine : engine_t;
   end;
 
   bin_t : record
@@ -220,18 +220,6 @@ begin
   return n;
 end;
 
-function bin_late(s : slice_t) : 0..BIN_RECORDS;
-var n : 0..BIN_RECORDS;
-begin
-  n := 0;
-  for r : binrec_t do
-    if bin[s].records[r].valid & bin[s].records[r].late then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function tile_reads(s : slice_t; tile : tile_t) : boolean;
 begin
   for q : queue_t do
@@ -266,7 +254,7 @@ begin
   oldest := x.id = w_slice[s];
 
   if hit then
-    room := bin_count(s) < BIN_RECORDS & bin_late(s) < BIN_LATE;
+    room := bin_count(s) < BIN_RECORDS;
     if room & slot then
       return WRITE;
     end;
@@ -336,25 +324,40 @@ begin
   read_count[s] := read_count[s] + 1;
 end;
 
--- Records leave in id order, so the oldest valid record is taken each time
+-- The oldest of the engine list heads leaves until a head is not older
+-- than below
 procedure drain_bin(s : slice_t; below : id_t; closing : boolean);
 var best : binrec_t;
 var found : boolean;
+var stopped : boolean;
+var head : boolean;
 begin
+  stopped := false;
   for pass : binrec_t do
     found := false;
-    for r : binrec_t do
-      if bin[s].records[r].valid & bin[s].records[r].id < below then
-        if !found | bin[s].records[r].id < bin[s].records[best].id then
-          best := r;
-          found := true;
+    for e : engine_t do
+      head := false;
+      for r : binrec_t do
+        if !head & bin[s].records[r].valid & bin[s].records[r].engine = e then
+          head := true;
+          if !found | bin[s].records[r].id < bin[s].records[best].id then
+            best := r;
+            found := true;
+          end;
         end;
       end;
     end;
-    if found then
+    if found & !stopped & bin[s].records[best].id < below then
       push_read(s, bin[s].records[best].id, bin[s].tile, closing);
-      undefine bin[s].records[best];
-      bin[s].records[best].valid := false;
+      for r : binrec_t do
+        if r >= best & r < BIN_RECORDS - 1 then
+          bin[s].records[r] := bin[s].records[r + 1];
+        end;
+      end;
+      undefine bin[s].records[BIN_RECORDS - 1];
+      bin[s].records[BIN_RECORDS - 1].valid := false;
+    else
+      stopped := true;
     end;
   end;
 end;
@@ -394,7 +397,7 @@ begin
     if !placed & !bin[s].records[r].valid then
       bin[s].records[r].valid := true;
       bin[s].records[r].id := x.id;
-      bin[s].records[r].late := x.id < bin[s].youngest;
+      bin[s].records[r].engine := x.engine;
       placed := true;
     end;
   end;
@@ -769,6 +772,13 @@ invariant "tag conservation"
 
 invariant "no record lost"
   finished() -> delivered = generated;
+
+invariant "engine list sorted by id"
+  forall s : slice_t do forall r : binrec_t do forall q : binrec_t do
+    (r < q & bin[s].records[r].valid & bin[s].records[q].valid
+     & bin[s].records[r].engine = bin[s].records[q].engine)
+      -> bin[s].records[r].id <= bin[s].records[q].id
+  end end end;
 
 liveness "completion"
   finished();

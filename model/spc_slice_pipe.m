@@ -8,30 +8,35 @@
 const
   FIX_R1         : true;
   FIX_R14        : true;
+  FIX_B          : true;
+  FIX_T2         : true;
 
+  ENGINES        : 2;
   PRIMS          : 3;
   TILES          : 2;
   NORMAL_ENTRIES : 2;
   BINS           : 2;
   SLOTS          : 2;
   BIN_RECORDS    : 2;
-  BIN_LATE       : 1;
 
-  -- start patterns, 2 ^ (PRIMS * TILES)
+  -- start patterns, 2 ^ (PRIMS * TILES) and ENGINES ^ (PRIMS - 1)
   COVERS         : 64;
+  OWNERS         : 4;
   NO_ARRIVAL     : PRIMS * TILES;
 
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
 type
-  prim_t  : 0..PRIMS-1;
-  id_t    : 0..PRIMS;
-  tile_t  : 0..TILES-1;
-  entry_t : 0..NORMAL_ENTRIES;
-  bin_t   : 0..BINS-1;
-  slot_t  : 0..SLOTS-1;
-  queue_t : 0..SLOTS-1;
+  engine_t : 0..ENGINES-1;
+  prim_t   : 0..PRIMS-1;
+  id_t     : 0..PRIMS;
+  tile_t   : 0..TILES-1;
+  entry_t  : 0..NORMAL_ENTRIES;
+  bin_t    : 0..BINS-1;
+  slot_t   : 0..SLOTS-1;
+  queue_t  : 0..SLOTS-1;
+  length_t : 0..SLOTS;
 
   -- ABSENT: the primitive has no record for this tile in the slice
   status_t : enum { ABSENT, COMING, INSIDE, ACCEPTED, EMITTED };
@@ -51,7 +56,6 @@ type
     id      : prim_t;
     tile    : tile_t;
     bin     : bin_t;
-    late    : boolean;
     written : boolean;
   end;
 
@@ -62,7 +66,12 @@ type
     tile     : tile_t;
     youngest : prim_t;
     count    : 0..BIN_RECORDS;
-    late     : 0..BIN_LATE;
+  end;
+
+  -- slots of one engine's records in a bin, head first
+  list_t : record
+    length : length_t;
+    slots  : array [queue_t] of slot_t;
   end;
 
   read_t : record
@@ -79,6 +88,7 @@ type
 -- ----------------------------------------------------------------------------
 var
   -- records and watermark
+  owner       : array [prim_t] of engine_t;
   status      : array [prim_t] of array [tile_t] of status_t;
   watermark   : id_t;
 
@@ -86,16 +96,20 @@ var
   entry       : array [entry_t] of entry_state_t;
 
   -- tile match, bin write and bypass registers
-  tm_valid     : boolean;
-  tm_entry     : entry_t;
-  bw_valid     : boolean;
-  bw_entry     : entry_t;
-  bw_slot      : slot_t;
-  bypass_valid : boolean;
-  bypass_entry : entry_t;
+  tm_valid       : boolean;
+  tm_entry       : entry_t;
+  sent_back      : boolean;
+  sent_engine    : engine_t;
+  sent_tile      : tile_t;
+  bw_valid       : boolean;
+  bw_entry       : entry_t;
+  bw_slot        : slot_t;
+  bypass_valid   : boolean;
+  bypass_entry   : entry_t;
 
-  -- bin table, slot pool and release
+  -- bin table, engine lists, slot pool and release
   bin         : array [bin_t] of bin_state_t;
+  list        : array [bin_t] of array [engine_t] of list_t;
   slot        : array [slot_t] of slot_state_t;
   releasable  : array [bin_t] of boolean;
 
@@ -121,12 +135,49 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Arrival
+-- ----------------------------------------------------------------------------
+-- An engine's records reach the slice in id order. The tiles of one
+-- primitive may come in any order.
+function may_arrive(p : prim_t; t : tile_t) : boolean;
+begin
+  if status[p][t] != COMING then
+    return false;
+  end;
+  for q : prim_t do
+    if q < p & owner[q] = owner[p] then
+      for u : tile_t do
+        if status[q][u] = COMING then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Slice input
 -- ----------------------------------------------------------------------------
+-- An older record of the same engine and tile waits in another entry. The
+-- mask noted at entry is derived from the ids, and a freed entry leaves it.
+function blocked(k : entry_t) : boolean;
+begin
+  for j : entry_t do
+    if j != k & entry[j].valid & entry[j].waiting
+       & owner[entry[j].id] = owner[entry[k].id] & entry[j].tile = entry[k].tile
+       & entry[j].id < entry[k].id then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function entry_ready(k : entry_t) : boolean;
 begin
   return entry[k].valid & !entry[k].busy
-    & (!entry[k].waiting | entry[k].id = watermark);
+    & (!entry[k].waiting | entry[k].id = watermark)
+    & (!FIX_B | !blocked(k));
 end;
 
 function oldest_ready(k : entry_t) : boolean;
@@ -167,6 +218,10 @@ procedure free_bin(b : bin_t);
 begin
   undefine bin[b];
   bin[b].use := BIN_FREE;
+  for e : engine_t do
+    undefine list[b][e];
+    list[b][e].length := 0;
+  end;
 end;
 
 procedure free_slot(s : slot_t);
@@ -205,35 +260,67 @@ begin
   return false;
 end;
 
--- Records of bin b older than below go to the packer in id order
-procedure queue_bin(b : bin_t; below : id_t; full : boolean);
-var best : slot_t;
-var found : boolean;
-var taken : 0..BIN_RECORDS;
+procedure append(b : bin_t; e : engine_t; s : slot_t);
+begin
+  assert list[b][e].length < SLOTS "engine list overflow";
+  list[b][e].slots[list[b][e].length] := s;
+  list[b][e].length := list[b][e].length + 1;
+end;
+
+procedure pop_head(b : bin_t; e : engine_t);
+begin
+  list[b][e].length := list[b][e].length - 1;
+  for i : queue_t do
+    if i < list[b][e].length then
+      list[b][e].slots[i] := list[b][e].slots[i + 1];
+    else
+      undefine list[b][e].slots[i];
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Merge
+-- ----------------------------------------------------------------------------
+-- The oldest of the engine list heads of bin b goes to the packer until a
+-- head is not older than below. A closed bin takes no record, so merging it
+-- at the pick gives the order of the merge during the reads.
+procedure merge_bin(b : bin_t; below : id_t; full : boolean);
+var best    : engine_t;
+var found   : boolean;
+var stopped : boolean;
+var taken   : 0..BIN_RECORDS;
+var s       : slot_t;
+var heads   : 0..ENGINES;
 begin
   taken := 0;
+  stopped := false;
   for pass : 0..BIN_RECORDS-1 do
     found := false;
-    for s : slot_t do
-      if slot[s].use = SLOT_BIN & slot[s].bin = b & slot[s].id < below then
-        if !found | slot[s].id < slot[best].id then
-          best := s;
+    heads := 0;
+    for e : engine_t do
+      if list[b][e].length > 0 then
+        heads := heads + 1;
+        if !found | slot[list[b][e].slots[0]].id < slot[list[b][best].slots[0]].id then
+          best := e;
           found := true;
         end;
       end;
     end;
-    if found then
+    if found & !stopped & slot[list[b][best].slots[0]].id < below then
+      cover "merge chooses among two engine lists" heads > 1;
+      s := list[b][best].slots[0];
+      pop_head(b, best);
       assert read_count < SLOTS "packer queue overflow";
-      slot[best].use := SLOT_READ;
-      reads[read_count].slot := best;
+      slot[s].use := SLOT_READ;
+      reads[read_count].slot := s;
       reads[read_count].bin := b;
       reads[read_count].full := full;
       reads[read_count].closing := false;
       read_count := read_count + 1;
       taken := taken + 1;
-      if slot[best].late then
-        bin[b].late := bin[b].late - 1;
-      end;
+    else
+      stopped := true;
     end;
   end;
   bin[b].count := bin[b].count - taken;
@@ -247,7 +334,7 @@ end;
 -- bin and its slots are freed here instead of after the last read.
 procedure release_bin(b : bin_t);
 begin
-  queue_bin(b, PRIMS, true);
+  merge_bin(b, PRIMS, true);
   bin[b].use := BIN_CLOSED;
   if !FIX_R14 then
     for s : slot_t do
@@ -271,11 +358,22 @@ end;
 -- ----------------------------------------------------------------------------
 -- Initial state
 -- ----------------------------------------------------------------------------
--- pattern gives one bit per primitive and tile
-ruleset pattern : 0..COVERS-1 do
+-- pattern gives one bit per primitive and tile. owners gives the engine of
+-- each primitive after the first, which engine 0 owns by symmetry.
+ruleset pattern : 0..COVERS-1; owners : 0..OWNERS-1 do
   startstate "reset"
   var rest : 0..COVERS-1;
   begin
+    rest := owners;
+    for p : prim_t do
+      if p = 0 then
+        owner[p] := 0;
+      else
+        owner[p] := rest % ENGINES;
+        rest := rest / ENGINES;
+      end;
+    end;
+
     rest := pattern;
     for p : prim_t do
       for t : tile_t do
@@ -294,6 +392,9 @@ ruleset pattern : 0..COVERS-1 do
     end;
     tm_valid := false;
     undefine tm_entry;
+    sent_back := false;
+    undefine sent_engine;
+    undefine sent_tile;
     bw_valid := false;
     undefine bw_entry;
     undefine bw_slot;
@@ -323,7 +424,7 @@ end;
 ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : boolean do
   rule "cycle"
     (arrival = NO_ARRIVAL
-     | (status[arrival / TILES][arrival % TILES] = COMING
+     | (may_arrive(arrival / TILES, arrival % TILES)
         & (free_normal_entry()
            | (arrival / TILES = watermark & !entry[NORMAL_ENTRIES].valid))))
     & next_watermark >= watermark & next_watermark <= accepted_watermark()
@@ -345,6 +446,7 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
   var wake         : boolean;
   var emitted      : boolean;
   var x            : entry_state_t;
+  var engine       : engine_t;
   var hit          : boolean;
   var hit_bin      : bin_t;
   var full         : boolean;
@@ -362,6 +464,8 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
         input_pick := j;
         input_found := true;
       end;
+      cover "record held behind a waiting record"
+        FIX_B & entry[j].valid & !entry[j].busy & !entry[j].waiting & blocked(j);
     end;
     slot_free := false;
     for j : slot_t do
@@ -469,6 +573,7 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
     if tm_valid then
       k := tm_entry;
       x := entry[k];
+      engine := owner[x.id];
       hit := false;
       for j : bin_t do
         if open_before[j] & tile_before[j] = x.tile & (!FIX_R1 | j != pick) then
@@ -479,8 +584,10 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
       cover "record meets the pick of its bin" pick < BINS & open_before[pick] & tile_before[pick] = x.tile;
 
       result := FAIL;
-      if hit then
-        full := bin[hit_bin].count = BIN_RECORDS | bin[hit_bin].late = BIN_LATE;
+      if sent_back & sent_engine = engine & sent_tile = x.tile then
+        cover "record sent back behind a failed record" true;
+      elsif hit then
+        full := bin[hit_bin].count = BIN_RECORDS;
         if !full & slot_free then
           result := WRITE;
         elsif x.id = w & !bypass_valid then
@@ -507,19 +614,17 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
           bin[hit_bin].tile := x.tile;
           bin[hit_bin].youngest := x.id;
           bin[hit_bin].count := 0;
-          bin[hit_bin].late := 0;
         end;
         assert !slot_queued(new_slot) "slot reused while being read";
         slot[new_slot].use := SLOT_BIN;
         slot[new_slot].id := x.id;
         slot[new_slot].tile := x.tile;
         slot[new_slot].bin := hit_bin;
-        slot[new_slot].late := x.id < bin[hit_bin].youngest;
         slot[new_slot].written := false;
+        append(hit_bin, engine, new_slot);
         bin[hit_bin].count := bin[hit_bin].count + 1;
         if x.id < bin[hit_bin].youngest then
-          cover "late record" true;
-          bin[hit_bin].late := bin[hit_bin].late + 1;
+          cover "record older than its bin's youngest" true;
         else
           bin[hit_bin].youngest := x.id;
         end;
@@ -531,7 +636,7 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
       -- leave first, and a bin left empty is closed like a picked one.
       case BYPASS:
         if hit then
-          queue_bin(hit_bin, x.id, false);
+          merge_bin(hit_bin, x.id, false);
           if bin[hit_bin].count = 0 then
             reads[read_count - 1].full := true;
             reads[read_count - 1].closing := true;
@@ -553,8 +658,24 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
         entry[k].busy := false;
         entry[k].waiting := true;
       end;
+
+      -- The record picked behind a failed one of its engine and tile is
+      -- sent back in the next cycle, whatever the bins and slots then say.
+      if FIX_T2 & result = FAIL then
+        sent_back := true;
+        sent_engine := engine;
+        sent_tile := x.tile;
+      else
+        sent_back := false;
+        undefine sent_engine;
+        undefine sent_tile;
+      end;
       tm_valid := false;
       undefine tm_entry;
+    else
+      sent_back := false;
+      undefine sent_engine;
+      undefine sent_tile;
     end;
 
     -- Slice input pick
@@ -621,14 +742,24 @@ begin
   return n;
 end;
 
-function binned(b : bin_t; late_only : boolean) : 0..SLOTS;
+function binned(b : bin_t) : 0..SLOTS;
 var n : 0..SLOTS;
 begin
   n := 0;
   for s : slot_t do
-    if slot[s].use = SLOT_BIN & slot[s].bin = b & (slot[s].late | !late_only) then
+    if slot[s].use = SLOT_BIN & slot[s].bin = b then
       n := n + 1;
     end;
+  end;
+  return n;
+end;
+
+function listed(b : bin_t) : 0..ENGINES * SLOTS;
+var n : 0..ENGINES * SLOTS;
+begin
+  n := 0;
+  for e : engine_t do
+    n := n + list[b][e].length;
   end;
   return n;
 end;
@@ -646,8 +777,21 @@ invariant "binned record in an open bin"
 invariant "bin count"
   forall b : bin_t do
     bin[b].use = BIN_OPEN ->
-      (bin[b].count > 0 & bin[b].count = binned(b, false) & bin[b].late = binned(b, true))
+      (bin[b].count > 0 & bin[b].count = binned(b) & bin[b].count = listed(b))
   end;
+
+invariant "engine list holds its own records"
+  forall b : bin_t do forall e : engine_t do forall i : queue_t do
+    i < list[b][e].length ->
+      (slot[list[b][e].slots[i]].use = SLOT_BIN & slot[list[b][e].slots[i]].bin = b
+       & owner[slot[list[b][e].slots[i]].id] = e)
+  end end end;
+
+invariant "engine list sorted by id"
+  forall b : bin_t do forall e : engine_t do forall i : queue_t do
+    i + 1 < list[b][e].length ->
+      slot[list[b][e].slots[i]].id < slot[list[b][e].slots[i + 1]].id
+  end end end;
 
 invariant "one open bin per tile"
   forall b : bin_t do forall c : bin_t do
