@@ -23,7 +23,8 @@ module spc_bin_table
   input  logic [BINS-1:0]                         bw_bin,
   input  logic                                    commit_valid,
   input  logic                                    commit_alloc,
-  input  logic                                    commit_late,
+  input  logic                                    commit_youngest,
+  input  logic [1:0]                              commit_engine,
   input  logic [BINS-1:0]                         commit_bin,
   input  logic [SLOT_BITS-1:0]                    commit_slot,
   input  logic [ID_BITS-1:0]                      commit_id,
@@ -35,12 +36,12 @@ module spc_bin_table
   output logic [BINS-1:0]                         bin_open,
   output logic [BINS-1:0]                         bin_held,
   output logic [BINS-1:0]                         bin_full,
-  output logic [BINS-1:0]                         bin_inorder_empty,
   output logic [BINS-1:0]                         pick_effect,
   output logic [BINS-1:0][TILE_COORD_BITS-1:0]    bin_tile_x,
   output logic [BINS-1:0][TILE_COORD_BITS-1:0]    bin_tile_y,
   output logic [BINS-1:0][ID_BITS-1:0]            bin_youngest,
-  output logic [BINS-1:0][SLOT_BITS-1:0]          bin_tail,
+  output logic [BINS-1:0][NUM_ENGINES-1:0]        bin_list_valid,
+  output logic [BINS-1:0][NUM_ENGINES-1:0][SLOT_BITS-1:0] bin_tail,
   output logic                                    bin_candidate_valid,
   output logic [BINS-1:0]                         bin_candidate,
 
@@ -56,20 +57,19 @@ module spc_bin_table
   input  logic                                    job_pop,
 
   input  logic [BIN_BITS-1:0]                     select_bin,
-  output logic [SLOT_BITS-1:0]                    select_head,
-  output logic [5:0]                              select_inorder_count,
-  output logic [BIN_LATE_MAX-1:0]                 select_late_mask,
-  output logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0]  select_late_slot,
+  output logic [NUM_ENGINES-1:0]                  select_list_valid,
+  output logic [NUM_ENGINES-1:0][SLOT_BITS-1:0]   select_head,
+  output logic [NUM_ENGINES-1:0][SLOT_BITS-1:0]   select_tail,
+  output logic [5:0]                              select_count,
   output logic [TILE_COORD_BITS-1:0]              select_tile_x,
   output logic [TILE_COORD_BITS-1:0]              select_tile_y,
 
   input  logic                                    done_valid,
   input  logic                                    done_partial,
   input  logic [BIN_BITS-1:0]                     done_bin,
-  input  logic                                    done_cut,
-  input  logic [SLOT_BITS-1:0]                    done_head,
-  input  logic [5:0]                              done_inorder_count,
-  input  logic [BIN_LATE_MAX-1:0]                 done_late_mask,
+  input  logic [NUM_ENGINES-1:0]                  done_list_valid,
+  input  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0]   done_head,
+  input  logic [5:0]                              done_count,
 
   output logic                                    bin_event
 );
@@ -84,63 +84,37 @@ module spc_bin_table
   logic [BINS-1:0]                                allocated;
   logic [BINS-1:0]                                open;
   logic [BINS-1:0]                                held;
-  logic [BINS-1:0][SLOT_BITS-1:0]                 head;
+  logic [BINS-1:0][NUM_ENGINES-1:0][SLOT_BITS-1:0] head;
   logic [BINS-1:0][5:0]                           record_count;
-  logic [BINS-1:0][BIN_LATE_MAX-1:0]              late_mask;
-  logic [BINS-1:0][BIN_LATE_MAX-1:0][SLOT_BITS-1:0] late_slot;
   logic [BINS-1:0][4:0]                           idle;
   logic [BINS-1:0]                                done_select;
   logic                                           done_empty;
 
-  logic [5:0] done_record_count;
-
-  assign done_empty        = (done_inorder_count == 6'd0) & (done_late_mask == '0);
-  assign done_record_count = done_inorder_count + 6'($countones(done_late_mask));
+  assign done_empty = done_count == 6'd0;
 
   for (genvar b = 0; b < BINS; b++) begin : g_bin
-    logic                                  commit_here;
-    logic                                  done_here;
-    logic [TILE_COORD_BITS-1:0]            tile_x_q;
-    logic [TILE_COORD_BITS-1:0]            tile_y_q;
-    logic [ID_BITS-1:0]                    youngest_q;
-    logic [SLOT_BITS-1:0]                  head_q;
-    logic [SLOT_BITS-1:0]                  tail_q;
-    logic [5:0]                            record_count_q;
-    logic                                  inorder_empty;
-    logic [BIN_LATE_MAX-1:0]               late_mask_q;
-    logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0] late_slot_q;
-    logic [BIN_LATE_MAX-1:0]               late_free;
+    logic                       commit_here;
+    logic                       done_here;
+    logic [TILE_COORD_BITS-1:0] tile_x_q;
+    logic [TILE_COORD_BITS-1:0] tile_y_q;
+    logic [ID_BITS-1:0]         youngest_q;
+    logic [5:0]                 record_count_q;
 
     assign commit_here = commit_valid & commit_bin[b];
     assign done_here   = done_valid & done_select[b] & done_partial;
 
-    // First free late position
-    always_comb begin
-      logic found;
-      found     = 1'b0;
-      late_free = '0;
-      for (int k = 0; k < BIN_LATE_MAX; k++) begin
-        if (!late_mask_q[k] && !found) begin
-          late_free[k] = 1'b1;
-          found        = 1'b1;
-        end
-      end
-    end
-
     // Separate gates per field group keep every load free of a hold
-    // multiplexer. Only the list head and counts take more than one source.
-    logic state_clk;
+    // multiplexer. Only the count and the list heads and flags take more
+    // than one source.
+    logic count_clk;
     logic tile_clk;
-    logic append_clk;
-    logic append_here;
+    logic youngest_clk;
 
-    assign append_here = commit_here & ~commit_late;
-
-    spc_clock_gate u_state_gate (
+    spc_clock_gate u_count_gate (
       .clk         (clk),
       .enable      (commit_here | done_here | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (state_clk)
+      .gated_clk   (count_clk)
     );
 
     spc_clock_gate u_tile_gate (
@@ -150,11 +124,11 @@ module spc_bin_table
       .gated_clk   (tile_clk)
     );
 
-    spc_clock_gate u_append_gate (
+    spc_clock_gate u_youngest_gate (
       .clk         (clk),
-      .enable      (append_here | ~rst_n),
+      .enable      ((commit_here & commit_youngest) | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (append_clk)
+      .gated_clk   (youngest_clk)
     );
 
     always_ff @(posedge tile_clk) begin
@@ -162,63 +136,80 @@ module spc_bin_table
       tile_y_q <= commit_tile_y;
     end
 
-    always_ff @(posedge append_clk) begin
+    always_ff @(posedge youngest_clk) begin
       youngest_q <= commit_id;
-      tail_q     <= commit_slot;
     end
 
-    for (genvar k = 0; k < BIN_LATE_MAX; k++) begin : g_late
-      logic                 late_clk;
-      logic [SLOT_BITS-1:0] slot_q;
-
-      spc_clock_gate u_late_gate (
-        .clk         (clk),
-        .enable      ((commit_here & commit_late & late_free[k]) | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (late_clk)
-      );
-
-      always_ff @(posedge late_clk) begin
-        slot_q <= commit_slot;
-      end
-
-      assign late_slot_q[k] = slot_q;
-    end
-
-    always_ff @(posedge state_clk) begin
+    always_ff @(posedge count_clk) begin
       if (commit_here) begin
         if (commit_alloc) begin
-          head_q         <= commit_slot;
           record_count_q <= 6'd1;
-          late_mask_q    <= '0;
         end else begin
           record_count_q <= record_count_q + 6'd1;
-          if (commit_late) begin
-            late_mask_q <= late_mask_q | late_free;
-          end else if (inorder_empty) begin
-            head_q <= commit_slot;
-          end
         end
       end else begin
-        if (done_cut) begin
-          head_q <= done_head;
-        end
-        record_count_q <= done_record_count;
-        late_mask_q    <= done_late_mask;
+        record_count_q <= done_count;
       end
     end
 
-    assign bin_tile_x[b]        = tile_x_q;
-    assign bin_tile_y[b]        = tile_y_q;
-    assign bin_youngest[b]      = youngest_q;
-    assign bin_tail[b]          = tail_q;
-    assign head[b]              = head_q;
-    assign record_count[b]      = record_count_q;
-    assign late_mask[b]         = late_mask_q;
-    assign late_slot[b]         = late_slot_q;
-    assign inorder_empty        = record_count_q == 6'($countones(late_mask_q));
-    assign bin_inorder_empty[b] = inorder_empty;
-    assign bin_full[b]          = (&late_mask_q) | (record_count_q == 6'(BIN_RECORDS_MAX));
+    // ------------------------------------------------------------------------
+    // Engine lists
+    // ------------------------------------------------------------------------
+    for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_list
+      logic                 list_here;
+      logic                 list_clk;
+      logic                 tail_clk;
+      logic                 valid_q;
+      logic [SLOT_BITS-1:0] head_q;
+      logic [SLOT_BITS-1:0] tail_q;
+
+      assign list_here = commit_here & (commit_engine == 2'(e));
+
+      // An allocation clears the lists of the other engines
+      spc_clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      ((commit_here & (commit_alloc | (commit_engine == 2'(e)))) | done_here | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (list_clk)
+      );
+
+      spc_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (list_here | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+      );
+
+      always_ff @(posedge tail_clk) begin
+        tail_q <= commit_slot;
+      end
+
+      always_ff @(posedge list_clk) begin
+        if (commit_here) begin
+          if (list_here) begin
+            if (commit_alloc || !valid_q) begin
+              head_q <= commit_slot;
+            end
+            valid_q <= 1'b1;
+          end else begin
+            valid_q <= 1'b0;
+          end
+        end else begin
+          head_q  <= done_head[e];
+          valid_q <= done_list_valid[e];
+        end
+      end
+
+      assign bin_list_valid[b][e] = valid_q;
+      assign bin_tail[b][e]       = tail_q;
+      assign head[b][e]           = head_q;
+    end
+
+    assign bin_tile_x[b]   = tile_x_q;
+    assign bin_tile_y[b]   = tile_y_q;
+    assign bin_youngest[b] = youngest_q;
+    assign record_count[b] = record_count_q;
+    assign bin_full[b]     = record_count_q == 6'(BIN_RECORDS_MAX);
   end
 
   always_comb begin
@@ -485,12 +476,28 @@ module spc_bin_table
   // --------------------------------------------------------------------------
   // Packer view of one bin
   // --------------------------------------------------------------------------
-  assign select_head          = head[select_bin];
-  assign select_inorder_count = record_count[select_bin] - 6'($countones(late_mask[select_bin]));
-  assign select_late_mask     = late_mask[select_bin];
-  assign select_late_slot     = late_slot[select_bin];
-  assign select_tile_x        = bin_tile_x[select_bin];
-  assign select_tile_y        = bin_tile_y[select_bin];
+  // A one-hot select keeps an index past the last bin from reading x
+  logic [BINS-1:0] view_select;
+
+  always_comb begin
+    select_list_valid = '0;
+    select_head       = '0;
+    select_tail       = '0;
+    select_count      = '0;
+    select_tile_x     = '0;
+    select_tile_y     = '0;
+    for (int b = 0; b < BINS; b++) begin
+      view_select[b] = select_bin == BIN_BITS'(b);
+      if (view_select[b]) begin
+        select_list_valid = select_list_valid | bin_list_valid[b];
+        select_head       = select_head | head[b];
+        select_tail       = select_tail | bin_tail[b];
+        select_count      = select_count | record_count[b];
+        select_tile_x     = select_tile_x | bin_tile_x[b];
+        select_tile_y     = select_tile_y | bin_tile_y[b];
+      end
+    end
+  end
 
   assign bin_event = (|pick_effect) | done_valid;
 

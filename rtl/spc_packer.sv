@@ -1,80 +1,64 @@
 // ============================================================================
-// spc_packer.sv : Bin read-out, id-order merge and quad packing
+// spc_packer.sv : Engine-list read-ahead, id-order merge and quad packing
 // ============================================================================
 
 module spc_packer
   import spc_pkg::*;
 #(
   parameter int BIN_BITS    = $clog2(BINS_PER_SLICE),
-  parameter int FIFO_DEPTH  = 4
+  parameter int QUEUE_DEPTH = 4
 ) (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
-  input  logic                                   scan_en,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
-  input  logic                                   job_valid,
-  input  logic [1:0]                             job_type,
-  input  logic [BIN_BITS-1:0]                    job_bin,
-  output logic                                   job_pop,
+  input  logic                                  job_valid,
+  input  logic [1:0]                            job_type,
+  input  logic [BIN_BITS-1:0]                   job_bin,
+  output logic                                  job_pop,
 
-  output logic [BIN_BITS-1:0]                    select_bin,
-  input  logic [SLOT_BITS-1:0]                   select_head,
-  input  logic [5:0]                             select_inorder_count,
-  input  logic [BIN_LATE_MAX-1:0]                select_late_mask,
-  input  logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0] select_late_slot,
-  input  logic [TILE_COORD_BITS-1:0]             select_tile_x,
-  input  logic [TILE_COORD_BITS-1:0]             select_tile_y,
+  output logic [BIN_BITS-1:0]                   select_bin,
+  input  logic [NUM_ENGINES-1:0]                select_list_valid,
+  input  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] select_head,
+  input  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] select_tail,
+  input  logic [5:0]                            select_count,
+  input  logic [TILE_COORD_BITS-1:0]            select_tile_x,
+  input  logic [TILE_COORD_BITS-1:0]            select_tile_y,
 
-  output logic [SLOT_BITS-1:0]                   next_read_slot,
-  input  logic [SLOT_BITS-1:0]                   next_read_data,
+  output logic [SLOT_BITS-1:0]                  next_read_slot,
+  input  logic [SLOT_BITS-1:0]                  next_read_data,
 
-  input  logic                                   bank_write,
-  output logic                                   read_enable,
-  output logic [SLOT_BITS-1:0]                   read_slot,
-  input  logic [3:0][3:0]                        bank_coverage,
-  input  logic [1:0][33:0]                       desc_word,
+  input  logic                                  bank_write,
+  output logic                                  read_enable,
+  output logic [SLOT_BITS-1:0]                  read_slot,
+  input  logic [3:0][3:0]                       bank_coverage,
+  input  logic [1:0][33:0]                      desc_word,
 
-  input  record_t                                bypass_record,
-  output logic                                   bypass_consumed,
+  input  record_t                               bypass_record,
+  output logic                                  bypass_consumed,
 
-  output logic                                   slot_release_valid,
-  output logic [SLOT_BITS-1:0]                   slot_release,
+  output logic                                  slot_release_valid,
+  output logic [SLOT_BITS-1:0]                  slot_release,
 
-  output logic                                   done_valid,
-  output logic                                   done_partial,
-  output logic [BIN_BITS-1:0]                    done_bin,
-  output logic                                   done_cut,
-  output logic [SLOT_BITS-1:0]                   done_head,
-  output logic [5:0]                             done_inorder_count,
-  output logic [BIN_LATE_MAX-1:0]                done_late_mask,
+  output logic                                  done_valid,
+  output logic                                  done_partial,
+  output logic [BIN_BITS-1:0]                   done_bin,
+  output logic [NUM_ENGINES-1:0]                done_list_valid,
+  output logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] done_head,
+  output logic [5:0]                            done_count,
 
-  output logic [3:0]                             quad_request,
-  output logic [3:0]                             quad_urgent,
-  output quad_t [3:0]                            quad,
-  input  logic [3:0]                             quad_grant
+  output logic [3:0]                            quad_request,
+  output logic [3:0]                            quad_urgent,
+  output quad_t [3:0]                           quad,
+  input  logic [3:0]                            quad_grant
 );
 
   localparam logic [1:0] JOB_PARTIAL = 2'd1;
   localparam logic [1:0] JOB_BYPASS  = 2'd2;
 
-  localparam logic [1:0] KIND_LATE   = 2'd0;
-  localparam logic [1:0] KIND_LIST   = 2'd1;
-  localparam logic [1:0] KIND_END    = 2'd2;
-  localparam logic [1:0] KIND_BYPASS = 2'd3;
-
-  localparam int COUNT_BITS = $clog2(FIFO_DEPTH) + 1;
-
-  typedef struct packed {
-    logic [1:0]                 kind;
-    logic [SLOT_BITS-1:0]       slot;
-    logic [1:0]                 late_index;
-    logic                       partial;
-    logic                       bin_job;
-    logic [BIN_BITS-1:0]        bin;
-    logic [5:0]                 list_total;
-    logic [TILE_COORD_BITS-1:0] tile_x;
-    logic [TILE_COORD_BITS-1:0] tile_y;
-  } request_t;
+  localparam int LISTS        = NUM_ENGINES;
+  localparam int INDEX_BITS   = $clog2(QUEUE_DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
 
   typedef struct packed {
     logic [ID_BITS-1:0]   prim_id;
@@ -85,118 +69,236 @@ module spc_packer
   } fragment_t;
 
   // ==========================================================================
-  // Reader
+  // Jobs in flight
   // ==========================================================================
-  logic                                   read_active;
-  logic                                   read_bypass;
-  logic                                   read_partial;
-  logic                                   read_bypass_job;
-  logic [BIN_BITS-1:0]                    read_bin;
-  logic [TILE_COORD_BITS-1:0]             read_tile_x;
-  logic [TILE_COORD_BITS-1:0]             read_tile_y;
-  logic [BIN_LATE_MAX-1:0]                late_left;
-  logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0] late_slot;
-  logic [SLOT_BITS-1:0]                   list_slot;
-  logic [5:0]                             list_left;
-  logic [5:0]                             list_total;
-  logic                                   abort;
+  // At most two jobs are in flight, the one being merged and the one read
+  // behind it. A job's index also tags its queue entries.
+  logic [1:0]                          context_type[2];
+  logic [BIN_BITS-1:0]                 context_bin[2];
+  logic [TILE_COORD_BITS-1:0]          context_tile_x[2];
+  logic [TILE_COORD_BITS-1:0]          context_tile_y[2];
+  logic [1:0]                          context_count;
+  logic                                context_write;
+  logic                                read_tag;
+  logic                                merge_tag;
+  logic                                partial_open;
+  logic [5:0]                          partial_total;
 
-  logic [COUNT_BITS-1:0] record_count;
-  logic                  stage1_valid;
-  logic                  stage2_valid;
-  logic                  can_issue;
-  logic                  issue_valid;
-  request_t              issue;
-  logic                  issue_end;
-  logic [1:0]            late_first;
+  logic                                read_active;
+  logic                                read_last;
+  logic                                finish;
 
-  assign select_bin     = job_bin;
-  assign next_read_slot = list_slot;
-
-  always_comb begin
-    late_first = '0;
-    for (int k = BIN_LATE_MAX - 1; k >= 0; k--) begin
-      if (late_left[k]) begin
-        late_first = 2'(k);
-      end
-    end
-  end
-
-  // Issue only with room for every request in flight, because the bank
-  // pipeline cannot stall
-  assign can_issue = (record_count + COUNT_BITS'(stage1_valid) + COUNT_BITS'(stage2_valid))
-                   < COUNT_BITS'(FIFO_DEPTH);
-
-  always_comb begin
-    issue_valid        = 1'b0;
-    issue_end          = 1'b0;
-    read_enable        = 1'b0;
-    issue.kind         = KIND_END;
-    issue.slot         = list_slot;
-    issue.late_index   = late_first;
-    issue.partial      = read_partial;
-    issue.bin_job      = ~read_bypass_job;
-    issue.bin          = read_bin;
-    issue.list_total   = list_total;
-    issue.tile_x       = read_tile_x;
-    issue.tile_y       = read_tile_y;
-    if (read_active && can_issue) begin
-      if (read_bypass) begin
-        issue_valid = 1'b1;
-        issue.kind  = KIND_BYPASS;
-      end else if (late_left != '0) begin
-        issue_valid = ~bank_write;
-        read_enable = ~bank_write;
-        issue.kind  = KIND_LATE;
-        issue.slot  = late_slot[late_first];
-      end else if (list_left != '0) begin
-        issue_valid = ~bank_write;
-        read_enable = ~bank_write;
-        issue.kind  = KIND_LIST;
-      end else begin
-        issue_valid = 1'b1;
-        issue_end   = 1'b1;
-      end
-    end
-  end
-
-  assign read_slot = issue.slot;
-  assign job_pop   = job_valid & (~read_active | issue_end);
+  // A job starts in the cycle of the last read of the job ahead. A partial
+  // release must end before any later job reads, because the records it
+  // leaves behind are dropped from the queues.
+  assign select_bin = job_bin;
+  assign job_pop    = job_valid & read_last & (context_count != 2'd2) & ~partial_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_active <= 1'b0;
-      read_bypass <= 1'b0;
-      late_left   <= '0;
-      list_left   <= '0;
-    end else if (job_pop) begin
-      read_active     <= 1'b1;
-      read_bypass     <= job_type == JOB_BYPASS;
-      read_bypass_job <= job_type == JOB_BYPASS;
-      read_partial    <= job_type == JOB_PARTIAL;
-      read_bin        <= job_bin;
-      read_tile_x     <= job_type == JOB_BYPASS ? bypass_record.tile_x : select_tile_x;
-      read_tile_y     <= job_type == JOB_BYPASS ? bypass_record.tile_y : select_tile_y;
-      late_left       <= job_type == JOB_BYPASS ? '0 : select_late_mask;
-      late_slot       <= select_late_slot;
-      list_slot       <= select_head;
-      list_left       <= job_type == JOB_BYPASS ? '0 : select_inorder_count;
-      list_total      <= job_type == JOB_BYPASS ? '0 : select_inorder_count;
+      context_count <= '0;
+      context_write <= 1'b0;
+      merge_tag     <= 1'b0;
+      partial_open  <= 1'b0;
     end else begin
-      if (issue_end) begin
-        read_active <= 1'b0;
+      context_count <= context_count + 2'(job_pop) - 2'(finish);
+      if (job_pop) begin
+        context_write <= ~context_write;
       end
-      if (issue_valid && issue.kind == KIND_BYPASS) begin
-        read_bypass <= 1'b0;
+      if (finish) begin
+        merge_tag <= ~merge_tag;
       end
-      if (issue_valid && issue.kind == KIND_LATE) begin
-        late_left[late_first] <= 1'b0;
+      if (job_pop && job_type == JOB_PARTIAL) begin
+        partial_open <= 1'b1;
+      end else if (finish && context_type[merge_tag] == JOB_PARTIAL) begin
+        partial_open <= 1'b0;
       end
-      if (abort && read_partial) begin
-        list_left <= '0;
-      end else if (issue_valid && issue.kind == KIND_LIST) begin
-        list_left <= list_left - 6'd1;
-        list_slot <= next_read_data;
+    end
+    if (job_pop) begin
+      context_type[context_write]   <= job_type;
+      context_bin[context_write]    <= job_bin;
+      context_tile_x[context_write] <= job_type == JOB_BYPASS ? bypass_record.tile_x : select_tile_x;
+      context_tile_y[context_write] <= job_type == JOB_BYPASS ? bypass_record.tile_y : select_tile_y;
+      read_tag                      <= context_write;
+    end
+    if (job_pop && job_type == JOB_PARTIAL) begin
+      partial_total <= select_count;
+    end
+  end
+
+  // ==========================================================================
+  // Reader
+  // ==========================================================================
+  // Each list keeps the slot of its next read (current) and the last slot
+  // known from the links (frontier). Up to two slots are known ahead, and
+  // one link lookup a cycle extends the frontier. The lookup address comes
+  // from a register, so neither the choice of list nor the 256-way link
+  // lookup follows the other in one cycle.
+  logic [LISTS-1:0]                 list_pending;
+  logic [LISTS-1:0][1:0]            list_known;
+  logic [LISTS-1:0][SLOT_BITS-1:0]  list_current;
+  logic [LISTS-1:0][SLOT_BITS-1:0]  list_frontier;
+  logic [LISTS-1:0][SLOT_BITS-1:0]  list_tail;
+  logic                             lookup_valid;
+  logic [LISTS-1:0]                 lookup_list;
+  logic [SLOT_BITS-1:0]             lookup_slot;
+
+  logic [LISTS-1:0][QUEUE_DEPTH-1:0] fill_level;
+  logic                              cut_reached;
+  logic                              queue_clear;
+
+  logic [LISTS-1:0]                 current_is_tail;
+  logic [LISTS-1:0]                 frontier_is_tail;
+  logic [LISTS-1:0]                 readable;
+  logic [LISTS-1:0]                 choice;
+  logic [LISTS-1:0]                 issue;
+  logic                             issue_valid;
+  logic [1:0]                       issue_list;
+  logic [LISTS-1:0]                 push;
+  logic [LISTS-1:0][1:0]            known_after;
+  logic [LISTS-1:0]                 pending_after;
+  logic [LISTS-1:0]                 continues;
+  logic [LISTS-1:0]                 lookup_room;
+  logic [LISTS-1:0]                 lookup_target;
+  logic [LISTS-1:0][SLOT_BITS-1:0]  frontier_after;
+  logic [LISTS-1:0]                 first_list;
+
+  assign read_active    = |list_pending & ~cut_reached;
+  assign next_read_slot = lookup_slot;
+
+  // --------------------------------------------------------------------------
+  // Choice of list
+  // --------------------------------------------------------------------------
+  // Fewest queue entries first, the lowest engine among equals. The fill
+  // levels are thermometer codes, so a compare is one AND-OR.
+  always_comb begin
+    for (int e = 0; e < LISTS; e++) begin
+      current_is_tail[e]  = list_current[e] == list_tail[e];
+      frontier_is_tail[e] = list_frontier[e] == list_tail[e];
+      readable[e]         = list_pending[e] & ~cut_reached & (list_known[e] != 2'd0)
+                          & ~fill_level[e][QUEUE_DEPTH-1];
+    end
+    for (int e = 0; e < LISTS; e++) begin
+      choice[e] = readable[e];
+      for (int f = 0; f < LISTS; f++) begin
+        if (f < e) begin
+          choice[e] = choice[e] & (~readable[f] | (|(fill_level[f] & ~fill_level[e])));
+        end else if (f > e) begin
+          choice[e] = choice[e] & (~readable[f] | ~(|(fill_level[e] & ~fill_level[f])));
+        end
+      end
+    end
+    issue       = bank_write ? '0 : choice;
+    issue_valid = |issue;
+    issue_list  = '0;
+    read_slot   = '0;
+    for (int e = 0; e < LISTS; e++) begin
+      if (choice[e]) begin
+        issue_list = issue_list | 2'(e);
+        read_slot  = read_slot | list_current[e];
+      end
+    end
+  end
+
+  assign read_enable = issue_valid;
+
+  // --------------------------------------------------------------------------
+  // Link lookup
+  // --------------------------------------------------------------------------
+  // The list just read goes first, so that the link of a slot is read
+  // before the slot can be sent, freed and linked again in another bin.
+  // That list always has room for the slot a lookup returns, and the room
+  // of the others does not depend on the choice. A frontier that turns out
+  // to be the tail costs one idle lookup.
+  always_comb begin
+    for (int e = 0; e < LISTS; e++) begin
+      push[e]           = lookup_valid & lookup_list[e] & list_pending[e] & ~frontier_is_tail[e];
+      known_after[e]    = list_known[e] + 2'(push[e]) - 2'(issue[e]);
+      pending_after[e]  = list_pending[e] & ~(issue[e] & current_is_tail[e]);
+      continues[e]      = list_pending[e] & ~cut_reached & ~frontier_is_tail[e];
+      lookup_room[e]    = continues[e] & ((list_known[e] == 2'd0) | ((list_known[e] == 2'd1) & ~push[e]));
+      frontier_after[e] = push[e] ? next_read_data : list_frontier[e];
+    end
+    read_last     = ~(|pending_after);
+    lookup_target = '0;
+    if (|(issue & continues)) begin
+      lookup_target = issue;
+    end else begin
+      for (int e = LISTS - 1; e >= 0; e--) begin
+        if (lookup_room[e]) begin
+          lookup_target = LISTS'(1) << e;
+        end
+      end
+    end
+  end
+
+  // A new job looks up its lowest list first, which the reader takes first
+  // when the queues are even
+  always_comb begin
+    first_list = '0;
+    for (int e = LISTS - 1; e >= 0; e--) begin
+      if (select_list_valid[e]) begin
+        first_list = LISTS'(1) << e;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else if (job_pop) begin
+      lookup_valid <= (job_type != JOB_BYPASS) & (|select_list_valid);
+    end else begin
+      lookup_valid <= |lookup_target;
+    end
+    lookup_slot <= '0;
+    if (job_pop) begin
+      lookup_list <= first_list;
+      for (int e = 0; e < LISTS; e++) begin
+        if (first_list[e]) begin
+          lookup_slot <= select_head[e];
+        end
+      end
+    end else begin
+      lookup_list <= lookup_target;
+      for (int e = 0; e < LISTS; e++) begin
+        if (lookup_target[e]) begin
+          lookup_slot <= frontier_after[e];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // List state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_pending <= '0;
+    end else if (job_pop) begin
+      list_pending <= job_type == JOB_BYPASS ? '0 : select_list_valid;
+    end else if (queue_clear) begin
+      list_pending <= '0;
+    end else begin
+      list_pending <= pending_after;
+    end
+  end
+
+  for (genvar e = 0; e < LISTS; e++) begin : g_reader
+    always_ff @(posedge clk) begin
+      if (job_pop) begin
+        list_known[e]    <= 2'd1;
+        list_current[e]  <= select_head[e];
+        list_frontier[e] <= select_head[e];
+        list_tail[e]     <= select_tail[e];
+      end else begin
+        list_known[e]    <= known_after[e];
+        list_frontier[e] <= frontier_after[e];
+        if (issue[e] && list_known[e] == 2'd2) begin
+          list_current[e] <= list_frontier[e];
+        end else if (push[e] && (list_known[e] == 2'd0 || issue[e])) begin
+          list_current[e] <= next_read_data;
+        end
       end
     end
   end
@@ -204,8 +306,16 @@ module spc_packer
   // --------------------------------------------------------------------------
   // Bank read pipeline
   // --------------------------------------------------------------------------
-  request_t stage1;
-  request_t stage2;
+  logic                 stage1_valid;
+  logic [1:0]           stage1_list;
+  logic                 stage1_bank;
+  logic                 stage2_valid;
+  logic [1:0]           stage2_list;
+  logic                 stage2_bank;
+  logic [ID_BITS-1:0]   cut_id;
+  fragment_t            stage2_fragment;
+  logic [33:0]          stage2_desc;
+  logic                 stage2_before_cut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,145 +326,178 @@ module spc_packer
       stage2_valid <= stage1_valid;
     end
     if (issue_valid) begin
-      stage1 <= issue;
+      stage1_list <= issue_list;
+      stage1_bank <= read_slot[SLOT_BITS-1];
     end
     if (stage1_valid) begin
-      stage2 <= stage1;
+      stage2_list <= stage1_list;
+      stage2_bank <= stage1_bank;
     end
   end
-
-  fragment_t          stage2_fragment;
-  logic [33:0]        stage2_desc;
-  logic [ID_BITS-1:0] cut_id;
-  logic               stage2_before_cut;
 
   // The bypass record holds the cut id for as long as a partial job runs
-  assign cut_id            = bypass_record.prim_id;
-  assign stage2_before_cut = id_older(stage2_fragment.prim_id, cut_id);
+  assign cut_id = bypass_record.prim_id;
 
   always_comb begin
-    stage2_desc = desc_word[stage2.slot[SLOT_BITS-1]];
-    if (stage2.kind == KIND_BYPASS) begin
-      stage2_fragment.prim_id     = bypass_record.prim_id;
-      stage2_fragment.attr_handle = bypass_record.attr_handle;
-      stage2_fragment.draw_state  = bypass_record.draw_state;
-      stage2_fragment.stamp       = {bypass_record.stamp_y, bypass_record.stamp_x};
-      for (int lane = 0; lane < 4; lane++) begin
-        stage2_fragment.coverage[lane] = quad_coverage(bypass_record.coverage, lane);
-      end
-    end else begin
-      stage2_fragment.prim_id     = stage2_desc[15:0];
-      stage2_fragment.attr_handle = stage2_desc[23:16];
-      stage2_fragment.draw_state  = stage2_desc[31:24];
-      stage2_fragment.stamp       = stage2_desc[33:32];
-      stage2_fragment.coverage    = bank_coverage;
-    end
+    stage2_desc                 = desc_word[stage2_bank];
+    stage2_fragment.prim_id     = stage2_desc[15:0];
+    stage2_fragment.attr_handle = stage2_desc[23:16];
+    stage2_fragment.draw_state  = stage2_desc[31:24];
+    stage2_fragment.stamp       = stage2_desc[33:32];
+    stage2_fragment.coverage    = bank_coverage;
+    stage2_before_cut           = id_older(stage2_fragment.prim_id, cut_id);
   end
-
-  // --------------------------------------------------------------------------
-  // Record queue
-  // --------------------------------------------------------------------------
-  request_t  [FIFO_DEPTH-1:0]        queue_request;
-  fragment_t [FIFO_DEPTH-1:0]        queue_fragment;
-  logic      [FIFO_DEPTH-1:0]        queue_before_cut;
-  logic [$clog2(FIFO_DEPTH)-1:0]     queue_write_pointer;
-  logic [$clog2(FIFO_DEPTH)-1:0]     queue_read_pointer;
-  logic                              queue_pop;
-  request_t                          head;
-  fragment_t                         head_fragment;
-  logic                              head_before_cut;
-  logic                              head_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write_pointer <= '0;
-      queue_read_pointer  <= '0;
-      record_count        <= '0;
-    end else begin
-      if (stage2_valid) begin
-        queue_write_pointer <= queue_write_pointer + ($clog2(FIFO_DEPTH))'(1);
-      end
-      if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + ($clog2(FIFO_DEPTH))'(1);
-      end
-      record_count <= record_count + COUNT_BITS'(stage2_valid) - COUNT_BITS'(queue_pop);
-    end
-  end
-
-  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_queue
-    logic      entry_clk;
-    request_t  request_q;
-    fragment_t fragment_q;
-    logic      before_cut_q;
-
-    spc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((stage2_valid & (queue_write_pointer == ($clog2(FIFO_DEPTH))'(entry))) | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      request_q    <= stage2;
-      fragment_q   <= stage2_fragment;
-      before_cut_q <= stage2_before_cut;
-    end
-
-    assign queue_request[entry]    = request_q;
-    assign queue_fragment[entry]   = fragment_q;
-    assign queue_before_cut[entry] = before_cut_q;
-  end
-
-  assign head_valid    = record_count != '0;
-  assign head          = queue_request[queue_read_pointer];
-  assign head_fragment = queue_fragment[queue_read_pointer];
-  assign head_before_cut = queue_before_cut[queue_read_pointer];
 
   // ==========================================================================
-  // Merge of the in-order list and the late records
+  // Queues
   // ==========================================================================
-  logic [BIN_LATE_MAX-1:0]                  late_valid;
-  logic [BIN_LATE_MAX-1:0]                  late_eligible;
-  fragment_t [BIN_LATE_MAX-1:0]             late_fragment;
-  logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0]   late_buffer_slot;
-  logic [BIN_LATE_MAX-1:0][BIN_LATE_MAX-1:0] late_pair;
-  logic                                     cut_reached;
-  logic [SLOT_BITS-1:0]                     cut_head;
-  logic [5:0]                               list_emitted;
+  // An entry is reserved when its read is issued and filled two cycles
+  // later. Fills of a list arrive in issue order, so each list has its own
+  // reserve, fill and head pointers. The id of each head is kept in a
+  // register of its own for the merge compare.
+  logic [LISTS-1:0]                    head_present;
+  logic [LISTS-1:0]                    head_filled;
+  logic [LISTS-1:0]                    head_tag;
+  logic [LISTS-1:0]                    head_before_cut;
+  logic [LISTS-1:0][SLOT_BITS-1:0]     head_slot;
+  fragment_t [LISTS-1:0]               head_fragment;
+  logic [LISTS-1:0][ID_BITS-1:0]       head_id;
+  logic [LISTS-1:0]                    merge_pop;
 
-  // --------------------------------------------------------------------------
-  // Late order
-  // --------------------------------------------------------------------------
-  // One bit per pair (i < j): late record i is sent before late record j.
-  logic [BIN_LATE_MAX-1:0][BIN_LATE_MAX-1:0] late_before;
-  logic [BIN_LATE_MAX-1:0]                   late_min;
-  logic [BIN_LATE_MAX-1:0]                   late_older_head;
-  logic [BIN_LATE_MAX-1:0]                   new_older;
-  logic [1:0]                                late_min_index;
+  for (genvar e = 0; e < LISTS; e++) begin : g_queue
+    logic [POINTER_BITS-1:0] reserve_pointer;
+    logic [POINTER_BITS-1:0] fill_pointer;
+    logic [POINTER_BITS-1:0] head_pointer;
+    logic [POINTER_BITS-1:0] next_head_pointer;
+    logic                    fill;
+    logic [ID_BITS-1:0]      head_id_q;
 
-  always_comb begin
-    for (int i = 0; i < BIN_LATE_MAX; i++) begin
-      for (int j = 0; j < BIN_LATE_MAX; j++) begin
-        if (i == j) begin
-          late_before[i][j] = 1'b1;
-        end else if (i < j) begin
-          late_before[i][j] = late_pair[i][j];
-        end else begin
-          late_before[i][j] = ~late_pair[j][i];
+    logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0] entry_slot;
+    logic [QUEUE_DEPTH-1:0]                entry_tag;
+    fragment_t [QUEUE_DEPTH-1:0]           entry_fragment;
+    logic [QUEUE_DEPTH-1:0]                entry_before_cut;
+
+    assign fill              = stage2_valid & (stage2_list == 2'(e));
+    assign next_head_pointer = head_pointer + POINTER_BITS'(merge_pop[e]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserve_pointer <= '0;
+        fill_pointer    <= '0;
+        head_pointer    <= '0;
+        fill_level[e]   <= '0;
+      end else if (queue_clear) begin
+        fill_pointer  <= reserve_pointer;
+        head_pointer  <= reserve_pointer;
+        fill_level[e] <= '0;
+      end else begin
+        reserve_pointer <= reserve_pointer + POINTER_BITS'(issue[e]);
+        fill_pointer    <= fill_pointer + POINTER_BITS'(fill);
+        head_pointer    <= next_head_pointer;
+        if (issue[e] && !merge_pop[e]) begin
+          fill_level[e] <= {fill_level[e][QUEUE_DEPTH-2:0], 1'b1};
+        end else if (merge_pop[e] && !issue[e]) begin
+          fill_level[e] <= {1'b0, fill_level[e][QUEUE_DEPTH-1:1]};
         end
       end
     end
-    for (int k = 0; k < BIN_LATE_MAX; k++) begin
-      late_min[k]        = late_eligible[k] & ~(|(late_eligible & ~late_before[k]));
-      late_older_head[k] = id_older(late_fragment[k].prim_id, head_fragment.prim_id);
-      new_older[k]       = id_older(head_fragment.prim_id, late_fragment[k].prim_id);
+
+    for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+      logic                 reserve_clk;
+      logic                 fill_clk;
+      logic [SLOT_BITS-1:0] slot_q;
+      logic                 tag_q;
+      fragment_t            fragment_q;
+      logic                 before_cut_q;
+
+      spc_clock_gate u_reserve_gate (
+        .clk         (clk),
+        .enable      ((issue[e] & (reserve_pointer[INDEX_BITS-1:0] == INDEX_BITS'(k))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reserve_clk)
+      );
+
+      spc_clock_gate u_fill_gate (
+        .clk         (clk),
+        .enable      ((fill & (fill_pointer[INDEX_BITS-1:0] == INDEX_BITS'(k))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (fill_clk)
+      );
+
+      always_ff @(posedge reserve_clk) begin
+        slot_q <= list_current[e];
+        tag_q  <= read_tag;
+      end
+
+      always_ff @(posedge fill_clk) begin
+        fragment_q   <= stage2_fragment;
+        before_cut_q <= stage2_before_cut;
+      end
+
+      assign entry_slot[k]       = slot_q;
+      assign entry_tag[k]        = tag_q;
+      assign entry_fragment[k]   = fragment_q;
+      assign entry_before_cut[k] = before_cut_q;
     end
-    late_min_index = '0;
-    for (int k = 0; k < BIN_LATE_MAX; k++) begin
-      if (late_min[k]) begin
-        late_min_index = late_min_index | 2'(k);
+
+    // The new head takes the fill data if it is filled in this cycle
+    always_ff @(posedge clk) begin
+      if (fill && fill_pointer == next_head_pointer) begin
+        head_id_q <= stage2_fragment.prim_id;
+      end else if (merge_pop[e]) begin
+        head_id_q <= entry_fragment[next_head_pointer[INDEX_BITS-1:0]].prim_id;
       end
     end
+
+    assign head_present[e]    = fill_level[e][0];
+    assign head_filled[e]     = fill_pointer != head_pointer;
+    assign head_tag[e]        = entry_tag[head_pointer[INDEX_BITS-1:0]];
+    assign head_before_cut[e] = entry_before_cut[head_pointer[INDEX_BITS-1:0]];
+    assign head_slot[e]       = entry_slot[head_pointer[INDEX_BITS-1:0]];
+    assign head_fragment[e]   = entry_fragment[head_pointer[INDEX_BITS-1:0]];
+    assign head_id[e]         = head_id_q;
+  end
+
+  // ==========================================================================
+  // Merge by id
+  // ==========================================================================
+  // A list of the merge job is finished once it has no entry of the job
+  // and the reader has none of its records left. The oldest head goes out
+  // once every unfinished list shows a filled head.
+  logic                  merge_valid;
+  logic [1:0]            merge_type;
+  logic                  merge_partial;
+  logic                  reading_merge_job;
+  logic [LISTS-1:0]      mine;
+  logic [LISTS-1:0]      ready;
+  logic [LISTS-1:0]      waiting;
+  logic [LISTS-1:0]      winner;
+  logic                  winner_before_cut;
+  logic                  cut_detect;
+  logic                  bypass_sent;
+  logic [5:0]            merge_sent;
+
+  always_comb begin
+    merge_valid       = context_count != 2'd0;
+    merge_type        = context_type[merge_tag];
+    merge_partial     = merge_type == JOB_PARTIAL;
+    reading_merge_job = read_active & (read_tag == merge_tag);
+    for (int e = 0; e < LISTS; e++) begin
+      mine[e]    = head_present[e] & (head_tag[e] == merge_tag);
+      ready[e]   = mine[e] & head_filled[e];
+      waiting[e] = mine[e] ? ~head_filled[e] : (reading_merge_job & list_pending[e]);
+    end
+    for (int e = 0; e < LISTS; e++) begin
+      winner[e] = ready[e];
+      for (int f = 0; f < LISTS; f++) begin
+        if (f < e) begin
+          winner[e] = winner[e] & (~ready[f] | id_older(head_id[e], head_id[f]));
+        end else if (f > e) begin
+          winner[e] = winner[e] & (~ready[f] | ~id_older(head_id[f], head_id[e]));
+        end
+      end
+    end
+    winner_before_cut = |(winner & head_before_cut);
   end
 
   // --------------------------------------------------------------------------
@@ -364,62 +507,60 @@ module spc_packer
   logic      lane_accept;
   logic      out_ready;
   logic      emit_valid;
+  logic      emit_record;
+  logic      emit_bypass;
   logic      emit_flush;
   fragment_t emit_fragment;
-  logic      emit_late;
-  logic      emit_head;
-  logic      load_late;
-  logic      reach_cut;
-  logic      finish;
 
   assign out_ready = ~lane_valid | lane_accept;
 
+  // After the cut the partial job ends once its reads in flight have landed
   always_comb begin
-    load_late       = 1'b0;
-    emit_late       = 1'b0;
-    emit_head       = 1'b0;
-    emit_flush      = 1'b0;
-    reach_cut       = 1'b0;
-    finish          = 1'b0;
-    queue_pop       = 1'b0;
-    bypass_consumed = 1'b0;
-    if (head_valid) begin
-      case (head.kind)
-        KIND_LATE: begin
-          load_late = 1'b1;
-          queue_pop = 1'b1;
+    emit_record = 1'b0;
+    emit_bypass = 1'b0;
+    emit_flush  = 1'b0;
+    finish      = 1'b0;
+    cut_detect  = 1'b0;
+    if (merge_valid) begin
+      if (merge_type == JOB_BYPASS) begin
+        emit_bypass = out_ready & ~bypass_sent;
+        emit_flush  = out_ready & bypass_sent;
+      end else if (cut_reached) begin
+        emit_flush = out_ready & ~stage1_valid & ~stage2_valid;
+      end else if (!(|waiting)) begin
+        if (!(|ready)) begin
+          emit_flush = out_ready;
+        end else if (merge_partial && !winner_before_cut) begin
+          cut_detect = 1'b1;
+        end else begin
+          emit_record = out_ready;
         end
-        KIND_LIST: begin
-          if (cut_reached) begin
-            queue_pop = 1'b1;
-          end else if (|(late_min & late_older_head)) begin
-            emit_late = out_ready;
-          end else if (head.partial && !head_before_cut) begin
-            reach_cut = 1'b1;
-            queue_pop = 1'b1;
-          end else begin
-            emit_head = out_ready;
-            queue_pop = out_ready;
-          end
-        end
-        KIND_END: begin
-          if (|late_eligible) begin
-            emit_late = out_ready;
-          end else begin
-            emit_flush = out_ready;
-            finish     = out_ready;
-            queue_pop  = out_ready;
-          end
-        end
-        default: begin
-          emit_head       = out_ready;
-          queue_pop       = out_ready;
-          bypass_consumed = out_ready;
-        end
-      endcase
+      end
     end
-    emit_valid    = emit_late | emit_head | emit_flush;
-    emit_fragment = emit_late ? late_fragment[late_min_index] : head_fragment;
+    finish          = emit_flush;
+    bypass_consumed = emit_bypass;
+    merge_pop       = emit_record ? winner : '0;
+    queue_clear     = finish & cut_reached;
+    emit_valid      = emit_record | emit_bypass | emit_flush;
+  end
+
+  always_comb begin
+    emit_fragment = '0;
+    if (emit_bypass) begin
+      emit_fragment.prim_id     = bypass_record.prim_id;
+      emit_fragment.attr_handle = bypass_record.attr_handle;
+      emit_fragment.draw_state  = bypass_record.draw_state;
+      emit_fragment.stamp       = {bypass_record.stamp_y, bypass_record.stamp_x};
+      for (int lane = 0; lane < 4; lane++) begin
+        emit_fragment.coverage[lane] = quad_coverage(bypass_record.coverage, lane);
+      end
+    end else begin
+      for (int e = 0; e < LISTS; e++) begin
+        if (winner[e]) begin
+          emit_fragment = emit_fragment | head_fragment[e];
+        end
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -427,77 +568,55 @@ module spc_packer
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_valid    <= '0;
-      late_eligible <= '0;
-      cut_reached   <= 1'b0;
-      list_emitted  <= '0;
+      cut_reached <= 1'b0;
+      bypass_sent <= 1'b0;
+      merge_sent  <= '0;
+    end else if (finish) begin
+      cut_reached <= 1'b0;
+      bypass_sent <= 1'b0;
+      merge_sent  <= '0;
     end else begin
-      if (load_late) begin
-        late_valid[head.late_index]    <= 1'b1;
-        late_eligible[head.late_index] <= ~head.partial | head_before_cut;
-      end
-      if (emit_late) begin
-        late_valid[late_min_index]    <= 1'b0;
-        late_eligible[late_min_index] <= 1'b0;
-      end
-      if (emit_head && head.kind == KIND_LIST) begin
-        list_emitted <= list_emitted + 6'd1;
-      end
-      if (reach_cut) begin
+      if (cut_detect) begin
         cut_reached <= 1'b1;
       end
-      if (finish) begin
-        late_valid   <= '0;
-        late_eligible <= '0;
-        cut_reached  <= 1'b0;
-        list_emitted <= '0;
+      if (emit_bypass) begin
+        bypass_sent <= 1'b1;
       end
-    end
-    if (reach_cut) begin
-      cut_head <= head.slot;
-    end
-  end
-
-  // Late record storage and order, written once per late record
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < BIN_LATE_MAX; k++) begin
-      if (load_late && head.late_index == 2'(k)) begin
-        late_fragment[k]    <= head_fragment;
-        late_buffer_slot[k] <= head.slot;
-      end
-    end
-    for (int i = 0; i < BIN_LATE_MAX; i++) begin
-      for (int j = i + 1; j < BIN_LATE_MAX; j++) begin
-        if (load_late && head.late_index == 2'(i)) begin
-          late_pair[i][j] <= new_older[j];
-        end else if (load_late && head.late_index == 2'(j)) begin
-          late_pair[i][j] <= ~new_older[i];
-        end
+      if (emit_record) begin
+        merge_sent <= merge_sent + 6'd1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Slot release, job completion and read abort
+  // Slot release and job completion
   // --------------------------------------------------------------------------
+  // At the cut every list of the job is either finished or shows its first
+  // unsent record at the head, which becomes the list's new head in the bin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_release_valid <= 1'b0;
       done_valid         <= 1'b0;
-      abort              <= 1'b0;
     end else begin
-      slot_release_valid <= emit_late | (emit_head & (head.kind == KIND_LIST));
-      done_valid         <= finish & head.bin_job;
-      abort              <= reach_cut;
+      slot_release_valid <= emit_record;
+      done_valid         <= finish & (merge_type != JOB_BYPASS);
     end
-    slot_release       <= emit_late ? late_buffer_slot[late_min_index] : head.slot;
+    slot_release <= '0;
+    for (int e = 0; e < LISTS; e++) begin
+      if (winner[e]) begin
+        slot_release <= head_slot[e];
+      end
+    end
+    if (cut_detect) begin
+      done_list_valid <= ready;
+      done_head       <= head_slot;
+    end else if (finish && !cut_reached) begin
+      done_list_valid <= '0;
+    end
     if (finish) begin
-      done_partial       <= head.partial;
-      done_bin           <= head.bin;
-      done_cut           <= cut_reached;
-      done_head          <= cut_head;
-      done_inorder_count <= head.list_total - list_emitted;
-      done_late_mask     <= late_valid;
+      done_partial <= merge_partial;
+      done_bin     <= context_bin[merge_tag];
+      done_count   <= partial_total - merge_sent;
     end
   end
 
@@ -519,8 +638,8 @@ module spc_packer
     if (out_ready && emit_valid) begin
       lane_flush    <= emit_flush;
       lane_fragment <= emit_fragment;
-      lane_tile_x   <= head.tile_x;
-      lane_tile_y   <= head.tile_y;
+      lane_tile_x   <= context_tile_x[merge_tag];
+      lane_tile_y   <= context_tile_y[merge_tag];
     end
   end
 

@@ -20,7 +20,6 @@ package spc_pkg;
   localparam int QUAD_CREDITS      = 8;
   localparam int WINDOW            = 128;
   localparam int BIN_RECORDS_MAX   = 32;
-  localparam int BIN_LATE_MAX      = 4;
   localparam int SLICE_CORE_CHAINS = 6;
   localparam int SLICE_SCAN_CHAINS = SLICE_CORE_CHAINS + 1;
   localparam int TOP_CORE_CHAINS   = 8;

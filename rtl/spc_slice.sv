@@ -116,12 +116,12 @@ module spc_slice
   logic [BINS-1:0]                      bin_open;
   logic [BINS-1:0]                      bin_held;
   logic [BINS-1:0]                      bin_full;
-  logic [BINS-1:0]                      bin_inorder_empty;
   logic [BINS-1:0]                      pick_effect;
   logic [BINS-1:0][TILE_COORD_BITS-1:0] bin_tile_x;
   logic [BINS-1:0][TILE_COORD_BITS-1:0] bin_tile_y;
   logic [BINS-1:0][ID_BITS-1:0]         bin_youngest;
-  logic [BINS-1:0][SLOT_BITS-1:0]       bin_tail;
+  logic [BINS-1:0][NUM_ENGINES-1:0]     bin_list_valid;
+  logic [BINS-1:0][NUM_ENGINES-1:0][SLOT_BITS-1:0] bin_tail;
   logic                                 bin_candidate_valid;
   logic [BINS-1:0]                      bin_candidate;
   logic                                 slot_candidate_valid;
@@ -129,7 +129,8 @@ module spc_slice
 
   logic                  commit_valid;
   logic                  commit_alloc;
-  logic                  commit_late;
+  logic                  commit_youngest;
+  logic [1:0]            commit_engine;
   logic                  commit_link;
   logic [BINS-1:0]       commit_bin;
   logic [SLOT_BITS-1:0]  commit_slot;
@@ -166,11 +167,11 @@ module spc_slice
     .bin_open               (bin_open),
     .bin_held               (bin_held),
     .bin_full               (bin_full),
-    .bin_inorder_empty      (bin_inorder_empty),
     .pick_effect            (pick_effect),
     .bin_tile_x             (bin_tile_x),
     .bin_tile_y             (bin_tile_y),
     .bin_youngest           (bin_youngest),
+    .bin_list_valid         (bin_list_valid),
     .bin_tail               (bin_tail),
     .bin_candidate_valid    (bin_candidate_valid),
     .bin_candidate          (bin_candidate),
@@ -180,7 +181,8 @@ module spc_slice
     .tm_match               (tm_match),
     .commit_valid           (commit_valid),
     .commit_alloc           (commit_alloc),
-    .commit_late            (commit_late),
+    .commit_youngest        (commit_youngest),
+    .commit_engine          (commit_engine),
     .commit_link            (commit_link),
     .commit_bin             (commit_bin),
     .commit_slot            (commit_slot),
@@ -265,25 +267,24 @@ module spc_slice
   // --------------------------------------------------------------------------
   // Bin table
   // --------------------------------------------------------------------------
-  logic                                   job_valid;
-  logic [1:0]                             job_type;
-  logic [BIN_BITS-1:0]                    job_bin;
-  logic                                   job_pop;
-  logic [BIN_BITS-1:0]                    select_bin;
-  logic [SLOT_BITS-1:0]                   select_head;
-  logic [5:0]                             select_inorder_count;
-  logic [BIN_LATE_MAX-1:0]                select_late_mask;
-  logic [BIN_LATE_MAX-1:0][SLOT_BITS-1:0] select_late_slot;
-  logic [TILE_COORD_BITS-1:0]             select_tile_x;
-  logic [TILE_COORD_BITS-1:0]             select_tile_y;
-  logic                                   done_valid;
-  logic                                   done_partial;
-  logic [BIN_BITS-1:0]                    done_bin;
-  logic                                   done_cut;
-  logic [SLOT_BITS-1:0]                   done_head;
-  logic [5:0]                             done_inorder_count;
-  logic [BIN_LATE_MAX-1:0]                done_late_mask;
-  logic                                   bin_event;
+  logic                                  job_valid;
+  logic [1:0]                            job_type;
+  logic [BIN_BITS-1:0]                   job_bin;
+  logic                                  job_pop;
+  logic [BIN_BITS-1:0]                   select_bin;
+  logic [NUM_ENGINES-1:0]                select_list_valid;
+  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] select_head;
+  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] select_tail;
+  logic [5:0]                            select_count;
+  logic [TILE_COORD_BITS-1:0]            select_tile_x;
+  logic [TILE_COORD_BITS-1:0]            select_tile_y;
+  logic                                  done_valid;
+  logic                                  done_partial;
+  logic [BIN_BITS-1:0]                   done_bin;
+  logic [NUM_ENGINES-1:0]                done_list_valid;
+  logic [NUM_ENGINES-1:0][SLOT_BITS-1:0] done_head;
+  logic [5:0]                            done_count;
+  logic                                  bin_event;
 
   spc_bin_table #(
     .BINS (BINS)
@@ -299,7 +300,8 @@ module spc_slice
     .bw_bin                 (bw_bin),
     .commit_valid           (commit_valid),
     .commit_alloc           (commit_alloc),
-    .commit_late            (commit_late),
+    .commit_youngest        (commit_youngest),
+    .commit_engine          (commit_engine),
     .commit_bin             (commit_bin),
     .commit_slot            (commit_slot),
     .commit_id              (commit_record.prim_id),
@@ -310,11 +312,11 @@ module spc_slice
     .bin_open               (bin_open),
     .bin_held               (bin_held),
     .bin_full               (bin_full),
-    .bin_inorder_empty      (bin_inorder_empty),
     .pick_effect            (pick_effect),
     .bin_tile_x             (bin_tile_x),
     .bin_tile_y             (bin_tile_y),
     .bin_youngest           (bin_youngest),
+    .bin_list_valid         (bin_list_valid),
     .bin_tail               (bin_tail),
     .bin_candidate_valid    (bin_candidate_valid),
     .bin_candidate          (bin_candidate),
@@ -328,19 +330,18 @@ module spc_slice
     .job_bin                (job_bin),
     .job_pop                (job_pop),
     .select_bin             (select_bin),
+    .select_list_valid      (select_list_valid),
     .select_head            (select_head),
-    .select_inorder_count   (select_inorder_count),
-    .select_late_mask       (select_late_mask),
-    .select_late_slot       (select_late_slot),
+    .select_tail            (select_tail),
+    .select_count           (select_count),
     .select_tile_x          (select_tile_x),
     .select_tile_y          (select_tile_y),
     .done_valid             (done_valid),
     .done_partial           (done_partial),
     .done_bin               (done_bin),
-    .done_cut               (done_cut),
+    .done_list_valid        (done_list_valid),
     .done_head              (done_head),
-    .done_inorder_count     (done_inorder_count),
-    .done_late_mask         (done_late_mask),
+    .done_count             (done_count),
     .bin_event              (bin_event)
   );
 
@@ -426,10 +427,10 @@ module spc_slice
     .job_bin              (job_bin),
     .job_pop              (job_pop),
     .select_bin           (select_bin),
+    .select_list_valid    (select_list_valid),
     .select_head          (select_head),
-    .select_inorder_count (select_inorder_count),
-    .select_late_mask     (select_late_mask),
-    .select_late_slot     (select_late_slot),
+    .select_tail          (select_tail),
+    .select_count         (select_count),
     .select_tile_x        (select_tile_x),
     .select_tile_y        (select_tile_y),
     .next_read_slot       (next_read_slot),
@@ -446,10 +447,9 @@ module spc_slice
     .done_valid           (done_valid),
     .done_partial         (done_partial),
     .done_bin             (done_bin),
-    .done_cut             (done_cut),
+    .done_list_valid      (done_list_valid),
     .done_head            (done_head),
-    .done_inorder_count   (done_inorder_count),
-    .done_late_mask       (done_late_mask),
+    .done_count           (done_count),
     .quad_request         (lane_request),
     .quad_urgent          (lane_urgent),
     .quad                 (lane_quad),

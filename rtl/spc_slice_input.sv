@@ -168,6 +168,46 @@ module spc_slice_input
   end
 
   // --------------------------------------------------------------------------
+  // Blocking behind the same engine and tile
+  // --------------------------------------------------------------------------
+  // A record entering notes the occupied entries of its own engine and tile,
+  // which hold its older records. Each bit is cleared when that entry is
+  // freed. An entry freed in the same cycle is left out, since its bit would
+  // otherwise stay set for the next record that takes the entry. An entry
+  // that blocks the record of W holds a record of W as well, which retries
+  // every cycle, so the blocking cannot stall W.
+  logic [ENTRIES-1:0]              free_select;
+  logic [ENTRIES-1:0]              same_stream;
+  logic [ENTRIES-1:0][ENTRIES-1:0] block_mask;
+  logic [ENTRIES-1:0]              blocked;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      free_select[j] = free_valid & (free_entry == ENTRY_BITS'(j));
+      same_stream[j] = entry_valid[j] & ~free_select[j]
+                     & (entry_engine[j] == in_engine)
+                     & (entry_record[j].tile_x == in_record.tile_x)
+                     & (entry_record[j].tile_y == in_record.tile_y);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (write_select[i]) begin
+        block_mask[i] <= same_stream;
+      end else begin
+        block_mask[i] <= block_mask[i] & ~free_select;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      blocked[i] = |(block_mask[i] & entry_waiting);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Oldest ready pick
   // --------------------------------------------------------------------------
   // The record of primitive W ignores the waiting flag and retries every
@@ -177,7 +217,7 @@ module spc_slice_input
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      ready[i] = entry_valid[i] & ~entry_busy[i]
+      ready[i] = entry_valid[i] & ~entry_busy[i] & ~blocked[i]
                & (~entry_waiting[i] | (entry_record[i].prim_id == watermark));
     end
     for (int i = 0; i < ENTRIES; i++) begin

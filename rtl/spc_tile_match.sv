@@ -24,12 +24,12 @@ module spc_tile_match
   input  logic [BINS-1:0]                      bin_open,
   input  logic [BINS-1:0]                      bin_held,
   input  logic [BINS-1:0]                      bin_full,
-  input  logic [BINS-1:0]                      bin_inorder_empty,
   input  logic [BINS-1:0]                      pick_effect,
   input  logic [BINS-1:0][TILE_COORD_BITS-1:0] bin_tile_x,
   input  logic [BINS-1:0][TILE_COORD_BITS-1:0] bin_tile_y,
   input  logic [BINS-1:0][ID_BITS-1:0]         bin_youngest,
-  input  logic [BINS-1:0][SLOT_BITS-1:0]       bin_tail,
+  input  logic [BINS-1:0][NUM_ENGINES-1:0]     bin_list_valid,
+  input  logic [BINS-1:0][NUM_ENGINES-1:0][SLOT_BITS-1:0] bin_tail,
   input  logic                                 bin_candidate_valid,
   input  logic [BINS-1:0]                      bin_candidate,
   input  logic                                 slot_candidate_valid,
@@ -40,7 +40,8 @@ module spc_tile_match
 
   output logic                                 commit_valid,
   output logic                                 commit_alloc,
-  output logic                                 commit_late,
+  output logic                                 commit_youngest,
+  output logic [1:0]                           commit_engine,
   output logic                                 commit_link,
   output logic [BINS-1:0]                      commit_bin,
   output logic [SLOT_BITS-1:0]                 commit_slot,
@@ -95,21 +96,54 @@ module spc_tile_match
   end
 
   // --------------------------------------------------------------------------
+  // Send-back of the previous record
+  // --------------------------------------------------------------------------
+  // A record that follows a sent-back record of its own engine and tile in
+  // the next cycle is sent back too. It was picked before the first one
+  // started to wait, and writing it could put it ahead of the first one in
+  // its engine list.
+  logic                       previous_failed;
+  logic [1:0]                 previous_engine;
+  logic [TILE_COORD_BITS-1:0] previous_tile_x;
+  logic [TILE_COORD_BITS-1:0] previous_tile_y;
+  logic                       follows_failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_failed <= 1'b0;
+    end else begin
+      previous_failed <= fail_valid;
+    end
+    previous_engine <= tm_engine;
+    previous_tile_x <= tm_record.tile_x;
+    previous_tile_y <= tm_record.tile_y;
+  end
+
+  assign follows_failed = previous_failed
+                        & (previous_engine == tm_engine)
+                        & (previous_tile_x == tm_record.tile_x)
+                        & (previous_tile_y == tm_record.tile_y);
+
+  // --------------------------------------------------------------------------
   // Per-bin compare
   // --------------------------------------------------------------------------
-  logic [BINS-1:0] tile_equal;
-  logic [BINS-1:0] match;
-  logic [BINS-1:0] blocked;
-  logic [BINS-1:0] hit;
-  logic [BINS-1:0] late;
+  logic [BINS-1:0]                 tile_equal;
+  logic [BINS-1:0]                 match;
+  logic [BINS-1:0]                 blocked;
+  logic [BINS-1:0]                 hit;
+  logic [BINS-1:0]                 older;
+  logic [BINS-1:0]                 engine_list_valid;
+  logic [BINS-1:0][SLOT_BITS-1:0]  engine_tail;
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
-      tile_equal[b] = (bin_tile_x[b] == tm_record.tile_x) & (bin_tile_y[b] == tm_record.tile_y);
-      match[b]      = bin_open[b] & tile_equal[b];
-      blocked[b]    = match[b] & bin_held[b];
-      hit[b]        = match[b] & ~bin_held[b] & ~pick_effect[b];
-      late[b]       = id_older(tm_record.prim_id, bin_youngest[b]);
+      tile_equal[b]        = (bin_tile_x[b] == tm_record.tile_x) & (bin_tile_y[b] == tm_record.tile_y);
+      match[b]             = bin_open[b] & tile_equal[b];
+      blocked[b]           = match[b] & bin_held[b];
+      hit[b]               = match[b] & ~bin_held[b] & ~pick_effect[b];
+      older[b]             = id_older(tm_record.prim_id, bin_youngest[b]);
+      engine_list_valid[b] = bin_list_valid[b][tm_engine];
+      engine_tail[b]       = bin_tail[b][tm_engine];
     end
   end
 
@@ -118,22 +152,22 @@ module spc_tile_match
   logic                  any_hit;
   logic                  any_blocked;
   logic                  hit_full;
-  logic                  hit_late;
-  logic                  hit_inorder_empty;
+  logic                  hit_older;
+  logic                  hit_list_valid;
   logic [SLOT_BITS-1:0]  hit_tail;
   logic [BIN_BITS-1:0]   hit_index;
 
   always_comb begin
-    any_hit           = |hit;
-    any_blocked       = |blocked;
-    hit_full          = |(hit & bin_full);
-    hit_late          = |(hit & late);
-    hit_inorder_empty = |(hit & bin_inorder_empty);
-    hit_tail          = '0;
-    hit_index         = '0;
+    any_hit        = |hit;
+    any_blocked    = |blocked;
+    hit_full       = |(hit & bin_full);
+    hit_older      = |(hit & older);
+    hit_list_valid = |(hit & engine_list_valid);
+    hit_tail       = '0;
+    hit_index      = '0;
     for (int b = 0; b < BINS; b++) begin
       if (hit[b]) begin
-        hit_tail  = hit_tail | bin_tail[b];
+        hit_tail  = hit_tail | engine_tail[b];
         hit_index = hit_index | BIN_BITS'(b);
       end
     end
@@ -153,14 +187,15 @@ module spc_tile_match
     is_watermark = tm_record.prim_id == watermark;
     can_merge    = any_hit & ~hit_full & slot_candidate_valid;
     can_alloc    = ~any_hit & ~any_blocked & bin_candidate_valid & slot_candidate_valid;
-    write        = tm_valid & (can_merge | can_alloc);
-    bypass_take  = tm_valid & is_watermark & ~write & ~any_blocked & ~bypass_valid;
+    write        = tm_valid & ~follows_failed & (can_merge | can_alloc);
+    bypass_take  = tm_valid & ~follows_failed & is_watermark & ~write & ~any_blocked & ~bypass_valid;
   end
 
   assign commit_valid     = write;
   assign commit_alloc     = ~any_hit;
-  assign commit_late      = any_hit & hit_late;
-  assign commit_link      = any_hit & ~hit_late & ~hit_inorder_empty;
+  assign commit_youngest  = ~any_hit | ~hit_older;
+  assign commit_engine    = tm_engine;
+  assign commit_link      = any_hit & hit_list_valid;
   assign commit_bin       = any_hit ? hit : bin_candidate;
   assign commit_slot      = slot_candidate;
   assign commit_prev_slot = hit_tail;
@@ -175,7 +210,7 @@ module spc_tile_match
 
   assign fail_valid  = tm_valid & ~write & ~bypass_take;
   assign fail_entry  = tm_entry;
-  assign count_valid = tm_valid & any_hit & hit_full & ~tm_counted;
+  assign count_valid = tm_valid & ~follows_failed & any_hit & hit_full & ~tm_counted;
 
   // --------------------------------------------------------------------------
   // Status events
