@@ -116,12 +116,10 @@ EQUIV_COMMON = $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(TOOL_THREAD
 
 .PHONY: equiv-slice equiv-top
 
-# The slice RTL reads x past its last bin, which lets any value of the
-# netlist pass there. tools/equiv/spc_slice_x.txt lists those sources.
-equiv-slice: $(SLICE_SYNTH_DIR)/synth.v $(EQUIV_LIBS) tools/equiv/spc_slice_x.txt
+equiv-slice: $(SLICE_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
 	@echo "equivalence: spc_slice $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v)"
 	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_slice --synth $(SLICE_SYNTH_DIR) --work build/spc_slice/equiv \
-	    --netlist $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v) --x-sources tools/equiv/spc_slice_x.txt $(EQUIV_COMMON)
+	    --netlist $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v) $(EQUIV_COMMON)
 
 equiv-top: $(TOP_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
 	@echo "equivalence: spc_top $(or $(NETLIST),$(TOP_SYNTH_DIR)/synth.v)"
@@ -139,10 +137,11 @@ SEED        ?= 1
 .PHONY: sim-bench
 
 # The file list follows design.json: RTL, then the memory and clock-gate
-# models, then the bench.
+# models, then the bench with its counter file, which sign-off's bench
+# leaves out because it reads inside the design.
 build/sim/files.f: design.json
 	@mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["tests/models/fakeram_256x64.v", "tests/models/fakeram7_128x64.v", "tests/models/ICGx1_ASAP7_75t_L.v"] + d["bench"]["files"]))' > $@
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["tests/models/fakeram_256x64.v", "tests/models/fakeram7_128x64.v", "tests/models/ICGx1_ASAP7_75t_L.v"] + d["bench"]["files"] + ["tb/spc_counters.sv"]))' > $@
 
 sim-bench: $(BENCH_FILES)
 	@test -f $(BENCH_FILES) || { echo "simulation: $(BENCH_FILES) not found" >&2; exit 1; }
