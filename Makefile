@@ -16,7 +16,8 @@ FORCE_STAMP  := .force
 SLICE_NETLIST := $(SLICE_SYNTH_DIR)/synth.v
 TOP_NETLIST   := $(TOP_SYNTH_DIR)/synth.v
 ROUTE_COMMON  := flow/common/finish.tcl
-FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl flow/common/extract.tcl $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
+ECO_COMMON    := flow/common/extract.tcl flow/common/route_eco.tcl
+FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl $(ECO_COMMON) $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 CORNERS       := SS TT FF
 
 # -----------------------------------------------------------------------------
@@ -58,7 +59,8 @@ $(eval $(call layout_stage,spc_slice,place,$(SLICE_FLOW) flow/spc_slice/place.tc
 $(eval $(call layout_stage,spc_slice,clock,$(SLICE_FLOW) flow/spc_slice/clock.tcl,build/spc_slice/place/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,eco,$(SLICE_FLOW) flow/spc_slice/eco.tcl,build/spc_slice/clock/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,route,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/route.tcl,build/spc_slice/eco/spc_slice.odb))
-$(eval $(call layout_stage,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/final.tcl,build/spc_slice/route/spc_slice.odb))
+$(eval $(call layout_stage,spc_slice,route_eco,$(SLICE_FLOW) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_slice/route_eco.tcl,build/spc_slice/route/spc_slice.odb))
+$(eval $(call layout_stage,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/final.tcl,build/spc_slice/route_eco/spc_slice.odb))
 
 # -----------------------------------------------------------------------------
 # Slice views for the top
@@ -117,7 +119,7 @@ $(eval $(call layout_stage,spc_top,place,$(TOP_FLOW) flow/spc_top/place.tcl,buil
 $(eval $(call layout_stage,spc_top,clock,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/clock.tcl,build/spc_top/place/spc_top.odb))
 $(eval $(call layout_stage,spc_top,eco,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/eco.tcl,build/spc_top/clock/spc_top.odb))
 $(eval $(call layout_stage,spc_top,route,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/route.tcl,build/spc_top/eco/spc_top.odb))
-$(eval $(call layout_stage,spc_top,route_eco,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/common/extract.tcl flow/spc_top/route_eco.tcl,build/spc_top/route/spc_top.odb))
+$(eval $(call layout_stage,spc_top,route_eco,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_top/route_eco.tcl,build/spc_top/route/spc_top.odb))
 $(eval $(call layout_stage,spc_top,final,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,build/spc_top/route_eco/spc_top.odb))
 
 SLICE_TIMING_floorplan := $(VIEW_DIR)
@@ -260,7 +262,7 @@ build/spc_top/place/spc_top.png: build/spc_top/place/spc_top.odb flow/common/pic
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: slice-floorplan slice-pdn slice-place slice-views slice-clock slice-eco \
+.PHONY: slice-floorplan slice-pdn slice-place slice-views slice-clock slice-eco slice-route-eco \
         slice-route slice-final slice-routed-views \
         top-floorplan top-pdn top-place top-clock top-eco top-route top-route-eco top-final layout ci-flow
 
@@ -272,6 +274,7 @@ slice-routed-views: $(SLICE_ROUTED)
 slice-clock:     build/spc_slice/clock/spc_slice.odb
 slice-eco:       build/spc_slice/eco/spc_slice.odb
 slice-route:     build/spc_slice/route/spc_slice.odb
+slice-route-eco: build/spc_slice/route_eco/spc_slice.odb
 slice-final:     build/spc_slice/final/spc_slice.odb build/spc_slice/final/spc_slice.gds
 top-floorplan:   build/spc_top/floorplan/spc_top.odb
 top-pdn:         build/spc_top/pdn/spc_top.odb
