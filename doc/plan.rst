@@ -201,12 +201,17 @@ slice (``seq_watermark``). The tracker may take two or three cycles to
 compute it. A stale W is older than the true one, so every decision made
 on it is safe.
 
-Dispatch holds any record whose id is 128 or more ahead of W. A window of
-128 ids is two rounds of batches of 16, which the watermark's round trip of
-about 10 cycles needs for full rate. With a window of 64 the first record of
-an engine's round waits for the previous engine's batch to be accepted, and
-the input rate is bounded at 80 / (15 + 9) = 3.33 records per cycle. The
-cycles in which dispatch holds at least one record for the window are
+Dispatch holds any record whose id is 256 or more ahead of W. Two rounds
+of batches of 16 (128 ids) cover the watermark's round trip of about 10
+cycles when every tile holds exactly one batch. With a window of 64 the
+first record of an engine's round waits for the previous engine's batch to
+be accepted, and the input rate is bounded at 80 / (15 + 9) = 3.33 records
+per cycle. When batch boundaries fall inside tiles, two engines feed one
+slice for a few cycles and one of them falls behind the others, whose
+records then wait for the window although every slice has room. With 128
+ids the unaligned run held a record for the window in 31% of its cycles
+and reached 3.38 quads per cycle; four rounds (256 ids) absorb the skew.
+The cycles in which dispatch holds at least one record for the window are
 counted in ``WINDOW_HOLDS``.
 
 5.4 Dispatch and tags
@@ -735,7 +740,8 @@ The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
 * one full bin in an otherwise idle slice, a younger record of another
   engine sent back on it, and W then advancing to that record (T4).
 
-The last two runs also hold the counterexamples of the protocol models.
+The ``hot``, ``pick`` and ``tags`` runs also hold the counterexamples of the
+protocol models (section 12).
 
 The runs report these figures.
 
@@ -905,11 +911,11 @@ a record merges into a bin in the       the pick closes the bin in tile match   
 cycle of its pick and is lost           
 a bin freed at its pick is taken by a   slots and bins are freed after their last   ``hot``
 new tile while the packer reads it      read                                        
-record 1 finds no slot while record 2   the tile match sends back a record of the   ``replay``
+record 1 finds no slot while record 2   the tile match sends back a record of the   ``hot``
 of its engine and tile is picked, a     engine and tile sent back in the previous
 slot frees, and engine 0's list holds   cycle
 2 ahead of 1                            
-record 1 waits for a slot, record 2 of  a waiting record blocks the younger         ``replay``
+record 1 waits for a slot, record 2 of  a waiting record blocks the younger         ``hot``
 its engine and tile arrives and is      records of its engine and tile
 picked once a slot frees, and the list  
 holds 2 ahead of 1                      

@@ -18,7 +18,7 @@ package spc_pkg;
   localparam int TAG_BITS          = 5;
   localparam int INPUT_ENTRIES     = 12;
   localparam int QUAD_CREDITS      = 8;
-  localparam int WINDOW            = 128;
+  localparam int WINDOW            = 256;
   localparam int BIN_RECORDS_MAX   = 32;
   localparam int SLICE_CORE_CHAINS = 6;
   localparam int SLICE_SCAN_CHAINS = SLICE_CORE_CHAINS + 1;

@@ -29,10 +29,9 @@ module spc_seq_tracker
   output logic [ID_BITS-1:0]                                         watermark
 );
 
-  // Tag ids keep 7 bits. A busy tag holds an id in [P, P + WINDOW) of its
-  // engine's oldest open primitive P, and WINDOW is 128, so 7 bits tell the
-  // ids apart.
-  localparam int TAG_ID_BITS = 7;
+  // A busy tag holds an id in [P, P + WINDOW) of its engine's oldest open
+  // primitive P, so the low log2(WINDOW) bits tell the ids apart.
+  localparam int TAG_ID_BITS = $clog2(WINDOW);
 
   // --------------------------------------------------------------------------
   // Acceptance reports
