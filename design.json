@@ -76,9 +76,7 @@
       "+test=ring_reset",
       "+test=batch_write",
       "+test=tags",
-      "+test=unaligned",
-      "+test=shifted",
-      "+test=replay"
+      "+test=unaligned"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,7 @@ module spc_slice_counters
   input logic [BINS-1:0]                  hit,
   input logic                             hit_full,
   input logic                             bin_candidate_valid,
+  input logic                             slot_candidate_valid,
   input logic [BINS-1:0][COUNT_BITS-1:0]  record_count,
   input logic [BINS-1:0]                  bin_open,
   input logic [BINS-1:0]                  bin_full,
@@ -38,10 +39,7 @@ module spc_slice_counters
   input logic                             read_enable,
   input logic                             bank_write,
   input logic                             rec_valid,
-  input logic [ID_BITS-1:0]               rec_id,
-  input int                               replay_slice,
-  input int                               replay_first,
-  input int                               replay_count
+  input logic [ID_BITS-1:0]               rec_id
 );
 
   typedef enum int {NONE, LATE, FULL, BIN, SLOT} reason_t;
@@ -57,6 +55,7 @@ module spc_slice_counters
   longint packer_busy;
   longint packer_reads;
   longint packer_write_wait;
+  bit     counting_before;
 
   // --------------------------------------------------------------------------
   // State of each slice-input entry
@@ -70,14 +69,24 @@ module spc_slice_counters
   int                 picked_entry;
 
   // --------------------------------------------------------------------------
-  // Replay run: tile-match decisions on the records of the stream
+  // Records watched by the replay cases of the hot run
   // --------------------------------------------------------------------------
-  int                 replay_seen;
-  int                 taker;
-  longint             taker_a_sent;
-  longint             accepted_cycle[int];
-  longint             sent_back_cycle[int];
+  bit                 watching;
+  string              watch_label;
+  int                 watch_first;
+  int                 watch_count;
+  bit                 watch_stream;
+  longint             arrived[int];
+  longint             first_sent_back[int];
+  longint             last_sent_back[int];
   int                 sends_back[int];
+  longint             accepted[int];
+  longint             w_reached[int];
+  bit                 waits_now[int];
+  int                 failed_before;
+  bit                 slot_before;
+  int                 races_met;
+  int                 blocks_met;
 
   initial begin
     cycles            = 0;
@@ -88,6 +97,7 @@ module spc_slice_counters
     packer_reads      = 0;
     packer_write_wait = 0;
     waits             = '{default: 0};
+    counting_before   = 1'b0;
     valid_before      = '0;
     picked_before     = 1'b0;
     picked_entry      = 0;
@@ -96,8 +106,9 @@ module spc_slice_counters
       sent_back[e] = 1'b0;
       entry_id[e]  = '0;
     end
-    replay_seen = -1;
-    taker       = -1;
+    watching      = 1'b0;
+    failed_before = -1;
+    slot_before   = 1'b0;
   end
 
   // Reason found by the tile match for the record it sends back
@@ -114,28 +125,132 @@ module spc_slice_counters
     return SLOT;
   endfunction
 
-  function automatic int replay_index(logic [ID_BITS-1:0] id);
+  function automatic int watch_index(logic [ID_BITS-1:0] id);
     int offset;
-    offset = int'(ID_BITS'(id - ID_BITS'(replay_first)));
-    if (SLICE != replay_slice || replay_first < 0 || offset >= replay_count)
+    offset = int'(ID_BITS'(id - ID_BITS'(watch_first)));
+    if (!watching || offset >= watch_count)
       return -1;
     return offset;
   endfunction
 
-  // The first record of the stream to be accepted took the freed slot.
-  function automatic void note_taker();
-    string message;
-    if (taker == 0) begin
-      spc_tb_report::note($sformatf("replay slice %0d: id %0d, first of the stream, took the freed slot in cycle %0d",
-                                    SLICE, replay_first, accepted_cycle[0]));
-      return;
+  function automatic int watch_id(int index);
+    return int'(ID_BITS'(watch_first + index));
+  endfunction
+
+  function automatic void start_watch();
+    watching      = 1'b1;
+    watch_label   = spc_tb.watch_label;
+    watch_first   = spc_tb.watch_first;
+    watch_count   = spc_tb.watch_count;
+    watch_stream  = spc_tb.watch_stream;
+    failed_before = -1;
+    races_met     = 0;
+    blocks_met    = 0;
+    arrived.delete();
+    first_sent_back.delete();
+    last_sent_back.delete();
+    sends_back.delete();
+    accepted.delete();
+    w_reached.delete();
+    waits_now.delete();
+  endfunction
+
+  function automatic void end_watch();
+    string line;
+    for (int i = 0; i < watch_count; i++) begin
+      if (!arrived.exists(i))
+        continue;
+      if (!sends_back.exists(i) && !w_reached.exists(i) && accepted.exists(i))
+        continue;
+      line = $sformatf("%s, slice %0d: id %0d arrived in cycle %0d", watch_label, SLICE, watch_id(i), arrived[i]);
+      if (sends_back.exists(i))
+        line = {line, $sformatf(", sent back %0d times (cycles %0d to %0d)", sends_back[i], first_sent_back[i],
+                                last_sent_back[i])};
+      if (w_reached.exists(i))
+        line = {line, $sformatf(", W reached it in cycle %0d", w_reached[i])};
+      if (accepted.exists(i))
+        line = {line, $sformatf(", accepted in cycle %0d", accepted[i])};
+      else
+        line = {line, ", never accepted"};
+      spc_tb_report::note(line);
     end
-    message = $sformatf("replay slice %0d: B (id %0d) accepted by the tile match in cycle %0d,", SLICE,
-                        replay_first + taker, accepted_cycle[taker]);
-    message = {message, $sformatf(" A (id %0d) sent back in cycle %0d and accepted in cycle %0d after %0d sends back",
-                                  replay_first + taker - 1, taker_a_sent, accepted_cycle[taker - 1],
-                                  sends_back[taker - 1])};
-    spc_tb_report::note(message);
+    line = $sformatf("%s, slice %0d: %0d of %0d records sent back at least once", watch_label, SLICE,
+                     sends_back.num(), arrived.num());
+    if (watch_stream)
+      line = {line, $sformatf(", a free slot met a record behind a sent-back one %0d times", races_met),
+              $sformatf(", a slot freed while a younger record stood behind a waiting one %0d times", blocks_met)};
+    spc_tb_report::note(line);
+    watching = 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tile-match decisions on the watched records
+  // --------------------------------------------------------------------------
+  // The tile match decides on a record one cycle after its pick. The record
+  // could be written there when a slot is free and its bin has room, or when
+  // its tile has no bin and a free bin is available.
+  function automatic void watch_decision(longint now);
+    int index;
+    int oldest_waiting;
+    bit writable;
+
+    index = picked_before ? watch_index(entry_id[picked_entry]) : -1;
+    if (index >= 0) begin
+      writable = slot_candidate_valid && ((any_hit && !hit_full) || (!any_hit && !any_blocked && bin_candidate_valid));
+      if (watch_stream && failed_before >= 0 && failed_before < index && writable) begin
+        races_met++;
+        spc_tb_report::note($sformatf("%s, slice %0d: id %0d meets a free slot in cycle %0d, one cycle after id %0d was sent back, and is %s",
+                                      watch_label, SLICE, watch_id(index), now, watch_id(failed_before),
+                                      fail_valid ? "sent back" : "accepted"));
+      end
+      if (fail_valid) begin
+        if (!sends_back.exists(index)) begin
+          sends_back[index]      = 0;
+          first_sent_back[index] = now;
+        end
+        sends_back[index]++;
+        last_sent_back[index] = now;
+        waits_now[index]      = 1'b1;
+      end else if (!accepted.exists(index)) begin
+        accepted[index] = now;
+        if (watch_stream)
+          for (int older = 0; older < index; older++)
+            if (!accepted.exists(older))
+              spc_tb_report::error($sformatf("%s, slice %0d: id %0d accepted in cycle %0d ahead of id %0d of its engine and tile",
+                                             watch_label, SLICE, watch_id(index), now, watch_id(older)));
+      end
+    end
+    failed_before = (index >= 0 && fail_valid) ? index : -1;
+
+    // A freed slot reaches the candidates while a younger record of the
+    // stream stands behind a waiting one and has not been picked yet.
+    if (watch_stream && slot_candidate_valid && !slot_before) begin
+      oldest_waiting = -1;
+      foreach (waits_now[i])
+        if (oldest_waiting < 0 || i < oldest_waiting)
+          oldest_waiting = i;
+      if (oldest_waiting >= 0)
+        for (int younger = oldest_waiting + 1; younger < watch_count; younger++)
+          if (arrived.exists(younger) && !accepted.exists(younger) && !sends_back.exists(younger) && younger != index) begin
+            blocks_met++;
+            spc_tb_report::note($sformatf("%s, slice %0d: a slot frees in cycle %0d while id %0d waits and id %0d, arrived in cycle %0d, stands behind it",
+                                          watch_label, SLICE, now, watch_id(oldest_waiting), watch_id(younger),
+                                          arrived[younger]));
+            break;
+          end
+    end
+    slot_before = slot_candidate_valid;
+
+    // A waiting record whose id becomes W must be written or bypassed soon
+    for (int i = 0; i < watch_count; i++) begin
+      if (!arrived.exists(i) || accepted.exists(i))
+        continue;
+      if (!w_reached.exists(i) && watermark == ID_BITS'(watch_id(i)))
+        w_reached[i] = now;
+      if (w_reached.exists(i) && now - w_reached[i] == spc_tb.W_RECORD_CYCLES)
+        spc_tb_report::error($sformatf("%s, slice %0d: id %0d still not accepted %0d cycles after W reached it",
+                                       watch_label, SLICE, watch_id(i), spc_tb.W_RECORD_CYCLES));
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -144,6 +259,19 @@ module spc_slice_counters
   always @(posedge clk) begin
     int full_bins;
     int index;
+
+    // counts restart with each window
+    if (counting && !counting_before) begin
+      cycles            = 0;
+      replays           = 0;
+      occupancy         = 0;
+      full_before_w     = 0;
+      packer_busy       = 0;
+      packer_reads      = 0;
+      packer_write_wait = 0;
+      waits             = '{default: 0};
+    end
+    counting_before = counting;
 
     if (counting) begin
       cycles++;
@@ -167,34 +295,12 @@ module spc_slice_counters
       packer_write_wait += read_active & bank_write;
     end
 
-    if (replay_first != replay_seen) begin
-      replay_seen = replay_first;
-      taker       = -1;
-      accepted_cycle.delete();
-      sent_back_cycle.delete();
-      sends_back.delete();
-    end
-
-    // The tile match decides on a record one cycle after its pick.
-    if (picked_before && !(fail_valid && fail_entry == ENTRY_BITS'(picked_entry))) begin
-      index = replay_index(entry_id[picked_entry]);
-      if (index >= 0 && !accepted_cycle.exists(index)) begin
-        accepted_cycle[index] = spc_tb_report::cycle;
-        if (taker < 0) begin
-          taker        = index;
-          taker_a_sent = (index > 0 && sent_back_cycle.exists(index - 1)) ? sent_back_cycle[index - 1] : -1;
-        end
-        if (index == ((taker > 0) ? taker - 1 : 0))
-          note_taker();
-      end
-    end
-    if (fail_valid) begin
-      index = replay_index(entry_id[fail_entry]);
-      if (index >= 0) begin
-        sent_back_cycle[index] = spc_tb_report::cycle;
-        sends_back[index]      = sends_back.exists(index) ? sends_back[index] + 1 : 1;
-      end
-    end
+    if (watching && spc_tb.watch_slice != SLICE)
+      end_watch();
+    if (!watching && spc_tb.watch_slice == SLICE)
+      start_watch();
+    if (watching && rst_n)
+      watch_decision(spc_tb.cycle);
 
     if (!rst_n) begin
       arrivals.delete();
@@ -204,10 +310,15 @@ module spc_slice_counters
       end
       valid_before  = '0;
       picked_before = 1'b0;
+      failed_before = -1;
     end else begin
       // A record takes its entry some cycles after it arrives at the port.
-      if (rec_valid)
+      if (rec_valid) begin
         arrivals.push_back(rec_id);
+        index = watch_index(rec_id);
+        if (index >= 0)
+          arrived[index] = spc_tb.cycle;
+      end
       for (int e = 0; e < ENTRIES; e++) begin
         if (entry_valid[e] && !valid_before[e] && arrivals.size() > 0)
           entry_id[e] = arrivals.pop_front();
@@ -220,8 +331,12 @@ module spc_slice_counters
         reason[fail_entry]    = sent_back_reason();
         sent_back[fail_entry] = 1'b1;
       end
-      if (pick_valid)
+      if (pick_valid) begin
         reason[pick_entry] = NONE;
+        index = watch_index(entry_id[pick_entry]);
+        if (index >= 0)
+          waits_now.delete(index);
+      end
       valid_before  = entry_valid;
       picked_before = pick_valid;
       picked_entry  = int'(pick_entry);
@@ -257,32 +372,30 @@ endmodule
 
 `define SPC_SLICE_COUNTERS(k) \
   spc_slice_counters #(.SLICE(k)) u_slice``k ( \
-    .clk                 (spc_tb.clk), \
-    .rst_n               (spc_tb.dut.u_slice``k.rst_n), \
-    .counting            (spc_tb.window_open), \
-    .pick_valid          (spc_tb.dut.u_slice``k.pick_valid), \
-    .pick_entry          (spc_tb.dut.u_slice``k.pick_entry), \
-    .fail_valid          (spc_tb.dut.u_slice``k.fail_valid), \
-    .fail_entry          (spc_tb.dut.u_slice``k.fail_entry), \
-    .any_hit             (spc_tb.dut.u_slice``k.u_tile_match.any_hit), \
-    .any_blocked         (spc_tb.dut.u_slice``k.u_tile_match.any_blocked), \
-    .hit                 (spc_tb.dut.u_slice``k.u_tile_match.hit), \
-    .hit_full            (spc_tb.dut.u_slice``k.u_tile_match.hit_full), \
-    .bin_candidate_valid (spc_tb.dut.u_slice``k.u_tile_match.bin_candidate_valid), \
-    .record_count        (spc_tb.dut.u_slice``k.u_bin_table.record_count), \
-    .bin_open            (spc_tb.dut.u_slice``k.bin_open), \
-    .bin_full            (spc_tb.dut.u_slice``k.bin_full), \
-    .bin_youngest        (spc_tb.dut.u_slice``k.bin_youngest), \
-    .watermark           (spc_tb.dut.u_slice``k.watermark), \
-    .entry_valid         (spc_tb.dut.u_slice``k.u_slice_input.entry_valid), \
-    .read_active         (spc_tb.dut.u_slice``k.u_packer.read_active), \
-    .read_enable         (spc_tb.dut.u_slice``k.read_enable), \
-    .bank_write          (spc_tb.dut.u_slice``k.bank_write), \
-    .rec_valid           (spc_tb.dut.u_slice``k.rec_valid), \
-    .rec_id              (spc_tb.dut.u_slice``k.rec_record[15:0]), \
-    .replay_slice        (spc_tb.replay_slice), \
-    .replay_first        (spc_tb.replay_first), \
-    .replay_count        (spc_tb.REPLAY_RECORDS) \
+    .clk                  (spc_tb.clk), \
+    .rst_n                (spc_tb.dut.u_slice``k.rst_n), \
+    .counting             (spc_tb.window_open), \
+    .pick_valid           (spc_tb.dut.u_slice``k.pick_valid), \
+    .pick_entry           (spc_tb.dut.u_slice``k.pick_entry), \
+    .fail_valid           (spc_tb.dut.u_slice``k.fail_valid), \
+    .fail_entry           (spc_tb.dut.u_slice``k.fail_entry), \
+    .any_hit              (spc_tb.dut.u_slice``k.u_tile_match.any_hit), \
+    .any_blocked          (spc_tb.dut.u_slice``k.u_tile_match.any_blocked), \
+    .hit                  (spc_tb.dut.u_slice``k.u_tile_match.hit), \
+    .hit_full             (spc_tb.dut.u_slice``k.u_tile_match.hit_full), \
+    .bin_candidate_valid  (spc_tb.dut.u_slice``k.u_tile_match.bin_candidate_valid), \
+    .slot_candidate_valid (spc_tb.dut.u_slice``k.u_tile_match.slot_candidate_valid), \
+    .record_count         (spc_tb.dut.u_slice``k.u_bin_table.record_count), \
+    .bin_open             (spc_tb.dut.u_slice``k.bin_open), \
+    .bin_full             (spc_tb.dut.u_slice``k.bin_full), \
+    .bin_youngest         (spc_tb.dut.u_slice``k.bin_youngest), \
+    .watermark            (spc_tb.dut.u_slice``k.watermark), \
+    .entry_valid          (spc_tb.dut.u_slice``k.u_slice_input.entry_valid), \
+    .read_active          (spc_tb.dut.u_slice``k.u_packer.read_active), \
+    .read_enable          (spc_tb.dut.u_slice``k.read_enable), \
+    .bank_write           (spc_tb.dut.u_slice``k.bank_write), \
+    .rec_valid            (spc_tb.dut.u_slice``k.rec_valid), \
+    .rec_id               (spc_tb.dut.u_slice``k.rec_record[15:0]) \
   );
 
 module spc_counters;
@@ -302,6 +415,10 @@ module spc_counters;
   bit     was_open = 1'b0;
 
   always @(posedge spc_tb.clk) begin
+    if (spc_tb.window_open && !was_open) begin
+      window_holds = 0;
+      tag_stalls   = '{default: 0};
+    end
     if (spc_tb.window_open) begin
       window_holds += spc_tb.dut.window_hold;
       for (int n = 0; n < NUM_ENGINES; n++)
@@ -309,8 +426,8 @@ module spc_counters;
             && !spc_tb.dut.u_dispatch.tags_for_any[n])
           tag_stalls[n]++;
     end
-    if (was_open && !spc_tb.window_open && spc_tb.test_name inside {"workload", "unaligned", "shifted"})
-      report(spc_tb.test_name);
+    if (was_open && !spc_tb.window_open && spc_tb.window_name != "")
+      report(spc_tb.window_name);
     was_open = spc_tb.window_open;
   end
 

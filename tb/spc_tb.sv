@@ -412,9 +412,12 @@ module spc_tb;
   // --------------------------------------------------------------------------
   // Throughput window
   // --------------------------------------------------------------------------
-  real window_quads;
-  real window_words;
-  bit  window_open = 1'b0;   // also read by spc_counters.sv
+  real   window_quads;
+  real   window_words;
+
+  // Read by spc_counters.sv, which prints its counters under window_name
+  bit    window_open = 1'b0;
+  string window_name = "";
 
   task automatic measure(int warm, int length);
     longint pixels_start;
@@ -462,7 +465,7 @@ module spc_tb;
     $display("FIGURE %s %0.3f", figure, window_quads);
   endtask
 
-  // Window of the three tiny-triangle runs
+  // Window of the tiny-triangle meshes
   localparam int MESH_WARM   = 400;
   localparam int MESH_WINDOW = 2000;
 
@@ -477,6 +480,7 @@ module spc_tb;
 
   task automatic test_workload();
     power_up();
+    window_name = "workload";
     run_mesh_rate(0, 10, MESH_WARM, MESH_WINDOW, "quads_per_cycle");
     $display("FIGURE quad_words_per_cycle %0.3f", window_words);
     drain(20000, "workload", 1'b0);
@@ -503,7 +507,7 @@ module spc_tb;
   // --------------------------------------------------------------------------
   // The unaligned mesh cuts its stamps as spc_workload::varying_cut does,
   // and the shifted mesh leaves out its first SHIFTED_STAMPS stamps. These
-  // cuts, the values below and the window define both runs and must not
+  // cuts, the values below and the window define both meshes and must not
   // change, so that their figures judge the design alone.
   localparam int SHIFTED_STAMPS = 2;
   localparam int MESH_WIDTH     = 16;
@@ -538,11 +542,12 @@ module spc_tb;
     end
   endtask
 
-  task automatic run_mesh_window(string name, bit varying, int skip_stamps);
+  // Each mesh starts on an idle design at primitive 0 with full credits.
+  task automatic mesh_window(string name, bit varying, int skip_stamps);
     spc_random source;
-    source    = new(seed + MESH_SEED);
-    mesh_stop = 1'b0;
-    power_up();
+    source      = new(seed + MESH_SEED);
+    mesh_stop   = 1'b0;
+    window_name = name;
     fork
       feed_mesh(source, varying, skip_stamps);
     join_none
@@ -554,12 +559,14 @@ module spc_tb;
     print_status_figures({"_", name});
   endtask
 
+  // The core reset between the meshes restarts the ids at 0 and clears the
+  // status counters, so the shifted mesh runs as it would after power-up.
   task automatic test_unaligned();
-    run_mesh_window("unaligned", 1'b1, 0);
-  endtask
-
-  task automatic test_shifted();
-    run_mesh_window("shifted", 1'b0, SHIFTED_STAMPS);
+    power_up();
+    mesh_window("unaligned", 1'b1, 0);
+    core_reset(10);
+    wait_credits(400, "core reset before the shifted mesh");
+    mesh_window("shifted", 1'b0, SHIFTED_STAMPS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -937,6 +944,199 @@ module spc_tb;
     note_slice(slice, $sformatf("bypass behind a closed bin, delay %0d", delay));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Replay cases
+  // --------------------------------------------------------------------------
+  // A waiting record whose id becomes W must be bypassed within this many
+  // cycles of the bench letting W reach it.
+  localparam int W_RECORD_CYCLES = 200;
+
+  // Read by spc_counters.sv, which notes the tile match's decisions on the
+  // watched ids of one slice
+  int    watch_slice  = -1;
+  int    watch_first  = 0;
+  int    watch_count  = 0;
+  bit    watch_stream = 1'b0;
+  string watch_label  = "";
+
+  task automatic watch(int slice, int first, int count, bit stream, string label);
+    watch_first  = first;
+    watch_count  = count;
+    watch_stream = stream;
+    watch_label  = label;
+    watch_slice  = slice;
+    cycles(2);
+  endtask
+
+  task automatic unwatch();
+    watch_slice = -1;
+    cycles(2);
+  endtask
+
+  function automatic bit primitive_pending(int index);
+    bit found;
+    found = 1'b0;
+    foreach (model.pending[key])
+      for (int j = 0; j < model.pending[key].size(); j++)
+        found |= model.pending[key][j].index == index;
+    return found;
+  endfunction
+
+  // Every record slot of the slice is in use while primitive 0, on the next
+  // slice, holds W. Primitives 16 to 16+freed-1 (engine 1) take freed slots
+  // on one tile and primitives 48 to 63 (engine 3) the other 256-freed on 16
+  // tiles. Engine 0 then lets W pass to primitive 16+freed, which engine 1
+  // holds, so that the bin of engine 1 alone is released and frees its
+  // slots. The stream, primitives 32 to 47 of engine 2, covers pixel 0 of a
+  // new tile. With spaced 0 the stream leaves engine 2 back to back the
+  // given number of cycles after engine 0 is let go. With spaced 1 its first
+  // record (A) is sent ahead and waits for a slot, and the second (B) and
+  // the rest follow after the delay.
+  localparam int STREAM_RECORDS = 16;
+
+  task automatic stream_on_full_slice(int slice, int freed, bit spaced, int delay);
+    int    base;
+    int    tile_x;
+    int    tile_y;
+    int    count;
+    string label;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    count = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0 || offset == 16 + freed) begin
+        slice_tile((slice + 1) % 8, offset, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 16 && offset < 16 + freed) begin
+        slice_tile(slice, 16, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 32 && offset < 32 + STREAM_RECORDS) begin
+        slice_tile(slice, 17, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
+                       8'(random.next()));
+      end else if (offset >= 48) begin
+        for (int t = 0; t < 4; t++) begin
+          slice_tile(slice, 4 * ((offset - 48) / 4) + t, tile_x, tile_y);
+          for (int s = 0; s < 4; s++) begin
+            if (count < 256 - freed)
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)),
+                             workload.draw_code(random.range(0, 1)), 8'(random.next()));
+            count++;
+          end
+        end
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("%s, %0d freed, delay %0d", spaced ? "stream after a wait" : "stream back to back", freed, delay);
+    watch(slice, base + 32, STREAM_RECORDS, 1'b1, label);
+    set_limits(base, base + 16 + freed, base + 32, base + 64);
+    wait_quiet(20);
+    if (spaced) begin
+      set_limits(base, base + 16 + freed, base + 33, base + 64);
+      wait_quiet(20);
+    end
+    expect_watermark(base, {label, ", primitive 0 held"});
+    set_limits(base + 16, base + 16 + freed, base + 32 + spaced, base + 64);
+    cycles(delay);
+    set_limits(base + 16, base + 16 + freed, base + 48, base + 64);
+    wait_quiet(40);
+    open_engines();
+    settle(3000, label);
+    unwatch();
+  endtask
+
+  // One full bin in an otherwise idle slice. Primitives 16 to 31 (engine 1)
+  // and 48 to 63 (engine 3) fill the bin of one tile while primitive 0
+  // holds W, and primitive 32 (engine 2) finds it full and waits. Engine 0
+  // then lets W advance to 32. Nothing is released and no slot frees, so 32
+  // must be picked again as the W record, partially release 16 to 31 and
+  // bypass.
+  task automatic w_behind_full_bin(int slice);
+    int     base;
+    int     tile_x;
+    int     tile_y;
+    longint start;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 5, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      if ((offset >= 16 && offset <= 32) || offset >= 48)
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
+                       8'(random.next()));
+      void'(workload.finish());
+    end
+
+    watch(slice, base + 32, 1, 1'b0, "W record behind a full bin");
+    set_limits(base, base + 32, base + 32, base + 64);
+    wait_quiet(20);
+    set_limits(base, base + 32, base + 33, base + 64);
+    wait_quiet(40);
+    expect_watermark(base, "W record behind a full bin, primitive 0 held");
+    set_limits(base + 16, base + 32, base + 33, base + 64);
+    start = cycle;
+    while (primitive_pending(base + 32) && cycle - start < W_RECORD_CYCLES)
+      @(negedge clk);
+    if (primitive_pending(base + 32))
+      spc_tb_report::error($sformatf("W record behind a full bin: primitive %0d has not left %0d cycles after W was let reach it",
+                                     16'(base + 32), W_RECORD_CYCLES));
+    else
+      spc_tb_report::note($sformatf("W record behind a full bin: primitive %0d left %0d cycles after W was let reach it",
+                                    16'(base + 32), cycle - start));
+    open_engines();
+    settle(3000, "W record behind a full bin");
+    unwatch();
+  endtask
+
+  // Primitives 0 to 14 (engine 0), 16 to 31 (engine 1) and 32 (engine 2)
+  // fill the bin of one tile while engine 0 holds back 15. Engine 0 then
+  // sends 15 and, right behind it, 64 for the same tile. 15 finds the bin
+  // full, so 0 to 14 are partially released and 15 bypasses. Once 15 is
+  // accepted W jumps to 64, past 16 to 32, which must stay in the bin, and
+  // 64 must wait until the release has ended.
+  task automatic w_jumps_in_partial_release(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 6, tile_x, tile_y);
+    for (int offset = 0; offset < 80; offset++) begin
+      if (offset <= 32 || offset == 64)
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
+                       8'(random.next()));
+      void'(workload.finish());
+    end
+
+    watch(slice, base + 15, 50, 1'b0, "W jumps during a partial release");
+    set_limits(base + 15, base + 32, base + 48, base + 64);
+    wait_quiet(40);
+    expect_watermark(base + 15, "W jumps during a partial release, primitive 15 held");
+    set_limits(base + 65, base + 32, base + 48, base + 64);
+    wait_quiet(40);
+    expect_watermark(base + 65, "W jumps during a partial release, primitive 64 accepted");
+    open_engines();
+    settle(3000, "W jumps during a partial release");
+    unwatch();
+  endtask
+
+  // With two slots freed, the stream meets a free slot right behind a
+  // sent-back record at every delay below, once W reaches the stream. The
+  // delays of the second sweep let B arrive from four cycles before the
+  // freed slot reaches the tile match to one cycle before it.
+  task automatic replay_cases();
+    for (int delay = 22; delay <= 25; delay++)
+      stream_on_full_slice(2, 2, 1'b0, delay);
+    for (int delay = 24; delay <= 27; delay++)
+      stream_on_full_slice(5, 1, 1'b1, delay);
+    w_jumps_in_partial_release(6);
+    w_behind_full_bin(1);
+    drain(2000, "replay cases");
+  endtask
+
   task automatic test_hot();
     int delays[2] = '{0, 12};
     int tiles_x[$];
@@ -962,6 +1162,7 @@ module spc_tb;
     hot_tile(7, 9);
     workload.empties(1024);
     mass_release();
+    replay_cases();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1293,9 +1494,17 @@ module spc_tb;
     drain(2500, $sformatf("tags held, delay %0d", delay));
   endtask
 
-  // Engine 0 holds primitive 0: every record 128 or more ahead must wait
+  // Engine 0 holds primitive 0, so every record 256 or more ahead must wait
+  // and the one 255 ahead must not. Engine 0 then sends 15 empty primitives,
+  // and engine 1's first held record, now 257 ahead, must still wait. An id
+  // exactly 256 ahead of W belongs to the engine that holds W and cannot be
+  // offered here. The records go to 16 tiles of each slice, so that bins,
+  // slots and tags last.
+  localparam int WINDOW_IDS = 256;
+
   task automatic window_hold();
     int          base;
+    int          count;
     int          tile_x;
     int          tile_y;
     longint      records_before;
@@ -1307,29 +1516,40 @@ module spc_tb;
     set_limits(base, base, base, base);
     records_before = model.nonempty_sent;
     in_window = 0;
-    for (int offset = 0; offset < 192; offset++) begin
+    count     = 0;
+    for (int offset = 0; offset < WINDOW_IDS + 64; offset++) begin
       if (offset % 64 >= 16) begin
-        tile_x = random.range(0, 255);
-        tile_y = random.range(0, 255);
+        slice_tile(count % 8, (count / 8) % 16, tile_x, tile_y);
         workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
-        if (offset < 128)
+        count++;
+        if (offset < WINDOW_IDS)
           in_window++;
       end
       void'(workload.finish());
     end
-    set_limits(base, base + 192, base + 192, base + 192);
+    set_limits(base, base + WINDOW_IDS + 64, base + WINDOW_IDS + 64, base + WINDOW_IDS + 64);
     wait_quiet(60);
     cycles(60);
     read_status();
     holds = top_status[1];
     if (top_status[3] !== 32'(records_before + in_window))
-      spc_tb_report::error($sformatf("window: RECORDS reads %0d with W held, expected %0d", top_status[3],
-                                     records_before + in_window));
+      spc_tb_report::error($sformatf("window: RECORDS reads %0d with W at %0d, expected %0d", top_status[3],
+                                     base, records_before + in_window));
     cycles(100);
     ring.read(0, 1, holds_later);
     if (!(holds_later > holds && holds > 0))
       spc_tb_report::error($sformatf("window: WINDOW_HOLDS reads %0d then %0d while records wait", holds,
                                      holds_later));
+
+    set_limits(base + 15, base + WINDOW_IDS + 64, base + WINDOW_IDS + 64, base + WINDOW_IDS + 64);
+    wait_quiet(60);
+    cycles(60);
+    read_status();
+    if (top_status[2] !== 32'(16'(base + 15)))
+      spc_tb_report::error($sformatf("window: WATERMARK reads %0d, expected %0d", top_status[2], 16'(base + 15)));
+    if (top_status[3] !== 32'(records_before + in_window))
+      spc_tb_report::error($sformatf("window: RECORDS reads %0d with W at %0d, expected %0d", top_status[3],
+                                     base + 15, records_before + in_window));
     drain(6000, "window");
   endtask
 
@@ -1411,76 +1631,6 @@ module spc_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Replay with every record slot in use
-  // --------------------------------------------------------------------------
-  localparam int REPLAY_RECORDS = 16;
-
-  // Read by spc_counters.sv, which notes the decisions on the stream
-  int replay_slice = -1;
-  int replay_first = -1;
-
-  // Primitive 0, on another slice, holds W. Primitive 16 takes one slot of
-  // the slice and primitives 48 to 63 take the other 255 on 16 tiles. Engine
-  // 0 then lets W pass to primitive 17, which engine 1 holds, so that the bin
-  // of primitive 16 alone drains and frees one slot. Primitives 32 to 47
-  // share pixel 0 of a new tile and are sent back to back by engine 2, the
-  // given number of cycles after engine 0 is let go, so that the record
-  // that takes the freed slot (B) can be written while the one before it
-  // (A), just sent back for want of a slot, still waits.
-  task automatic replay_one_slot(int slice, int delay);
-    int base;
-    int tile_x;
-    int tile_y;
-    workload.pad_to(64);
-    base = model.next_index();
-    set_limits(base, base, base, base);
-    for (int offset = 0; offset < 64; offset++) begin
-      if (offset == 0 || offset == 17) begin
-        slice_tile((slice + 1) % 8, offset, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
-      end else if (offset == 16) begin
-        slice_tile(slice, 16, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
-      end else if (offset >= 32 && offset < 32 + REPLAY_RECORDS) begin
-        slice_tile(slice, 17, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
-                       8'(random.next()));
-      end else if (offset >= 48) begin
-        for (int t = 0; t < 4; t++) begin
-          slice_tile(slice, 4 * ((offset - 48) / 4) + t, tile_x, tile_y);
-          for (int s = 0; s < 4; s++)
-            if (offset < 63 || t < 3 || s < 3)
-              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)),
-                             workload.draw_code(random.range(0, 1)), 8'(random.next()));
-        end
-      end
-      void'(workload.finish());
-    end
-    replay_slice = slice;
-    replay_first = base + 32;
-
-    set_limits(base, base + 17, base + 32, base + 64);
-    wait_quiet(20);
-    expect_watermark(base, "replay, primitive 0 held");
-    set_limits(base + 16, base + 17, base + 32, base + 64);
-    cycles(delay);
-    set_limits(base + 16, base + 17, base + 48, base + 64);
-    wait_quiet(40);
-    open_engines();
-    settle(3000, $sformatf("replay, delay %0d", delay));
-  endtask
-
-  // On the frozen RTL the slot frees 33 cycles after engine 0 is let go, and
-  // any delay from 0 to 24 keeps the stream in the tile match in that cycle.
-  task automatic test_replay();
-    int delays[2] = '{8, 20};
-    power_up();
-    foreach (delays[i])
-      replay_one_slot(2 + 3 * i, delays[i]);
-    drain(2000, "replay");
-  endtask
-
-  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   initial begin
@@ -1489,8 +1639,6 @@ module spc_tb;
       "workload":     begin watchdog_cycle = 30000;  test_workload();     end
       "batch1":       begin watchdog_cycle = 30000;  test_batch1();       end
       "unaligned":    begin watchdog_cycle = 30000;  test_unaligned();    end
-      "shifted":      begin watchdog_cycle = 30000;  test_shifted();      end
-      "replay":       begin watchdog_cycle = 30000;  test_replay();       end
       "overlap":      begin watchdog_cycle = 90000;  test_overlap();      end
       "large":        begin watchdog_cycle = 30000;  test_large();        end
       "hot":          begin watchdog_cycle = 80000;  test_hot();          end
