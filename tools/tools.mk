@@ -14,6 +14,9 @@ SIMULATOR     ?= poppy
 EQUIVALENCE   ?= eqcheck
 TOOL_THREADS  ?= 4
 
+# Settings that the top's placement stores in its database
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
