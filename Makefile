@@ -115,7 +115,7 @@ $(eval $(call slice_views,$(ROUTED_VIEW_DIR),final,flow/common/routed_views.tcl)
 # -----------------------------------------------------------------------------
 $(eval $(call layout_stage,spc_top,floorplan,$(TOP_FLOW) flow/spc_top/floorplan.tcl $(TOP_NETLIST),))
 $(eval $(call layout_stage,spc_top,pdn,$(TOP_FLOW) flow/spc_top/pdn.tcl,build/spc_top/floorplan/spc_top.odb))
-$(eval $(call layout_stage,spc_top,place,$(TOP_FLOW) flow/spc_top/place.tcl,build/spc_top/pdn/spc_top.odb))
+$(eval $(call layout_stage,spc_top,place,$(TOP_FLOW) $(PNR_SETTINGS) flow/spc_top/place.tcl,build/spc_top/pdn/spc_top.odb))
 $(eval $(call layout_stage,spc_top,clock,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/clock.tcl,build/spc_top/place/spc_top.odb))
 $(eval $(call layout_stage,spc_top,eco,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/eco.tcl,build/spc_top/clock/spc_top.odb))
 $(eval $(call layout_stage,spc_top,route,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/route.tcl,build/spc_top/eco/spc_top.odb))

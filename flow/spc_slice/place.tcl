@@ -35,6 +35,13 @@ check_endpoints $stage_dir/unconstrained.rpt
 place_port_buffers $port_buffer_cell
 
 # -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+scan_repair_constant [list $scan_enable]
+stage_timing
+scan_enable_keep $scan_enable
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 stage_scenes SS

@@ -9,6 +9,11 @@ source [file dirname [info script]]/../common/scan_stitch.tcl
 stage_open
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Router settings kept in the database
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+
 # -----------------------------------------------------------------------------
 # First global placement
 # -----------------------------------------------------------------------------
@@ -33,6 +38,60 @@ check_endpoints $stage_dir/unconstrained.rpt
 # Port buffers
 # -----------------------------------------------------------------------------
 place_port_buffers $port_buffer_cell
+
+# -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+scan_repair_constant [list $scan_enable]
+stage_timing
+scan_enable_keep $scan_enable
+
+# -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+# The reserved quad bits are tied low through their port buffers, which are
+# kept from repair, so one tie cell fed 16 of them across 430 um of the south
+# strip, and its edge broke the slew limit. Each kept buffer behind a shared
+# tie gets a tie cell of its own beside it.
+set block  [ord::get_db_block]
+set shared {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 3} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend shared $inst $iterm
+    }
+  }
+}
+set tie_count 0
+set tie_nets  {}
+foreach {inst tie} $shared {
+  set name   port_tie_[incr tie_count]
+  set copy   [odb::dbInst_create $block [[$tie getInst] getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$copy findITerm [[$tie getMTerm] getName]] connect $output
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  $inst setDoNotTouch 0
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $output
+  $inst setDoNotTouch 1
+  lappend tie_nets [$tie getNet]
+}
+foreach net [lsort -unique $tie_nets] {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts "port ties: $tie_count port buffers given a tie cell of their own"
 
 # -----------------------------------------------------------------------------
 # Repair and legalization
