@@ -912,6 +912,166 @@ module spc_tb;
     drain(6000, "mass release");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Every bin of every slice open, with a full bin in each
+  // --------------------------------------------------------------------------
+  // Tile of bin n of a slice in round 0 or 1. Round 1 inverts every free
+  // coordinate bit of round 0, so that each bin holds tiles with every bit of
+  // tile_x[9:2] and tile_y both set and clear, and the eight slices cover
+  // tile_x[1:0]. This holds when an empty slice hands out its bins in the
+  // order of its first records, lowest index first.
+  function automatic void spread_tile(int slice, int bin, int round, output int tile_x, output int tile_y);
+    int x_code;
+    x_code = (bin * 45 + 19) & 127;
+    tile_y = (bin * 397 + 93) & 1023;
+    if (round == 1) begin
+      x_code ^= 127;
+      tile_y ^= 1023;
+    end
+    tile_x = (x_code << 3) | ((((slice >> 2) ^ tile_y) & 1) << 2) | (slice & 3);
+  endfunction
+
+  // Full bin of each slice, and the records that its partial release leaves
+  int open_bins_full[2][8] = '{'{15, 1, 23, 0, 14, 8, 22, 2}, '{1, 15, 0, 23, 9, 14, 16, 7}};
+  int open_bins_left[2][8] = '{'{5, 2, 11, 8, 3, 16, 1, 12}, '{4, 7, 0, 9, 2, 13, 0, 6}};
+
+  int          event_tickets[8][2];
+  logic [31:0] events_before[8][2];
+  logic [31:0] events_after[8][2];
+
+  // OVERFLOW and BYPASS of every slice. A read may show a count up to 16
+  // ring_clk cycles old, so the reads are posted that long after the last
+  // event that they must see.
+  task automatic post_slice_events();
+    for (int s = 0; s < 8; s++)
+      for (int n = 0; n < 2; n++)
+        ring.post(ring.make_flit(1'b0, 1 + s, 1 + n, 32'h0), 1'b1, event_tickets[s][n]);
+  endtask
+
+  task automatic collect_slice_events(output logic [31:0] events[8][2]);
+    for (int s = 0; s < 8; s++)
+      for (int n = 0; n < 2; n++)
+        ring.collect(event_tickets[s][n], events[s][n]);
+  endtask
+
+  function automatic logic [15:0] sparse_coverage();
+    return workload.small_coverage(random.range(1, 3));
+  endfunction
+
+  // Primitive 0 holds W while primitive 16 opens all 24 bins of every slice
+  // in bin order, and engines 1 to 3 add records to every bin. The full bin
+  // takes 32 records, open_bins_left of them younger than primitive 40, the
+  // W record. Its partial release leaves those, a refill brings the bin
+  // back to exactly 32 records, and one more record finds it full, so that
+  // OVERFLOW counts exactly the W record and that last record, and BYPASS
+  // the W record. In round 0 the W record arrives once W has reached it. In
+  // round 1 it arrives first and waits, so that a bin with no younger record
+  // is emptied by the partial release and then taken again by the refill.
+  // Such a bin becomes releasable in the cycle that W reaches the W record,
+  // and its own pick may then come first, so its BYPASS may stay unchanged.
+  localparam int OPEN_BINS_W = 40;
+
+  task automatic open_every_bin(int round);
+    int base;
+    int tile_x;
+    int tile_y;
+    int left;
+    int old_count;
+    int index;
+    int pixel;
+    int other_prims[$];
+    int full_stamps[8][int][$];
+    bit emptied;
+    string label;
+
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int p = 17; p < OPEN_BINS_W; p++)
+      other_prims.push_back(p);
+
+    // Stamps of the full bin's records, by primitive. The younger records
+    // come from engines 3 and 0 in round 0, and from engine 3 alone in round
+    // 1, whose W record arrives before engine 0 moves.
+    for (int s = 0; s < 8; s++) begin
+      left      = open_bins_left[round][s];
+      old_count = spc_pkg::BIN_RECORDS_MAX - left;
+      full_stamps[s][16].push_back(open_bins_full[round][s] % 4);
+      for (int j = 0; j < old_count - 1; j++)
+        full_stamps[s][other_prims[j % other_prims.size()]].push_back((j % other_prims.size() + j / other_prims.size()) % 4);
+      for (int i = 0; i < left; i++) begin
+        index = (round == 0 && i % 2 == 1) ? 64 + i / 2 : 48 + ((round == 0) ? i / 2 : i);
+        full_stamps[s][index].push_back(i % 4);
+      end
+
+      // refill, the W record and the 33rd record
+      for (int k = 0; k < old_count; k++)
+        full_stamps[s][((k % 2 == 0) ? 80 : 128) + k / 8].push_back((k / 2) % 4);
+      full_stamps[s][OPEN_BINS_W].push_back(0);
+      full_stamps[s][112].push_back(0);
+    end
+
+    for (int offset = 0; offset < 192; offset++) begin
+      for (int b = 0; b < spc_pkg::BINS_PER_SLICE; b++) begin
+        for (int s = 0; s < 8; s++) begin
+          spread_tile(s, b, round, tile_x, tile_y);
+          if (b == open_bins_full[round][s]) begin
+            if (full_stamps[s].exists(offset))
+              foreach (full_stamps[s][offset][n])
+                workload.stamp(tile_x, tile_y, full_stamps[s][offset][n] & 1, full_stamps[s][offset][n] >> 1,
+                               sparse_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+          end else if (offset == 16 || offset == 32 + b % 8 || offset == 48 + b % 16) begin
+            pixel = offset / 16 - 1;
+            workload.stamp(tile_x, tile_y, b & 1, (b >> 1) & 1,
+                           16'(1 << (4 * (2 * ((b >> 2) & 1) + (pixel >> 1)) + 2 * ((b >> 3) & 1) + (pixel & 1))),
+                           workload.draw_code(b % 2), 8'(random.next()));
+          end
+        end
+      end
+      void'(workload.finish());
+    end
+
+    // Nothing has counted since the last drain, whose own status read waited.
+    label = $sformatf("every bin open, round %0d", round);
+    post_slice_events();
+
+    // bins opened in order, then the other records
+    set_limits(base, base + 17, base, base);
+    wait_quiet(20);
+    collect_slice_events(events_before);
+    set_limits(base, base + 32, base + OPEN_BINS_W, base + 64);
+    wait_quiet(20);
+    if (round == 1) begin
+      set_limits(base, base + 32, base + OPEN_BINS_W + 1, base + 64);
+      wait_quiet(20);
+    end
+
+    // W passes to primitive 40
+    set_limits(base + 80, base + 32, base + OPEN_BINS_W + round, base + 64);
+    wait_quiet(20);
+    if (round == 0) begin
+      set_limits(base + 80, base + 32, base + OPEN_BINS_W + 1, base + 64);
+      wait_quiet(20);
+    end
+
+    // refill to 32 records, then one more
+    set_limits(base + 132, base + 84, base + OPEN_BINS_W + 1, base + 113);
+    wait_quiet(20);
+    cycles(int'($ceil(16.0 * 4.0 / period_ns)) + 4);
+    post_slice_events();
+    collect_slice_events(events_after);
+    for (int s = 0; s < 8; s++) begin
+      emptied = open_bins_left[round][s] == 0;
+      if (events_after[s][0] - events_before[s][0] != 2)
+        spc_tb_report::error($sformatf("%s: slice %0d OVERFLOW +%0d, expected +2 (the W record and the 33rd record of bin %0d)",
+                                       label, s, events_after[s][0] - events_before[s][0], open_bins_full[round][s]));
+      if (emptied ? events_after[s][1] - events_before[s][1] > 1 : events_after[s][1] - events_before[s][1] != 1)
+        spc_tb_report::error($sformatf("%s: slice %0d BYPASS +%0d, expected %s1 for the W record", label, s,
+                                       events_after[s][1] - events_before[s][1], emptied ? "at most +" : "+"));
+    end
+    drain(2000, label);
+  endtask
+
   // A bypass behind a closed bin of its own tile
   task automatic bypass_behind_bin(int slice, int delay);
     int base;
@@ -1123,15 +1283,104 @@ module spc_tb;
     unwatch();
   endtask
 
+  // Record Y waits for a slot while younger than W, with a slot free and no
+  // older record of its slice waiting. Y must be written within this many
+  // cycles of its offer, which the bench sees as the credit of a record
+  // queued behind Y for its slice-input entry. Written at its first pass,
+  // Y lets that credit return 15 cycles after its offer. A send-back adds
+  // three cycles: the slot is among the tile match's candidates again in
+  // the next cycle, where the wake reaches Y, and Y is picked and written in
+  // the two cycles after (section 5.7). The rest is margin.
+  localparam int SLOT_WAKE_CYCLES = 24;
+
+  // Primitives 16 to 31 (engine 1) fill the bins of tiles 20 and 21, and
+  // primitives 48 to 55 (engine 3) take all but one of the other record
+  // slots of the slice, while primitive 0 holds W. Ten records of engine 3
+  // then wait behind the full bin of tile 21. X (61) and Y (33) are offered
+  // one cycle apart, behind the empty primitive 32, so that X finds the bin
+  // of tile 20 full in the tile match one cycle ahead of Y. The free slot is
+  // out of the candidates while X passes, and Y is sent back. Y takes the
+  // last normal slice-input entry, so Z (82), offered one cycle after Y,
+  // waits in the top for Y's entry and has its credit back once Y has been
+  // written.
+  task automatic slot_wake(int slice);
+    int     base;
+    int     tile_x;
+    int     tile_y;
+    int     count;
+    longint sent_before;
+    longint start;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    count = 0;
+    for (int offset = 0; offset < 128; offset++) begin
+      if (offset == 0) begin
+        slice_tile((slice + 1) % 8, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 16 && offset < 32) begin
+        slice_tile(slice, (offset < 24) ? 20 : 21, tile_x, tile_y);
+        for (int s = 0; s < 4; s++)
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)), workload.draw_code(0), 8'(random.next()));
+      end else if (offset == 33) begin
+        slice_tile(slice, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 0, 16'h0001, workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 48 && offset < 56) begin
+        for (int t = 0; t < 6; t++) begin
+          slice_tile(slice, 6 * ((offset - 48) / 4) + t, tile_x, tile_y);
+          for (int s = 0; s < 4; s++) begin
+            if (count < spc_pkg::RECORD_SLOTS - 2 * spc_pkg::BIN_RECORDS_MAX - 1)
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)), workload.draw_code(0),
+                             8'(random.next()));
+            count++;
+          end
+        end
+      end else if (offset >= 56 && offset < 61) begin
+        slice_tile(slice, 21, tile_x, tile_y);
+        for (int s = 0; s < 2; s++)
+          workload.stamp(tile_x, tile_y, s, 1, 16'(1 << random.range(0, 15)), workload.draw_code(0), 8'(random.next()));
+      end else if (offset == 61 || offset == 82) begin
+        slice_tile(slice, (offset == 61) ? 20 : 22, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'(1 << random.range(0, 15)), workload.draw_code(0), 8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+
+    watch(slice, base + 33, 1, 1'b0, "slot wake");
+    set_limits(base, base + 32, base, base + 56);
+    wait_quiet(20);
+    set_limits(base, base + 32, base, base + 61);
+    wait_quiet(20);
+
+    // X, Y and Z
+    sent_before = engines[1].sent_total;
+    set_limits(base, base + 83, base + 34, base + 62);
+    while (engines[2].prim <= base + 33)
+      @(negedge clk);
+    start = engines[2].last_send_cycle;
+    while (!(engines[1].sent_total == sent_before + 3 && engines[1].credits == 6) && cycle - start <= SLOT_WAKE_CYCLES)
+      @(negedge clk);
+    if (cycle - start > SLOT_WAKE_CYCLES)
+      spc_tb_report::error($sformatf("slot wake: primitive %0d not written %0d cycles after its offer, with a record slot free",
+                                     16'(base + 33), SLOT_WAKE_CYCLES));
+    else
+      spc_tb_report::note($sformatf("slot wake: primitive %0d written, credit behind it back %0d cycles after its offer",
+                                    16'(base + 33), cycle - start));
+    open_engines();
+    settle(3000, "slot wake");
+    unwatch();
+  endtask
+
   // With two slots freed, the stream meets a free slot right behind a
   // sent-back record at every delay below, once W reaches the stream. The
-  // delays of the second sweep let B arrive from four cycles before the
+  // delays of the second sweep let B arrive from three cycles before the
   // freed slot reaches the tile match to one cycle before it.
   task automatic replay_cases();
-    for (int delay = 22; delay <= 25; delay++)
+    for (int delay = 22; delay <= 24; delay++)
       stream_on_full_slice(2, 2, 1'b0, delay);
-    for (int delay = 24; delay <= 27; delay++)
+    for (int delay = 25; delay <= 27; delay++)
       stream_on_full_slice(5, 1, 1'b1, delay);
+    slot_wake(3);
     w_jumps_in_partial_release(6);
     w_behind_full_bin(1);
     drain(2000, "replay cases");
@@ -1162,6 +1411,8 @@ module spc_tb;
     hot_tile(7, 9);
     workload.empties(1024);
     mass_release();
+    open_every_bin(0);
+    open_every_bin(1);
     replay_cases();
   endtask
 
