@@ -9,8 +9,8 @@ PYTHON         ?= python3
 # The routed netlist where it exists, else the stitched placed one.
 SLICE_SIM_NETLIST = $(firstword $(wildcard build/spc_slice/final/spc_slice.v) build/spc_slice/place/spc_slice.v)
 TOP_SIM_NETLIST   = $(firstword $(wildcard build/spc_top/final/spc_top.v) build/spc_top/place/spc_top.v)
-SLICE_SIM_CHAINS  = build/spc_slice/place/scan_chains.txt
-TOP_SIM_CHAINS    = build/spc_top/place/scan_chains.txt
+SLICE_SIM_CHAINS  = build/spc_slice/clock/scan_chains.txt
+TOP_SIM_CHAINS    = build/spc_top/clock/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Cell models
