@@ -149,9 +149,9 @@ build/sim/files.f: design.json
 sim-bench: $(BENCH_FILES)
 	@test -f $(BENCH_FILES) || { echo "simulation: $(BENCH_FILES) not found" >&2; exit 1; }
 	@mkdir -p build/sim
-	@echo "$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) +test=$(TEST)"
+	@echo "$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)"
 	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(TOOL_THREADS) \
-	    +test=$(TEST) > build/sim/$(TEST).log 2>&1; \
+	    +test=$(TEST) +seed=$(SEED) > build/sim/$(TEST).log 2>&1; \
 	status=$$?; cat build/sim/$(TEST).log; \
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
 	grep -q '^BENCH PASS' build/sim/$(TEST).log && ! grep -q 'BENCH FAIL' build/sim/$(TEST).log
