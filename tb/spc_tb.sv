@@ -1072,6 +1072,87 @@ module spc_tb;
     drain(2000, label);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Every bin of every slice full once
+  // --------------------------------------------------------------------------
+  // Primitive 0 holds W while primitive 16 opens all 24 bins of every slice
+  // in bin order. Primitives 17 to 20 and 32 to 35 bring FULL_BINS_GROUP of
+  // them to exactly 32 records, and primitives 40 and 48 add one more record
+  // to each, which must find its bin full. The other bins keep one record,
+  // so the record slots last. Group g fills bins 6g to 6g+5.
+  //
+  // Every waiting record holds a tag of its engine, and an engine has 31
+  // for records younger than W. The extra records are therefore split
+  // between engines 2 and 3, 24 each.
+  localparam int FULL_BINS_GROUP = 6;
+
+  task automatic fill_bin_group(int group);
+    int    base;
+    int    tile_x;
+    int    tile_y;
+    int    first;
+    int    index;
+    int    fill_stamps[int][$];
+    string label;
+
+    workload.pad_to(64);
+    base  = model.next_index();
+    first = FULL_BINS_GROUP * group;
+    set_limits(base, base, base, base);
+    for (int j = 0; j < spc_pkg::BIN_RECORDS_MAX - 1; j++) begin
+      index = (j / 4 < 4) ? 17 + j / 4 : 28 + j / 4;
+      fill_stamps[index].push_back(j % 4);
+    end
+
+    for (int offset = 0; offset < 64; offset++) begin
+      for (int b = 0; b < spc_pkg::BINS_PER_SLICE; b++) begin
+        for (int s = 0; s < 8; s++) begin
+          spread_tile(s, b, group % 2, tile_x, tile_y);
+          if (offset == 16) begin
+            workload.stamp(tile_x, tile_y, b & 1, (b >> 1) & 1, sparse_coverage(),
+                           workload.draw_code(random.range(0, 1)), 8'(random.next()));
+          end else if (b >= first && b < first + FULL_BINS_GROUP) begin
+            if (fill_stamps.exists(offset))
+              foreach (fill_stamps[offset][n])
+                workload.stamp(tile_x, tile_y, fill_stamps[offset][n] & 1, fill_stamps[offset][n] >> 1,
+                               sparse_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+            else if (offset == ((b - first < FULL_BINS_GROUP / 2) ? 40 : 48))
+              workload.stamp(tile_x, tile_y, 0, 0, sparse_coverage(), workload.draw_code(random.range(0, 1)),
+                             8'(random.next()));
+          end
+        end
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("bins %0d to %0d full", first, first + FULL_BINS_GROUP - 1);
+    post_slice_events();
+
+    // bins opened in order, then filled to 32 records
+    set_limits(base, base + 17, base, base);
+    wait_quiet(20);
+    collect_slice_events(events_before);
+    set_limits(base, base + 32, base + 36, base);
+    wait_quiet(20);
+
+    // the 33rd records
+    set_limits(base, base + 32, base + 41, base + 49);
+    wait_quiet(20);
+    cycles(int'($ceil(16.0 * 4.0 / period_ns)) + 4);
+    post_slice_events();
+    collect_slice_events(events_after);
+    for (int s = 0; s < 8; s++)
+      if (events_after[s][0] - events_before[s][0] != FULL_BINS_GROUP)
+        spc_tb_report::error($sformatf("%s: slice %0d OVERFLOW +%0d, expected +%0d (one record per full bin)", label,
+                                       s, events_after[s][0] - events_before[s][0], FULL_BINS_GROUP));
+    drain(4000, label);
+  endtask
+
+  task automatic fill_every_bin();
+    for (int group = 0; group < spc_pkg::BINS_PER_SLICE / FULL_BINS_GROUP; group++)
+      fill_bin_group(group);
+  endtask
+
   // A bypass behind a closed bin of its own tile
   task automatic bypass_behind_bin(int slice, int delay);
     int base;
@@ -1413,6 +1494,7 @@ module spc_tb;
     mass_release();
     open_every_bin(0);
     open_every_bin(1);
+    fill_every_bin();
     replay_cases();
   endtask
 
@@ -1872,6 +1954,64 @@ module spc_tb;
     drain(8000, $sformatf("bypass while records are written, delay %0d", delay));
   endtask
 
+  // The quad port of the slice is held while primitives 0 to 15 release one
+  // bin each, so the packer stalls and its job queue fills with picks. P
+  // (48+16e, the engine before e) then finds the bin of tile T full of older
+  // and younger records, and its partial release and bypass jobs must wait
+  // for room in the queue. Engine e sends primitives 64+16e to 75+16e to T
+  // behind it. They wait in the slice with a tag each, since the bypass
+  // register is in use, and the first of them holds W until the port is
+  // let go.
+  localparam int HELD_TAGS = 12;
+
+  task automatic tags_behind_bypass(int engine, int slice);
+    int    base;
+    int    held;
+    int    first;
+    int    younger;
+    int    tile_x;
+    int    tile_y;
+    string label;
+
+    workload.pad_to(64);
+    base    = model.next_index();
+    held    = 48 + 16 * engine;
+    first   = 64 + 16 * engine;
+    younger = 80 + 16 * engine;
+    for (int offset = 0; offset < 192; offset++) begin
+      if (offset < 16) begin
+        slice_tile(slice, 1 + offset, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+      end else if ((offset >= 16 && offset < 32) || offset == held || (offset >= first && offset < first + HELD_TAGS)
+                   || (offset >= younger && offset < younger + 16)) begin
+        slice_tile(slice, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, random_coverage(),
+                       workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("ge%0d tags behind a queued bypass in slice %0d", engine, slice);
+    monitors[slice % 4].ready_percent = 0;
+    engines[(engine + 3) % 4].limit = base + held;
+    engines[engine].limit           = base + first;
+    engines[(engine + 1) % 4].limit = base + younger + 16;
+    engines[(engine + 2) % 4].limit = base + younger + 16;
+    wait_quiet(40);
+    cycles(40);
+
+    // P, then the records of engine e
+    engines[(engine + 3) % 4].limit = base + held + 1;
+    wait_quiet(20);
+    engines[(engine + 3) % 4].limit = base + first;
+    engines[engine].limit           = base + first + HELD_TAGS;
+    wait_quiet(20);
+    expect_watermark(base + first, {label, ", port held"});
+
+    monitors[slice % 4].ready_percent = 100;
+    drain(4000, label);
+  endtask
+
   task automatic test_tags();
     power_up();
     window_hold();
@@ -1879,6 +2019,8 @@ module spc_tb;
     bypass_during_writes(7, 0);
     bypass_during_writes(7, 6);
     tags_held(0);
+    for (int engine = 0; engine < 4; engine++)
+      tags_behind_bypass(engine, (5 + 3 * engine) % 8);
   endtask
 
   // --------------------------------------------------------------------------
