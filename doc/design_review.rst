@@ -10,9 +10,12 @@ no part in it and who worked from the requirements and the plan alone. They
 worked concrete cases through it and recomputed its budgets, and reported
 only faults that they could show with a failing case. Findings R1 to R19
 come from that review. A second review of the ordering rules found S1 to S4.
-Every finding changed Sevan-SPC specification, except S4, which waits for a
-measurement. A finding stays open until its covering test or run has passed
-on the design.
+Every finding changed Sevan-SPC specification, except S4, which waited for a
+measurement. The revision that answers S4 (four engine lists per bin) was
+reviewed in the same way: T1 and T2 were found in the revised plan, T3 to
+T11 by one fresh reviewer who had the requirements and the revised
+specification alone, and T12 by the unaligned run's counters. A finding
+stays open until its covering test or run has passed on the design.
 
 2. Findings
 ===========
@@ -36,8 +39,8 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | quads that no order makes      |          | overlaps it                    |                               |        |
 |     | correct                        |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| R3  | a window of 64 ids holds the   | high     | window of 128 ids              | ``workload`` run,             | closed |
-|     | input to 3.33 records per      |          |                                | ``WINDOW_HOLDS``              |        |
+| R3  | a window of 64 ids holds the   | high     | window of 128 ids, widened to  | ``workload`` run,             | closed |
+|     | input to 3.33 records per      |          | 256 by T12                     | ``WINDOW_HOLDS``              |        |
 |     | cycle with batches of 16       |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | R4  | dispatch from the four buffer  | high     | oldest of all 24 entries per   | ``workload`` and ``batch1``   | closed |
@@ -139,11 +142,86 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | tags of an engine, and its     |          | for the record of primitive W  |                               |        |
 |     | oldest record never dispatches |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| S4  | four late records per bin may  | medium   | none yet, four late records    | unaligned run,                | open   |
-|     | hold the tiny-triangle run     |          | kept until the rate is         | ``quads_per_cycle_unaligned`` |        |
-|     | below 3.4 quads per cycle when |          | measured                       |                               |        |
-|     | tiles do not align with        |          |                                |                               |        |
-|     | batches of 16                  |          |                                |                               |        |
+| S4  | four late records per bin hold | high     | four record lists per bin, one | ``unaligned`` run,            | closed |
+|     | the tiny-triangle run below    |          | per engine, merged by id in    | ``quads_per_cycle_unaligned``,|        |
+|     | 3.4 quads per cycle when tiles |          | the packer (revision 1)        | ``shifted`` run               |        |
+|     | do not align with batches of   |          |                                |                               |        |
+|     | 16 (0.834 measured on the mesh |          |                                |                               |        |
+|     | shifted by eight primitives)   |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T1  | a merge that takes each next   | high     | the packer reads ahead into a  | ``unaligned`` run with the    | closed |
+|     | head's id from the descriptor  |          | queue per list and merges on   | packer's reads per busy cycle |        |
+|     | bank needs two cycles a record |          | ids held in flops, at one      | and write waits               |        |
+|     | (tile of ids 8 to 23 from two  |          | record per cycle, with the     |                               |        |
+|     | engines: 32 read cycles where  |          | next bin's reads behind the    |                               |        |
+|     | 21.6 remain beside the writes) |          | last                           |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T2  | with every slot in use, record | high     | the tile match also sends back | ``replay`` run, slice         | closed |
+|     | 40 of engine 0 fails for a     |          | a record of the engine and     | pipeline model                |        |
+|     | slot while record 41 of the    |          | tile of a record sent back in  |                               |        |
+|     | same engine, tile and pixel is |          | the previous cycle, and a      |                               |        |
+|     | picked, a slot frees, and 41   |          | waiting record blocks younger  |                               |        |
+|     | enters the list ahead of 40    |          | records of its engine and tile |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T3  | a partial release that         | high     | the release stops at the id of | ``hot`` replay cases          | closed |
+|     | compares with the live W sends |          | the W record that started it,  |                               |        |
+|     | younger records of its bin     |          | held with the bypass           |                               |        |
+|     | once W jumps past them (bin of |          |                                |                               |        |
+|     | 96 to 99 and 112 to 115, W     |          |                                |                               |        |
+|     | record 100, W then 130: 112    |          |                                |                               |        |
+|     | leaves before 100)             |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T4  | a record sent back while       | high     | a waiting record whose id is W | ``hot`` replay cases          | closed |
+|     | younger than W, in a slice     |          | is picked again in every       |                               |        |
+|     | with one full held bin and     |          | cycle, and a wake reaches      |                               |        |
+|     | nothing else to release, is    |          | every entry waiting when it    |                               |        |
+|     | never replayed once it becomes |          | arrives                        |                               |        |
+|     | W                              |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T5  | a record written into a bin    | medium   | a bin is held from the         | ``hot`` replay cases          | closed |
+|     | during its own partial release |          | decision of its partial        |                               |        |
+|     | is left out of the written-    |          | release to its end and takes   |                               |        |
+|     | back list and lost             |          | no record                      |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T6  | runs of 1 to 7 pixels with the | high     | the unaligned run cuts each    | ``unaligned`` run definition  | closed |
+|     | last taking the rest give 4.5  |          | stamp into 3, 4 or 5           |                               |        |
+|     | primitives of 3.6 pixels per   |          | primitives of 1 to 8 pixels, 4 |                               |        |
+|     | stamp, and ask 3.8 records per |          | on average                     |                               |        |
+|     | cycle of the slices            |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T7  | four queue entries per list    | high     | kept at four entries after     | ``unaligned`` run             | closed |
+|     | against a four-cycle refill    |          | measurement; the packer        |                               |        |
+|     | loop lose a merge cycle to     |          | reports reads per busy cycle   |                               |        |
+|     | every bin write in a run from  |          |                                |                               |        |
+|     | one list                       |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T8  | in one mesh pass no fragment   | medium   | none beyond the lanes;         | ``unaligned`` run             | closed |
+|     | collides, so all 16 quads of a |          | measured on the mesh           |                               |        |
+|     | tile leave at the end of its   |          |                                |                               |        |
+|     | bin, and a slow flush holds    |          |                                |                               |        |
+|     | the next bin                   |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T9  | the merge of four heads by id  | medium   | merge on registered heads,     | slack at synthesis and sign-  | closed |
+|     | is a one-cycle loop of about   |          | reader on registered counts,   | off                           |        |
+|     | 15 gate levels that the        |          | path listed                    |                               |        |
+|     | critical paths did not list    |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T10 | the queue entry fields were    | medium   | about 60 bits an entry;        | slice synthesis area          | closed |
+|     | unstated, and full words would |          | outline derived again from the |                               |        |
+|     | take 5,120 flops and about 17  |          | revised netlist                |                               |        |
+|     | points of utilization          |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T11 | a written record and a bypass  | low      | both are accepted in the tile  | every bench run's drain and   | closed |
+|     | accepted in one cycle would    |          | match cycle, one report a      | credit check                  |        |
+|     | need two acceptance reports    |          | cycle                          |                               |        |
+|     | and two credits                |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T12 | with batch boundaries inside   | high     | window of 256 ids, tag ids of  | ``unaligned`` run             | closed |
+|     | tiles, two engines feed one    |          | 8 bits                         |                               |        |
+|     | slice, one falls behind, and a |          |                                |                               |        |
+|     | window of 128 ids holds the    |          |                                |                               |        |
+|     | others in 31% of cycles (3.38  |          |                                |                               |        |
+|     | quads per cycle)               |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 
 3. Closing runs
@@ -167,9 +245,15 @@ R10                       sign-off's IR check at both levels: 0.39% in the slice
                           (run 010) and 1.33% at the top against 2.3% (run 011)
 R11                       the top's signed-off timing at SS (run 011): the ``ge`` link inputs
                           meet setup, the worst by 8.1 ps at ``ge1_record[65]``
+S4, T1, T7, T8, T12       the ``unaligned`` run at 3.510 quads per cycle (3.51 to 3.64 over
+                          seeds 1 to 4) with no slice waiting and reads per busy packer cycle
+                          of 0.46 to 0.50, and sign-off's goal on it (run 014)
+T2 to T5                  the ``hot`` run's replay cases, and the slice pipeline model, which
+                          fails without the send-back or the blocking rule (run 014)
+T6                        the ``unaligned`` run's definition, fixed before the design changed
+T9                        sign-off slack at both levels (run 014): slice +64.2 ps, top
+                          +40.9 ps
+T10                       the revised slice's synthesis and outline (run 014)
+T11                       every bench run, which drains every record, so that a lost
+                          acceptance would hold W, and checks every engine credit returned
 ========================  ===================================================================
-
-S4 stays open: the unaligned mesh runs at 0.834 quads per cycle against
-3.533 for the aligned workload, below the target of 3.4, and four late
-records per bin are kept until the packer's late list is redesigned.
-

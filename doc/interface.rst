@@ -422,8 +422,10 @@ The node of slice ``s`` (``hop`` ``s+1``) has these registers.
 +-------+---------------+----------------------------+------------------+--------+--------------------------+
 | 1     | ``OVERFLOW``  | [31:0]                     | 0                | RO     | records that found their |
 |       |               |                            |                  |        | bin full, counted once   |
-|       |               |                            |                  |        | per record at its first  |
-|       |               |                            |                  |        | failure, wrapping        |
+|       |               |                            |                  |        | per record the first     |
+|       |               |                            |                  |        | time, the W record that  |
+|       |               |                            |                  |        | bypasses for it          |
+|       |               |                            |                  |        | included, wrapping       |
 +-------+---------------+----------------------------+------------------+--------+--------------------------+
 | 2     | ``BYPASS``    | [31:0]                     | 0                | RO     | records sent straight to |
 |       |               |                            |                  |        | the packer, wrapping     |

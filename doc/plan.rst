@@ -296,7 +296,10 @@ record slot waits in the slice input and is replayed once a release or a
 freed slot changes the answer. The wake that replays it reaches every entry
 that waits when it arrives, and it arrives once the freed slot or bin has
 reached the tile match's candidates, so a record sent back in the cycle of
-a release still sees it. A waiting record whose id becomes W is picked
+a release still sees it. A free slot or bin that leaves the candidates and
+returns wakes the waiting records again. A record that keeps failing while
+one slot is free may be replayed every few cycles, which costs nothing but
+tile-match cycles. A waiting record whose id becomes W is picked
 again in every cycle without a wake, since W changing is not an event that
 wakes records. A slice-input entry is freed only when its record has been
 written or bypassed. A bin is full when it holds 32 records.
@@ -385,7 +388,10 @@ until the partial release has ended.
 A slice has ``BINS_PER_SLICE`` open bins, set to 24. The range of 24 to 48
 was accepted after trial synthesis, and 24 comes nearest the planned 25,000
 instances per slice (27,375 instances at 24 bins, 30,570 at 32, 35,578 at 40
-and 37,737 at 48, from the synthesis runs recorded in the run table). Storage is pooled. Each accepted record
+and 37,737 at 48, from the synthesis runs recorded in the run table). The
+four engine lists and the merge take the slice to 31,658 instances at 24
+bins (run 014). The unaligned run overflows no bin at 24 bins, so the
+setting stays. Storage is pooled. Each accepted record
 takes one of 256 record slots. Slot ``r`` holds the descriptor in
 descriptor bank ``r[7]`` at address ``r[6:0]`` and the fragments at address
 ``r`` of the four bin banks. A stamp covers four quads of distinct parity
@@ -740,6 +746,15 @@ The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
 * one full bin in an otherwise idle slice, a younger record of another
   engine sent back on it, and W then advancing to that record (T4).
 
+The ``hot`` run also opens all 24 bins of every slice at once, on tiles
+that set each coordinate bit both ways, partially releases one full bin
+per slice so that it keeps an odd, an even or no number of records,
+refills it to 32 records and one more, and checks ``OVERFLOW`` and
+``BYPASS``. A record that waits for a slot while younger than W must be
+written within 24 cycles of its offer once a slot is free: 15 cycles from
+offer to credit when it is written at once, 3 more for one send-back and
+the wake, and 6 of margin.
+
 The ``hot``, ``pick`` and ``tags`` runs also hold the counterexamples of the
 protocol models (section 12).
 
@@ -806,31 +821,31 @@ counters are taken over the same window as the figure. They read the
 observation points below, which every revision of the RTL keeps under the
 same names and meanings.
 
-=======================  ==========================================================================
-counter                  meaning (per slice, over the window)
-=======================  ==========================================================================
-``cycles``               cycles in the window
-``wait_late``            cycles in which at least one slice-input entry waits because its bin's
-                         late list was full when the record was last sent back (zero in a design
-                         without a late list)
-``wait_full``            cycles in which at least one entry waits because its bin held the most
-                         records a bin may hold
-``wait_bin``             cycles in which at least one entry waits because its tile had no bin and
-                         no bin was free, or its tile's bin was closed and held
-``wait_slot``            cycles in which at least one entry waits because no record slot was free
-``replays``              picks of an entry whose record had been sent back before
-``input_occupancy``      mean number of occupied slice-input entries per cycle
-``full_bins_before_w``   mean number of full bins per cycle that are not yet releasable, because
-                         W is older than their youngest id
-``packer_busy``          cycles in which the packer is reading a released bin
-``packer_reads``         bank reads issued by the packer
-``packer_write_wait``    cycles in which the packer is reading a bin and a bin write holds the
-                         bank port
+=========================  ==========================================================================
+counter                    meaning (per slice, over the window)
+=========================  ==========================================================================
+``cycles``                 cycles in the window
+``wait_late``              cycles in which at least one slice-input entry waits because its bin's
+                           late list was full when the record was last sent back (zero in a design
+                           without a late list)
+``wait_full``              cycles in which at least one entry waits because its bin held the most
+                           records a bin may hold
+``wait_bin``               cycles in which at least one entry waits because its tile had no bin and
+                           no bin was free, or its tile's bin was closed and held
+``wait_slot``              cycles in which at least one entry waits because no record slot was free
+``replays``                picks of an entry whose record had been sent back before
+``input_occupancy``        mean number of occupied slice-input entries per cycle
+``full_bins_before_w``     mean number of full bins per cycle that are not yet releasable, because
+                           W is older than their youngest id
+``packer_busy``            cycles in which the packer is reading a released bin
+``packer_reads``           bank reads issued by the packer
+``packer_write_wait``      cycles in which the packer is reading a bin and a bin write holds the
+                           bank port
 ``packer_reads_per_busy``  ``packer_reads`` divided by ``packer_busy``
-``window_holds``         (top) cycles in which dispatch holds at least one record for the window
-``tag_stalls_e<n>``      (top) cycles in which engine ``n`` has a buffered record inside the window
-                         and no free tag
-=======================  ==========================================================================
+``window_holds``           (top) cycles in which dispatch holds at least one record for the window
+``tag_stalls_e<n>``        (top) cycles in which engine ``n`` has a buffered record inside the window
+                           and no free tag
+=========================  ==========================================================================
 
 A record's wait reason is the one that the tile match found when it last
 sent the record back: ``wait_full`` if its bin was full and held the most
@@ -844,25 +859,25 @@ the design and is therefore compiled only into the simulator runs of the
 RTL that print them, not into sign-off's bench. The observation points,
 named from each ``spc_slice`` instance, are these.
 
-====================================  =============================================================
-signal                                meaning
-====================================  =============================================================
-``pick_valid``, ``pick_entry``        the slice input picks entry ``pick_entry`` for the tile match
-``fail_valid``, ``fail_entry``        the tile match sends the record of entry ``fail_entry`` back
-``u_tile_match.any_hit``              the record's tile has an open bin that it may join
-``u_tile_match.any_blocked``          the record's tile has an open bin that is held
-``u_tile_match.hit``                  one-hot bin that the record joins
-``u_tile_match.hit_full``             that bin is full
-``u_tile_match.bin_candidate_valid``  a free bin is available
-``u_tile_match.slot_candidate_valid`` a free record slot is available
-``u_bin_table.record_count``          records held by each bin
-``bin_open``, ``bin_full``            each bin is open, each bin is full
-``bin_youngest``                      youngest id of each bin
-``watermark``                         the watermark W as the slice sees it
-``u_slice_input.entry_valid``         occupied slice-input entries, the reserved one included
-``u_packer.read_active``              the packer is reading a released bin
-``read_enable``, ``bank_write``       a packer bank read, a bin write
-====================================  =============================================================
+======================================  =============================================================
+signal                                  meaning
+======================================  =============================================================
+``pick_valid``, ``pick_entry``          the slice input picks entry ``pick_entry`` for the tile match
+``fail_valid``, ``fail_entry``          the tile match sends the record of entry ``fail_entry`` back
+``u_tile_match.any_hit``                the record's tile has an open bin that it may join
+``u_tile_match.any_blocked``            the record's tile has an open bin that is held
+``u_tile_match.hit``                    one-hot bin that the record joins
+``u_tile_match.hit_full``               that bin is full
+``u_tile_match.bin_candidate_valid``    a free bin is available
+``u_tile_match.slot_candidate_valid``   a free record slot is available
+``u_bin_table.record_count``            records held by each bin
+``bin_open``, ``bin_full``              each bin is open, each bin is full
+``bin_youngest``                        youngest id of each bin
+``watermark``                           the watermark W as the slice sees it
+``u_slice_input.entry_valid``           occupied slice-input entries, the reserved one included
+``u_packer.read_active``                the packer is reading a released bin
+``read_enable``, ``bank_write``         a packer bank read, a bin write
+======================================  =============================================================
 
 At the top, ``window_hold`` (dispatch holds a record for the window),
 ``u_dispatch.tags_for_any`` (engine ``n`` has a free tag for any record),
@@ -960,29 +975,32 @@ next revision of this document once they are approved.
 14. RTL freeze
 ==============
 
-The RTL of both levels is frozen at commit 178a022. Every later change to
+The RTL of both levels is frozen at commit 482f0ee. The first freeze, at
+commit 178a022, was lifted for the revision of design review S4 (four
+engine lists per bin and a window of 256 ids), because the unaligned mesh
+ran at 1.222 quads per cycle against 3.4 (run 013). Every later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, given in
 its commit and in the run log. The final RTL drop of section 13 comes as a
 patch on top of the frozen RTL.
 
 The frozen RTL gives the sizes below, from which the outlines are fixed for
-both revisions. The slice figures come from run 010 and the top's from
-run 011.
+both revisions. They come from run 014.
 
 =======================================  ====================================================
 figure                                   value
 =======================================  ====================================================
-slice cells after synthesis              27,369, of which 10,041 flops and 526 clock gates
-slice area after synthesis               4,829 um2 of standard cells and 3,531 um2 of SRAMs
-slice standard-cell area with scan       5,652.5 um2
-slice core                               127.764 x 116.100 um (14,833 um2)
-slice die                                129.924 x 118.260 um (1.10:1)
-slice utilization at the floorplan       50.0% (cells over core less SRAMs)
-slice utilization as routed              55.2%
-top core                                 552.420 x 293.220 um
-top die                                  554.148 x 295.380 um (1.88:1)
+slice cells after synthesis              31,658, of which 11,089 flops and 650 clock gates
+slice area after synthesis               5,512 um2 of standard cells and 3,531 um2 of SRAMs
+slice standard-cell area with scan       6,412.1 um2
+slice core                               134.136 x 122.040 um (16,370 um2)
+slice die                                136.296 x 124.200 um (1.10:1)
+slice utilization at the floorplan       49.9% (cells over core less SRAMs)
+slice utilization as routed              53.9%
+top cells after synthesis                44,243, of which 14,968 flops
+top core                                 578.232 x 305.100 um
+top die                                  579.960 x 307.260 um (1.89:1)
 =======================================  ====================================================
 
 Utilization is the standard-cell area over the core area less the area of
-the six SRAMs (11,302 um2). The drop's 2,000 instances per slice are
-expected to take the slice to about 54% in the same outline.
+the six SRAMs (12,839 um2 left for cells). The drop's 2,000 instances per
+slice are expected to take the slice to about 54% in the same outline.
