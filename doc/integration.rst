@@ -9,8 +9,8 @@ Sevan-SPC is delivered as the hard block ``spc_top``, one per graphics
 cluster. It contains eight copies of the hard block ``spc_slice``
 (``u_slice0`` to ``u_slice7``), each with six SRAMs. Slices 0 to 3 form the
 row above the spine and slices 4 to 7 the row below it, mirrored (MX). The
-layout is that of run 012 for the top and run 010 for the slice, both
-signed off as revision ``base``. Ports and protocols are given in Sevan-SPC
+layout is that of run 014 for both levels, signed off as revision
+``base`` on the RTL frozen at commit 482f0ee. Ports and protocols are given in Sevan-SPC
 interface, sections 2 to 9.
 
 The physical figures are listed below.
@@ -18,8 +18,8 @@ The physical figures are listed below.
 =================  ==================================================
 item               value
 =================  ==================================================
-die                554.148 x 295.380 um (1.88:1)
-slice die          129.924 x 118.260 um, routed on M1 to M6
+die                579.960 x 307.260 um (1.89:1)
+slice die          136.296 x 124.200 um, routed on M1 to M6
 routing            signals on M1 to M7, supply grid on M1 to M9
 supply pins        ``VDD`` and ``VSS``, 32 straps each on M9
 SRAMs              32 ``fakeram_256x64`` and 16 ``fakeram7_128x64``
@@ -205,20 +205,15 @@ LVS treat them as black boxes.
 7. Known limits
 ===============
 
-The block leaves the items below open at hand-off. The first is listed as
-an open item of sign-off.
+The block leaves the items below open at hand-off.
 
 =========================  ======================================================================
 item                       state
 =========================  ======================================================================
-unaligned mesh             0.834 quads per cycle against 3.4, because four late records per bin
-                           stall the bins (Sevan-SPC design review, S4)
-hold margins at FF         3.2 ps at the top, 1.3 ps in the slice, 2.3 ps flat in both modes
+hold margins at FF         +4.0 ps at the top, 2.9 ps in the slice, +1.2 ps flat
 SRAM models                abstract, with estimated timing and power and no layout
 DRC coverage               336 of the top's 1,680 windows, without the 14 rules that stock
                            blocks also break
-slice RTL                  x read where the bin table's 5-bit index passes its 24 bins, taken as
-                           don't-care by the equivalence check
 views                      not yet read back into a chip-level flow
 =========================  ======================================================================
 

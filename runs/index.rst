@@ -29,10 +29,21 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 011    6990319  both   flat timing          +19.9     0         -8.0 FF     -         -      -             011-top-route-eco.rst
 012    d63ac0d  top    scan heads, PASS     +8.1      0         +3.2        0         0      76,094 cells  012-flat-hold-and-handoff.rst
 012    d63ac0d  both   flat timing          +19.9     0         +2.3 FF     -         -      -             012-flat-hold-and-handoff.rst
+013    0c378e1  slice  bench, cause         -         -         -           -         -      -             013-unaligned-cause.rst
+014    a364054  slice  sign-off, FAIL       +68.8     0         -0.4 FF     0         0      7,064         014-revised-base.rst
+014    a364054  slice  sign-off, PASS       +64.2     0         +2.9        0         0      6,914         014-revised-base.rst
+014    3b07f66  slice  sign-off, PASS       +64.2     0         +2.9        0         0      6,914         014-revised-base.rst
+014    3b07f66  top    sign-off, PASS       +40.9     0         +4.0        0         0      55,513 cells  014-revised-base.rst
+014    3b07f66  both   flat timing          +40.9     0         +1.2 FF     -         -      -             014-revised-base.rst
+015    309a362  both   added cells          -         -         -           -         -      -             015-added-cells.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
 before the commit named, which holds the scripts they ran. Run 011 was made
 from commit 6990319 with the top's slack and record rows taken out of
 ``signoff/pending``. Run 007 read
-the layouts of runs 002 and 004, before the hold repair of run 005.
+the layouts of runs 002 and 004, before the hold repair of run 005. The
+rows of run 014 are the slice's sign-off runs 14, 16 and 19 and the top's
+run 18 (folders ``build/signoff/spc_slice-r14`` and so on); the flat timing
+read the top's partial run 15 and the slice's partial run 15 of the same
+layouts.
