@@ -257,3 +257,92 @@ T10                       the revised slice's synthesis and outline (run 014)
 T11                       every bench run, which drains every record, so that a lost
                           acceptance would hold W, and checks every engine credit returned
 ========================  ===================================================================
+
+4. Final RTL drop
+=================
+
+The provisional rules of coarse-pixel mode (Sevan-SPC specification,
+section 13) were reviewed by one fresh reviewer who had the requirements,
+the base specification and the draft alone, and worked its cases by hand.
+Nothing was simulated. The findings are listed below. U1, U2, U7, U11 and
+U13 changed the draft; the others wait for the rules' approval or for the
+drop's RTL, and every finding stays open until its covering test passes.
+
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| id  | failing case                   | severity | fix                            | covered by                    | status |
++=====+================================+==========+================================+===============================+========+
+| U1  | a mode-change wait that        | high     | no fragment enters a lane      | directed case in the coarse   | open   |
+|     | compares a job only with the   |          | while any lane holds a quad of | run, slice pipeline model     |        |
+|     | one ahead lets coarse jobs     |          | the other mode (section 13.5)  | with the mode                 |        |
+|     | behind an empty partial        |          |                                |                               |        |
+|     | release overtake normal quads  |          |                                |                               |        |
+|     | of their tile still held in    |          |                                |                               |        |
+|     | lanes 1 to 3                   |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U2  | a hot tile fed by four engines | medium   | text corrected (section 13.5)  | hot tile counting old-mode    | open   |
+|     | keeps a full bin open through  |          |                                | quads after a change          |        |
+|     | partial releases, so it keeps  |          |                                |                               |        |
+|     | the old mode for as long as it |          |                                |                               |        |
+|     | is drawn, not until 32 records |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U3  | the coarse figure is bounded   | medium   | open question 5: a limit of at | coarse run with its limit     | open   |
+|     | near 1.9 at full engine rate,  |          | least 1.60 and a second        |                               |        |
+|     | and no limit is set            |          | closed-quad register on lane 0 |                               |        |
+|     |                                |          | proposed                       |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U4  | the reduction adds gate levels | medium   | reduce at the bin write, or    | timing through the added      | open   |
+|     | inside the merge-to-lane path, |          | time paths through the added   | cells, equivalence of the ECO |        |
+|     | which a check of paths that    |          | cells of the ECO netlist       | netlist                       |        |
+|     | start or end in added logic    |          |                                |                               |        |
+|     | cannot see                     |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U5  | an RTL whose bypass takes the  | medium   | a port rule: across one change | hot tile with an old-mode bin | open   |
+|     | slice's mode instead of its    |          | each tile's fragments change   | bypassing after a change      |        |
+|     | bin's would pass every listed  |          | mode once, in id order         |                               |        |
+|     | check                          |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U6  | the 16 ring cycles after a     | medium   | count from the write flit on   | fresh tiles of slice 7        | open   |
+|     | write name no port event;      |          | ring_in, and from the end of a | offered at each bound         |        |
+|     | slice 7 sees a write about 8   |          | ring reset                     |                               |        |
+|     | cycles later, and a ring reset |          |                                |                               |        |
+|     | alone has no bound             |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U7  | random CONFIG writes of        | medium   | batch_write writes bit 5 as 0  | batch_write run on the drop   | open   |
+|     | batch_write set bit 5, so the  |          | (section 13.7)                 |                               |        |
+|     | base runs would not match the  |          |                                |                               |        |
+|     | frozen RTL cycle for cycle     |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U8  | a receiver cannot tell which   | medium   | open questions 1 and 2, and an | disjoint primitives on one    | open   |
+|     | pixels of a coarse pixel a     |          | integration note on bit 124    | coarse pixel                  |        |
+|     | primitive covers, and a        |          |                                |                               |        |
+|     | base-revision receiver reads a |          |                                |                               |        |
+|     | coarse quad as a normal one    |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U9  | the coarse run has no partial  | medium   | add the cases, and the mode to | model run and the added cases | open   |
+|     | release, bypass, held bin,     |          | the model, before RTL          |                               |        |
+|     | back-pressure or unaligned     |          |                                |                               |        |
+|     | mesh across a change, and the  |          |                                |                               |        |
+|     | pipeline model has no mode     |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U10 | a ring reset between the top's | low      | state the exception, since no  | overlapping resets with       | open   |
+|     | first load and a slice's first |          | new net is allowed             | traffic                       |        |
+|     | load after a core reset stalls |          |                                |                               |        |
+|     | the block for the length of    |          |                                |                               |        |
+|     | the ring reset                 |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U11 | a bypass against a bin         | low      | the mode is part of the        | directed case                 | open   |
+|     | allocated one cycle earlier    |          | forwarded bin state (section   |                               |        |
+|     | reads the bin through the      |          | 13.5)                          |                               |        |
+|     | forwarding path, and the mode  |          |                                |                               |        |
+|     | was not said to travel with it |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U12 | one primitive can leave in     | low      | state it in the interface and  | the U5 rule with equal ids    | open   |
+|     | both modes inside one tile,    |          | in open question 3             | allowed                       |        |
+|     | its stamps on either side of a |          |                                |                               |        |
+|     | release                        |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| U13 | the pixel area per cycle       | low      | sentence and table removed     | none needed                   | closed |
+|     | counted 16 pixels per coarse   |          | from section 13.6              |                               |        |
+|     | pixel where its figures        |          |                                |                               |        |
+|     | counted 4                      |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+

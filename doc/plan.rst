@@ -963,14 +963,326 @@ without those two mechanisms, which the model does not contain.
 ==================
 
 The final RTL drop is a later revision of both levels. It adds 2x2
-coarse-pixel merging in each slice, enabled by a ring register, so that in
-coarse mode a slice reduces coverage per coarse pixel before packing. It
-adds about 2,000 instances per slice, no SRAM and no pin. It lands after
-netlist freeze and is delivered as an ECO on the frozen database, with the
-RTL change as a patch and its own sign-off configuration. That
-configuration has the same limits and a frozen table that keeps the pins
-and the outline. The drop's register and rules will be specified in the
-next revision of this document once they are approved.
+coarse-pixel mode to every slice. In coarse mode a slice reduces the
+coverage of each record to coarse pixels of 2x2 pixels before packing, and
+packs coarse pixels into coarse quads, which cover a whole stamp. The mode
+is a field of the slice's ``CONFIG`` register and is off after reset. With
+the field at 0 the block packs and times its quads as the frozen RTL does.
+
+The drop lands after netlist freeze and is delivered as an ECO on the
+frozen database, with the RTL change as a patch and its own sign-off
+configuration. That configuration has the same limits and a frozen table
+that keeps the pins and the outline. The drop adds no pin and no SRAM. It
+changes the slice and the top's four output merges (section 13.4).
+
+The rules of this section are provisional. They await the approval of the
+graphics architects, and the questions still open are listed in section
+13.9. Sevan-SPC interface describes the base revision. The ``coarse``
+field of a slice's ``CONFIG`` (bit 5) and the ``coarse`` bit of a quad (bit
+124) that this section names enter it once the rules are approved, and the
+findings of the drop's design review (U1 to U13) are listed in Sevan-SPC
+design review.
+
+13.1 Selection
+--------------
+
+Coarse mode is bit 5 (``coarse``) of each slice's ``CONFIG`` register
+(Sevan-SPC interface, section 9.4). Its reset value is 0, which selects the
+normal mode. The core takes the field at every configuration load, within
+16 ``ring_clk`` cycles of the write, as it takes ``release_idle``. A bin
+takes the value in force when it is allocated (section 13.5).
+
+The mode is a register field and not a bit of the draw state for these
+reasons:
+
+* The draw state is the engines' 8-bit field, and two fragments share a
+  quad only when their draw states are equal. Taking a bit from it would
+  halve the draw states and change the record format and the engines.
+* A mode carried by each record would mix the modes inside one bin. A
+  coarse fragment spans the pixels of all four packer lanes, so the packer
+  would then have to order fragments across lanes inside a bin. With the
+  mode held per bin, each packer job has one mode.
+* A register of the slice needs no new net from the top.
+
+The cost is that a change does not take effect at a given primitive id
+(section 13.5). Software writes the register of all eight slices. For the
+few ring cycles between those writes the slices differ in mode, which does
+not affect order, because every tile belongs to one slice.
+
+13.2 Coarse pixels
+------------------
+
+A coarse pixel is an aligned block of 2x2 pixels, the same pixels as one
+quad of the normal mode. A stamp holds 2x2 coarse pixels, which form one
+coarse quad, and a tile holds 4x4 coarse pixels in 2x2 coarse quads. Coarse
+pixel ``p`` of a stamp covers pixels (``sx``, ``sy``) of the stamp with
+``sx >> 1`` equal to ``p & 1`` and ``sy >> 1`` equal to ``p >> 1``. The
+table below gives the record coverage bits of each coarse pixel and the
+packer lane whose 4-bit coverage holds them.
+
+==============  ======================  ====================  ===========
+coarse pixel    stamp pixels            record coverage bits  packer lane
+==============  ======================  ====================  ===========
+0               ``sx`` 0-1, ``sy`` 0-1  0, 1, 4, 5            0
+1               ``sx`` 2-3, ``sy`` 0-1  2, 3, 6, 7            1
+2               ``sx`` 0-1, ``sy`` 2-3  8, 9, 12, 13          2
+3               ``sx`` 2-3, ``sy`` 2-3  10, 11, 14, 15        3
+==============  ======================  ====================  ===========
+
+A record covers a coarse pixel when it covers any of its four pixels. Each
+record is reduced by itself, and a coarse fragment belongs to one
+primitive and carries that record's ``prim_id``, ``attr_handle`` and draw
+state. Fragments of different primitives on one coarse pixel are not
+merged. They leave in separate coarse quads, in id order.
+
+A coarse quad has the format of a normal quad with bit 124 (``coarse``)
+set. Its ``quad_x`` and ``quad_y`` are ``2*stamp_x`` and ``2*stamp_y``,
+which name the quad at the stamp's corner. Coverage bit ``p`` is set for a
+covered coarse pixel ``p``, and pixel field ``p`` holds the id and handle of
+the fragment on coarse pixel ``p``. The format is given in Sevan-SPC
+interface, section 5.
+
+13.3 Packing and order
+----------------------
+
+For order, a coarse fragment counts as a fragment of each of the four
+pixels of its coarse pixel. For every pixel of the screen, fragments
+therefore leave in id order whether they are coarse or not, as section 5.1
+requires.
+
+Packing follows section 5.6 with coarse pixels in place of pixels. Each of
+the four coarse quad positions of a tile (one per stamp) is packed in id
+order into one open quad. The open quad is sent as soon as the next
+fragment of that position covers one of its coarse pixels or has a
+different draw state, and at the end of a bin every open quad is sent. A
+stamp cut into four rows of four pixels, a to d in id order, gives the
+coarse fragments a {0, 1}, b {0, 1}, c {2, 3} and d {2, 3}, which pack into
+{a0, a1}, {b0, b1, c2, c3} and {d2, d3}.
+
+Neighbouring tiny primitives of a stamp share coarse pixels, so in coarse
+mode most fragments close the open quad of their position. Counted over
+the cut rule of the workload mesh, a record covers about 1.9 coarse pixels
+and a stamp of four records packs into about 3.5 coarse quads (estimate). In the normal mode a stamp of that mesh packs into four quads,
+one per lane, and no fragment closes an open quad inside a bin.
+
+13.4 Place in the slice
+-----------------------
+
+The reduction takes place in the packer, between the merge by id and the
+lane register. Coarse pixel ``l`` is the OR of lane ``l``'s 4-bit coverage.
+The four bits go to lane 0 with the stamp as the quad position, and lanes 1
+to 3 receive no coverage. Lane 0's four open quads are then the four coarse
+quads of the tile, and its quad word already names the stamp's corner,
+because lane 0 sets the low bits of ``quad_x`` and ``quad_y`` to 0. A W
+record that bypasses is reduced on the same path.
+
+The bin banks, the descriptor banks and the bank crossbar are unchanged.
+Both modes store the same words, read every record once, and bring bank
+``l`` to lane ``l``. The slice's quad link, its credits and the lane
+arbitration are unchanged, and in coarse mode only lane 0 requests.
+
+The drop changes these units.
+
+===================  ======================================================================
+unit                 change
+===================  ======================================================================
+``spc_ring_node``    ``CONFIG`` bit 5 in the ring and core copies, load flag used by the
+                     slice input
+``spc_slice_input``  no pick before the first configuration load after a core reset
+``spc_tile_match``   mode of a bypass, from the hit bin or the slice's mode
+``spc_bin_table``    one mode bit per bin, set at allocation, read with the bin's view
+``spc_packer``       mode per job, reduction ahead of the lanes, wait at a change of mode
+``spc_pack_lane``    mode of the closing quads, ``coarse`` bit of the quad word
+``spc_out_merge``    stores bit 124 of each quad (top)
+===================  ======================================================================
+
+The top's output merges store bits [123:0] of each quad and drive [127:124]
+as 0. They must store bit 124 as well, or the coarse bit is lost between
+the slice and the quad port. The quad ports keep their width and their
+protocol (Sevan-SPC interface, section 6.2).
+
+13.5 Mode changes and resets
+----------------------------
+
+A change of mode must not put fragments of both modes into one quad, and
+must keep per-pixel order across the change. These rules apply:
+
+* A bin takes the slice's mode when it is allocated in the tile match and
+  keeps it until it is freed. The mode is part of the bin state that the
+  tile match forwards to a record in the next cycle. A record that joins an open bin is packed in
+  the bin's mode, whatever the register holds by then.
+* A bypass of the W record takes the mode of its tile's bin if the tile has
+  one, and the slice's mode otherwise. The records that the partial release
+  leaves in the bin are packed in the bin's mode, so around a change the
+  fragments of one tile change mode once, in id order.
+* The packer gives each job the mode of its bin or bypass. No fragment
+  enters a lane while any lane still holds an open or closed quad of the
+  other mode, whatever jobs lie between them (design review U1).
+
+A quad holds fragments of one job only, because the lanes send every open
+quad at the end of a job. The first two rules therefore keep one mode in a
+quad.
+The slice has 24 bins opened at different times and no common bin boundary,
+so the mode is taken per bin. The third rule is needed because a coarse
+quad covers the pixels of all four lanes. Without it, a coarse quad of lane
+0 that closes on its next fragment goes out ahead of a normal quad of the
+same pixels that lane 1, 2 or 3 is still draining, since the quad link
+serves such urgent requests first. The wait costs a few cycles at each
+change and nothing in steady state.
+
+An open bin keeps the old mode until it is released and freed (section
+6.4). A full bin that waits for W is only partially released and stays
+open, so a tile that is drawn without a pause may keep the old mode for as
+long as it is drawn. Software that needs the change at an exact primitive
+must let the block drain before writing ``CONFIG``.
+
+The resets act on the mode as the table below shows. It follows section
+3.2 and Sevan-SPC interface, sections 8 and 9.5, where the core copies
+``CONFIG`` at every load.
+
++----------------------+--------------------+--------------------------+----------------------------------+
+| event                | ``coarse`` in the  | open bins                | bins allocated afterwards        |
+|                      | ring register      |                          |                                  |
++======================+====================+==========================+==================================+
+| ``CONFIG`` write     | written value      | keep their mode          | the new mode, from the core's    |
+|                      |                    |                          | load on                          |
++----------------------+--------------------+--------------------------+----------------------------------+
+| core reset alone     | kept               | cleared with their       | the kept mode, because the slice |
+|                      |                    | records                  | picks no record before its first |
+|                      |                    |                          | load                             |
++----------------------+--------------------+--------------------------+----------------------------------+
+| ring reset alone     | 0                  | keep their mode, and     | the normal mode, from the load   |
+|                      |                    | traffic goes on          | that follows the reset           |
++----------------------+--------------------+--------------------------+----------------------------------+
+| both resets          | 0                  | cleared                  | the normal mode                  |
++----------------------+--------------------+--------------------------+----------------------------------+
+
+A slice picks no record from its input before its first configuration load
+after a core reset has completed. The top opens the geometry links only
+after its own load, and a record then needs about eight core cycles to
+reach a slice's tile match. The load of each node is synchronized
+separately, and a slice's load can end a ring cycle and a core cycle after
+the top's. The
+hold turns that margin of synchronizer timing into a rule, so that no bin
+opens in the reset value of the core's copy.
+
+13.6 Throughput
+---------------
+
+The coarse run's figure ``quads_per_cycle_coarse`` is the number of covered
+coarse pixels delivered per cycle over the measurement window, divided by
+four. It is counted like ``quads_per_cycle`` (section 11), on the same mesh
+and window, with a coarse pixel where that figure counts a pixel.
+
+In coarse mode a fragment that closes its open quad holds lane 0 for one
+cycle until the closed quad is granted, and about three records in five
+close a quad. The coarse figure is therefore expected well below the
+normal mode's, and no limit is set for it until section 13.9 is settled.
+
+13.7 Verification
+-----------------
+
+With ``coarse`` at 0 the drop must run every run of section 11 with the
+figures and cycle counts of the frozen RTL. The ring agent's copy of a
+slice's ``CONFIG`` is widened to six bits, and ``batch_write`` writes bit 5
+as 0, so that its random writes leave the mode alone.
+
+The bench adds the run below, which prints its counters (section 11.2)
+under the run name ``coarse``.
+
+==========  ================================  ===================================================================
+run         covers                            content
+==========  ================================  ===================================================================
+``coarse``  coarse mode, sections 13.2 to     the workload mesh in coarse mode with its figure, overlapping small
+            13.5                              primitives on four tiles in coarse mode, a change to the normal mode
+                                              and back in mid-traffic with fresh tiles drawn after each change, a
+                                              coarse quad behind a normal quad that another lane still holds with
+                                              no quad credit left, a core reset alone in coarse mode with a record
+                                              in the first cycle that a credit allows, and a ring reset alone in
+                                              coarse mode with a read of every slice's ``CONFIG`` in the first
+                                              ring cycle allowed after it
+==========  ================================  ===================================================================
+
+A fresh tile is one that has no record in the block when the change is
+written. Once the core's load has had 16 ``ring_clk`` cycles, every
+fragment of a fresh tile must leave in the new mode. Fragments of other
+tiles may leave in either mode. After the ring reset, traffic continues
+without loss and fresh tiles leave in the normal mode. The coarse quad
+behind a normal quad is a directed case of section 13.5.
+
+The run prints this figure.
+
+==========================  ==========  =============================
+figure                      run         limit
+==========================  ==========  =============================
+``quads_per_cycle_coarse``  ``coarse``  none, reported (section 13.9)
+==========================  ==========  =============================
+
+The reference model changes as follows:
+
+* A quad with bit 124 set is checked as a coarse quad. Its ``quad_x`` and
+  ``quad_y`` must be even. For each covered coarse pixel, the primitive
+  named by the pixel field must cover at least one of its four pixels, and
+  the handle and draw state must be that record's.
+* A coarse fragment removes every pending pixel of its record inside the
+  coarse pixel. No older fragment may still be pending on any of the four
+  pixels, and no younger fragment may have left on any of them.
+* Each record (primitive, tile and stamp) leaves in one mode only, and a
+  tile that the run marks for a mode leaves only in that mode.
+* The pixel count of a coarse quad counts coarse pixels, which gives
+  ``quads_per_cycle_coarse``.
+* The reserved bits of a quad are [127:125], and the ring agent's copy of a
+  slice's ``CONFIG`` holds six bits, so that a written bit 5 reads back.
+
+13.8 Size
+---------
+
+The drop adds no SRAM and no pin. The table below gives an estimate of the
+added logic by block, from the changes of section 13.4.
+
+=================================  =============  ===========  =========
+block                              register bits  other cells  instances
+=================================  =============  ===========  =========
+ring node and slice copy of mode   5              5            10
+slice input                        0              13           13
+tile match                         1              10           11
+bin table                          24             12           36
+packer                             3              30           33
+four pack lanes                    4              4            8
+slice total                        37             74           111
+four output merges (top)           72             70           142
+=================================  =============  ===========  =========
+
+With scan flops the slice's cells would grow by about 16 um2, to about
+50.1% of the 12,839 um2 left for cells in the frozen outline (estimate).
+The allowance of 2,000 instances per slice and 54% (section 14) stays as
+the margin of the ECO until section 13.9 is settled. The new core flops
+join the slice's six core chains and the top's eight, which all stay under
+2,000 flops.
+
+13.9 Open questions
+-------------------
+
+The following points await the graphics architects' approval:
+
+1. The coarse pixel as defined in section 13.2: 2x2 pixels aligned to even
+   coordinates, covered when any of its pixels is, with one fragment per
+   primitive and no merging of different primitives on one coarse pixel.
+2. The ``coarse`` bit in quad bit 124, which needs the change to the top's
+   output merges. Without it the quads do not say their mode, and the
+   mode would have to be static, taken at a core reset as ``batch_log2``
+   is, so that the receiver knows it from its configuration.
+3. A change of mode that takes effect per bin and not at a given primitive
+   id. If an exact switch point is needed, the mode has to travel with the
+   records, which changes the record format and the engines.
+4. Order of a coarse fragment against every fragment on its four pixels,
+   not only on the pixels that its record covers.
+5. A limit for ``quads_per_cycle_coarse``, and whether the lane may take a
+   record in the cycle in which its closed quad is granted. That change puts the quad link's arbiter in front of the
+   merge's critical path and alters the timing of the normal mode, which
+   then no longer matches the frozen RTL cycle for cycle.
+6. The size allowance of section 14, which this design leaves largely
+   unused.
 
 14. RTL freeze
 ==============
