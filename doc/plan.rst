@@ -1169,7 +1169,7 @@ opens in the reset value of the core's copy.
 13.6 Throughput
 ---------------
 
-The coarse run's figure ``quads_per_cycle_coarse`` is the number of covered
+The coarse cases' figure ``quads_per_cycle_coarse`` is the number of covered
 coarse pixels delivered per cycle over the measurement window, divided by
 four. It is counted like ``quads_per_cycle`` (section 11), on the same mesh
 and window, with a coarse pixel where that figure counts a pixel.
@@ -1187,11 +1187,13 @@ figures and cycle counts of the frozen RTL. The ring agent's copy of a
 slice's ``CONFIG`` is widened to six bits, and ``batch_write`` writes bit 5
 as 0, so that its random writes leave the mode alone.
 
-The bench adds the run below, which prints its counters (section 11.2)
-under the run name ``coarse``.
+The bench adds the coarse cases below, which print their counters
+(section 11.2) under the name ``coarse``. Sign-off takes at most twelve
+bench runs, so they join existing runs of the drop's bench: the coarse mesh
+and its figure the ``workload`` run, the other cases the ``hot`` run.
 
 ==========  ================================  ===================================================================
-run         covers                            content
+cases       covers                            content
 ==========  ================================  ===================================================================
 ``coarse``  coarse mode, sections 13.2 to     the workload mesh in coarse mode with its figure, overlapping small
             13.5                              primitives on four tiles in coarse mode, a change to the normal mode
@@ -1210,13 +1212,13 @@ tiles may leave in either mode. After the ring reset, traffic continues
 without loss and fresh tiles leave in the normal mode. The coarse quad
 behind a normal quad is a directed case of section 13.5.
 
-The run prints this figure.
+The drop's ``workload`` run prints this figure.
 
-==========================  ==========  =============================
-figure                      run         limit
-==========================  ==========  =============================
-``quads_per_cycle_coarse``  ``coarse``  none, reported (section 13.9)
-==========================  ==========  =============================
+==========================  ============  =============================
+figure                      run           limit
+==========================  ============  =============================
+``quads_per_cycle_coarse``  ``workload``  none, reported (section 13.9)
+==========================  ============  =============================
 
 The reference model changes as follows:
 
