@@ -17,6 +17,9 @@ TOOL_THREADS  ?= 4
 # Settings that the top's placement stores in its database
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
+# Netlist change of the final revision's ECO on the base's routed database
+export ECO_HOOK := tools/eco_hook.tcl
+
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
@@ -50,7 +53,10 @@ $(SYNTH_LIB_DIR)/%.lib: $(ASAP7_NLDM)/%.lib
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_RTL := rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# REVISION=final reads the patched copy of the RTL and builds under
+# build/final (see the Makefile).
+SYNTH_RTL ?= rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+REV_BUILD ?= build
 
 SLICE_SDC ?= constraints/spc_slice.func.sdc
 TOP_SDC   ?= constraints/spc_top.func.sdc
@@ -58,8 +64,8 @@ SLICE_LIB ?=
 
 # BINS=N synthesizes the slice with BINS_PER_SLICE = N in a folder of its own.
 BINS ?=
-SLICE_SYNTH_DIR := build/spc_slice/$(if $(BINS),synth_bins$(BINS),synth)
-TOP_SYNTH_DIR   := build/spc_top/synth
+SLICE_SYNTH_DIR := $(REV_BUILD)/spc_slice/$(if $(BINS),synth_bins$(BINS),synth)
+TOP_SYNTH_DIR   := $(REV_BUILD)/spc_top/synth
 
 # A run happens only when the content of its inputs or settings changes.
 define synth_stamp
@@ -90,10 +96,10 @@ endef
 synth-slice: $(SLICE_SYNTH_DIR)/synth.v
 synth-top: $(TOP_SYNTH_DIR)/synth.v
 
-$(SLICE_SYNTH_DIR)/inputs.sha: tool-stamps
+$(SLICE_SYNTH_DIR)/inputs.sha: tool-stamps $(SYNTH_RTL_STAMP)
 	$(call synth_stamp,$(SLICE_SDC),bins=$(BINS),$(MACRO_LIBS))
 
-$(TOP_SYNTH_DIR)/inputs.sha: tool-stamps
+$(TOP_SYNTH_DIR)/inputs.sha: tool-stamps $(SYNTH_RTL_STAMP)
 	$(call synth_stamp,$(TOP_SDC),slice=$(SLICE_LIB),$(SLICE_LIB))
 
 $(SLICE_SYNTH_DIR)/synth.v: $(SLICE_SYNTH_DIR)/inputs.sha $(STD_LIBS) $(MACRO_LIBS)
@@ -121,37 +127,40 @@ EQUIV_COMMON = $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --threads $(TOOL_THREAD
 
 equiv-slice: $(SLICE_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
 	@echo "equivalence: spc_slice $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v)"
-	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_slice --synth $(SLICE_SYNTH_DIR) --work build/spc_slice/equiv \
+	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_slice --synth $(SLICE_SYNTH_DIR) --work $(REV_BUILD)/spc_slice/equiv \
 	    --netlist $(or $(NETLIST),$(SLICE_SYNTH_DIR)/synth.v) $(EQUIV_COMMON)
 
 equiv-top: $(TOP_SYNTH_DIR)/synth.v $(EQUIV_LIBS)
 	@echo "equivalence: spc_top $(or $(NETLIST),$(TOP_SYNTH_DIR)/synth.v)"
-	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_top --synth $(TOP_SYNTH_DIR) --work build/spc_top/equiv \
+	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) bash tools/equiv/run.sh --top spc_top --synth $(TOP_SYNTH_DIR) --work $(REV_BUILD)/spc_top/equiv \
 	    --netlist $(or $(NETLIST),$(TOP_SYNTH_DIR)/synth.v) --blackbox spc_slice $(EQUIV_COMMON)
 
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
 
-BENCH_FILES ?= build/sim/files.f
+DESIGN_JSON ?= design.json
+SIM_DIR     := $(REV_BUILD)/sim
+BENCH_FILES ?= $(SIM_DIR)/files.f
 TEST        ?= workload
 SEED        ?= 1
+PLUSARGS    ?=
 
 .PHONY: sim-bench
 
 # The file list follows design.json: RTL, then the memory and clock-gate
 # models, then the bench with its counter file, which sign-off's bench
 # leaves out because it reads inside the design.
-build/sim/files.f: design.json
+$(SIM_DIR)/files.f: $(DESIGN_JSON) $(SYNTH_RTL_STAMP)
 	@mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["tests/models/fakeram_256x64.v", "tests/models/fakeram7_128x64.v", "tests/models/ICGx1_ASAP7_75t_L.v"] + d["bench"]["files"] + ["tb/spc_counters.sv"]))' > $@
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + ["tests/models/fakeram_256x64.v", "tests/models/fakeram7_128x64.v", "tests/models/ICGx1_ASAP7_75t_L.v"] + d["bench"]["files"] + ["tb/spc_counters.sv"]))' > $@
 
 sim-bench: $(BENCH_FILES)
 	@test -f $(BENCH_FILES) || { echo "simulation: $(BENCH_FILES) not found" >&2; exit 1; }
-	@mkdir -p build/sim
+	@mkdir -p $(SIM_DIR)
 	@echo "$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)"
 	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(TOOL_THREADS) \
-	    +test=$(TEST) +seed=$(SEED) > build/sim/$(TEST).log 2>&1; \
-	status=$$?; cat build/sim/$(TEST).log; \
+	    +test=$(TEST) +seed=$(SEED) $(PLUSARGS) > $(SIM_DIR)/$(TEST).log 2>&1; \
+	status=$$?; cat $(SIM_DIR)/$(TEST).log; \
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
-	grep -q '^BENCH PASS' build/sim/$(TEST).log && ! grep -q 'BENCH FAIL' build/sim/$(TEST).log
+	grep -q '^BENCH PASS' $(SIM_DIR)/$(TEST).log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(TEST).log
