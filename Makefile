@@ -2,6 +2,28 @@
 # Makefile : Sevan-SPC synthesis, layout stages and checks
 # =============================================================================
 
+# -----------------------------------------------------------------------------
+# Revision
+# -----------------------------------------------------------------------------
+# REVISION=base builds the frozen RTL under build. REVISION=final builds the
+# base RTL with the coarse-pixel drop of eco/coarse applied to a copy, under
+# build/final, and lays it out as an ECO on the base's routed databases.
+REVISION ?= base
+
+ifeq ($(REVISION),final)
+REV_BUILD       := build/final
+FINAL_RTL_DIR   := build/final/rtl
+FINAL_RTL_NAMES := $(sort $(notdir $(wildcard rtl/*.sv) $(wildcard eco/coarse/*.sv)))
+SYNTH_RTL       := $(FINAL_RTL_DIR)/spc_pkg.sv $(addprefix $(FINAL_RTL_DIR)/,$(filter-out spc_pkg.sv,$(FINAL_RTL_NAMES)))
+SYNTH_RTL_STAMP := $(FINAL_RTL_DIR)/rtl.sha
+DESIGN_JSON     := designs/final/spc_top.json
+else ifeq ($(REVISION),base)
+REV_BUILD       := build
+DESIGN_JSON     := design.json
+else
+$(error REVISION must be base or final)
+endif
+
 include tools/tools.mk
 
 THREADS      ?= $(TOOL_THREADS)
@@ -13,12 +35,39 @@ FORCE_STAMP  := .force
 # Design inputs
 # -----------------------------------------------------------------------------
 # Synthesis writes both netlists, each under its own content stamp.
-SLICE_NETLIST := $(SLICE_SYNTH_DIR)/synth.v
-TOP_NETLIST   := $(TOP_SYNTH_DIR)/synth.v
+# The base's stages always read the base's netlists, whichever revision is
+# built.
+SLICE_NETLIST      := $(SLICE_SYNTH_DIR)/synth.v
+TOP_NETLIST        := $(TOP_SYNTH_DIR)/synth.v
+BASE_SLICE_NETLIST := build/spc_slice/synth/synth.v
+BASE_TOP_NETLIST   := build/spc_top/synth/synth.v
 ROUTE_COMMON  := flow/common/finish.tcl
-ECO_COMMON    := flow/common/extract.tcl flow/common/route_eco.tcl
-FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl $(ECO_COMMON) $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
+ECO_COMMON    := flow/common/extract.tcl flow/common/eco_common.tcl flow/common/route_eco.tcl
+NETLIST_ECO   := flow/common/eco_scan.tcl flow/common/netlist_eco.tcl
+FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl $(ECO_COMMON) $(NETLIST_ECO) $(ROUTE_COMMON),$(sort $(wildcard flow/common/*.tcl)))
 CORNERS       := SS TT FF
+
+# -----------------------------------------------------------------------------
+# Final revision's RTL
+# -----------------------------------------------------------------------------
+# The frozen RTL is copied, the drop's edits are applied as a patch, and its
+# new modules are added. rtl.sha changes only when the result does.
+ifeq ($(REVISION),final)
+$(SYNTH_RTL_STAMP): $(FORCE_STAMP)
+	@mkdir -p $(FINAL_RTL_DIR).new
+	@rm -f $(FINAL_RTL_DIR).new/*.sv
+	@cp rtl/*.sv eco/coarse/*.sv $(FINAL_RTL_DIR).new/
+	@patch -s -p2 -d $(FINAL_RTL_DIR).new < eco/coarse/rtl.patch
+	@cat $(FINAL_RTL_DIR).new/*.sv | sha256sum > $(FINAL_RTL_DIR).new/rtl.sha
+	@if cmp -s $(FINAL_RTL_DIR).new/rtl.sha $@; then rm -rf $(FINAL_RTL_DIR).new; \
+	 else rm -rf $(FINAL_RTL_DIR) && mv $(FINAL_RTL_DIR).new $(FINAL_RTL_DIR) && echo "rtl: $(FINAL_RTL_DIR) from eco/coarse"; fi
+
+$(filter-out $(SYNTH_RTL_STAMP),$(SYNTH_RTL)): $(SYNTH_RTL_STAMP)
+endif
+
+.PHONY: rtl-final
+rtl-final:
+	$(MAKE) REVISION=final build/final/rtl/rtl.sha
 
 # -----------------------------------------------------------------------------
 # Stage rule
@@ -26,26 +75,30 @@ CORNERS       := SS TT FF
 # A stage reruns only when the content of one of its inputs changes, because
 # its stamp file is rewritten only when the hash of the inputs differs.
 #   $(1) level   $(2) stage   $(3) inputs   $(4) previous database or empty
-define layout_stage
-build/$(1)/$(2)/inputs.sha: $(FORCE_STAMP) $(3) $(4)
+#   $(5) build folder (build, or build/final for the final revision)
+#   $(6) script of flow/LEVEL, the stage's name if empty
+layout_stage = $(call layout_stage_in,$(1),$(2),$(3),$(4),build)
+
+define layout_stage_in
+$(5)/$(1)/$(2)/inputs.sha: $(FORCE_STAMP) $(3) $(4)
 	@mkdir -p $$(@D)
 	@cat $(3) $(4) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha
-	@echo "layout: $(1) $(2)"
+$(5)/$(1)/$(2)/$(1).odb: $(5)/$(1)/$(2)/inputs.sha
+	@echo "layout: $(5) $(1) $(2)"
 	@start=$$$$(date +%s); \
-	env NETLIST=$$(NETLIST_$(1)) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
+	env NETLIST=$$(NETLIST_$(subst /,_,$(5))_$(1)) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
 	  STAGE_DIR=$$(@D) INPUT_DB=$(4) \
-	  SLICE_TIMING=$$(SLICE_TIMING_$(2)) EXTRACTOR=$$(EXTRACTOR) \
-	  $$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1)/$(2).tcl > $$(@D)/log 2>&1 \
+	  SLICE_TIMING=$$(SLICE_TIMING_$(subst /,_,$(5))_$(2)) EXTRACTOR=$$(EXTRACTOR) \
+	  $$(PNR) -exit -no_splash -threads $$(THREADS) flow/$(1)/$(or $(6),$(2)).tcl > $$(@D)/log 2>&1 \
 	  || { tail -20 $$(@D)/log; rm -f $$@; exit 1; }; \
 	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/time.txt
 	@cat $$(@D)/wns.rpt $$(@D)/tns.rpt
 endef
 
-NETLIST_spc_slice := $(SLICE_NETLIST)
-NETLIST_spc_top   := $(TOP_NETLIST)
+NETLIST_build_spc_slice := $(BASE_SLICE_NETLIST)
+NETLIST_build_spc_top   := $(BASE_TOP_NETLIST)
 
 SLICE_FLOW = flow/spc_slice/setup.tcl $(FLOW_COMMON) constraints/spc_slice.func.sdc constraints/spc_slice.shift.sdc
 TOP_FLOW   = flow/spc_top/setup.tcl $(FLOW_COMMON) constraints/spc_top.func.sdc constraints/spc_top.shift.sdc $(SLICE_VIEWS)
@@ -53,12 +106,12 @@ TOP_FLOW   = flow/spc_top/setup.tcl $(FLOW_COMMON) constraints/spc_top.func.sdc 
 # -----------------------------------------------------------------------------
 # Slice stages
 # -----------------------------------------------------------------------------
-$(eval $(call layout_stage,spc_slice,floorplan,$(SLICE_FLOW) flow/spc_slice/floorplan.tcl $(SLICE_NETLIST),))
+$(eval $(call layout_stage,spc_slice,floorplan,$(SLICE_FLOW) flow/spc_slice/floorplan.tcl $(BASE_SLICE_NETLIST),))
 $(eval $(call layout_stage,spc_slice,pdn,$(SLICE_FLOW) flow/spc_slice/pdn.tcl,build/spc_slice/floorplan/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,place,$(SLICE_FLOW) flow/spc_slice/place.tcl,build/spc_slice/pdn/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,clock,$(SLICE_FLOW) flow/spc_slice/clock.tcl,build/spc_slice/place/spc_slice.odb))
-$(eval $(call layout_stage,spc_slice,eco,$(SLICE_FLOW) flow/spc_slice/eco.tcl,build/spc_slice/clock/spc_slice.odb))
-$(eval $(call layout_stage,spc_slice,route,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/route.tcl,build/spc_slice/eco/spc_slice.odb))
+$(eval $(call layout_stage,spc_slice,groute,$(SLICE_FLOW) flow/spc_slice/groute.tcl,build/spc_slice/clock/spc_slice.odb))
+$(eval $(call layout_stage,spc_slice,route,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/route.tcl,build/spc_slice/groute/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,route_eco,$(SLICE_FLOW) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_slice/route_eco.tcl,build/spc_slice/route/spc_slice.odb))
 $(eval $(call layout_stage,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/final.tcl,build/spc_slice/route_eco/spc_slice.odb))
 
@@ -70,9 +123,9 @@ $(eval $(call layout_stage,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/sp
 # against the views of the placed slice, whose clock pin still carries every
 # register. Its clock tree and later stages take the views written behind the
 # slice's own tree.
-#   $(1) view folder   $(2) slice stage   $(3) view script, views.tcl if empty
+#   $(1) view folder   $(2) slice stage folder   $(3) view script, views.tcl if empty
 define slice_views
-$(1)/inputs.sha: $(FORCE_STAMP) build/spc_slice/$(2)/spc_slice.odb $(1)/spc_slice.views.sdc $(or $(3),flow/common/views.tcl) flow/common/kit.tcl
+$(1)/inputs.sha: $(FORCE_STAMP) $(2)/spc_slice.odb $(1)/spc_slice.views.sdc $(or $(3),flow/common/views.tcl) flow/common/kit.tcl
 	@mkdir -p $$(@D)
 	@cat $$(filter-out $(FORCE_STAMP),$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -82,14 +135,14 @@ $(1)/spc_slice.views.sdc: constraints/spc_slice.func.sdc
 	grep -v '^ *set_driving_cell' $$< > $$@
 
 $(1)/spc_slice.lef: $(1)/inputs.sha
-	env SDC=$(1)/spc_slice.views.sdc INPUT_DB=build/spc_slice/$(2)/spc_slice.odb VIEW_DIR=$(1) CORNER=SS VIEW=lef \
-	  CLOCK_TREE_BUILT=$(if $(filter place,$(2)),0,1) \
+	env SDC=$(1)/spc_slice.views.sdc INPUT_DB=$(2)/spc_slice.odb VIEW_DIR=$(1) CORNER=SS VIEW=lef \
+	  CLOCK_TREE_BUILT=$(if $(filter %/place,$(2)),0,1) \
 	  $$(PNR) -exit -no_splash -threads $$(THREADS) $(or $(3),flow/common/views.tcl) > $(1)/lef.log 2>&1 \
 	  || { tail -20 $(1)/lef.log; exit 1; }
 
 $(1)/spc_slice_%.lib: $(1)/inputs.sha
-	env SDC=$(1)/spc_slice.views.sdc INPUT_DB=build/spc_slice/$(2)/spc_slice.odb VIEW_DIR=$(1) CORNER=$$* VIEW=lib \
-	  CLOCK_TREE_BUILT=$(if $(filter place,$(2)),0,1) \
+	env SDC=$(1)/spc_slice.views.sdc INPUT_DB=$(2)/spc_slice.odb VIEW_DIR=$(1) CORNER=$$* VIEW=lib \
+	  CLOCK_TREE_BUILT=$(if $(filter %/place,$(2)),0,1) \
 	  $$(PNR) -exit -no_splash -threads $$(THREADS) $(or $(3),flow/common/views.tcl) > $(1)/lib_$$*.log 2>&1 \
 	  || { tail -20 $(1)/lib_$$*.log; exit 1; }
 endef
@@ -99,8 +152,8 @@ CLOCK_VIEW_DIR   := build/spc_slice/views_clock
 SLICE_VIEWS      := $(VIEW_DIR)/spc_slice.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/spc_slice_$(corner).lib)
 SLICE_CLOCK_LIBS := $(foreach corner,$(CORNERS),$(CLOCK_VIEW_DIR)/spc_slice_$(corner).lib)
 
-$(eval $(call slice_views,$(VIEW_DIR),place))
-$(eval $(call slice_views,$(CLOCK_VIEW_DIR),clock))
+$(eval $(call slice_views,$(VIEW_DIR),build/spc_slice/place))
+$(eval $(call slice_views,$(CLOCK_VIEW_DIR),build/spc_slice/clock))
 
 # The top's routing and final stages time the slices by the views of the
 # routed slice, with extracted wires. Placement and the CI path keep the
@@ -108,28 +161,79 @@ $(eval $(call slice_views,$(CLOCK_VIEW_DIR),clock))
 ROUTED_VIEW_DIR  := build/spc_slice/views_routed
 SLICE_ROUTED     := $(ROUTED_VIEW_DIR)/spc_slice.lef $(foreach corner,$(CORNERS),$(ROUTED_VIEW_DIR)/spc_slice_$(corner).lib)
 
-$(eval $(call slice_views,$(ROUTED_VIEW_DIR),final,flow/common/routed_views.tcl))
+$(eval $(call slice_views,$(ROUTED_VIEW_DIR),build/spc_slice/final,flow/common/routed_views.tcl))
 
 # -----------------------------------------------------------------------------
 # Top stages
 # -----------------------------------------------------------------------------
-$(eval $(call layout_stage,spc_top,floorplan,$(TOP_FLOW) flow/spc_top/floorplan.tcl $(TOP_NETLIST),))
+$(eval $(call layout_stage,spc_top,floorplan,$(TOP_FLOW) flow/spc_top/floorplan.tcl $(BASE_TOP_NETLIST),))
 $(eval $(call layout_stage,spc_top,pdn,$(TOP_FLOW) flow/spc_top/pdn.tcl,build/spc_top/floorplan/spc_top.odb))
 $(eval $(call layout_stage,spc_top,place,$(TOP_FLOW) $(PNR_SETTINGS) flow/spc_top/place.tcl,build/spc_top/pdn/spc_top.odb))
 $(eval $(call layout_stage,spc_top,clock,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/clock.tcl,build/spc_top/place/spc_top.odb))
-$(eval $(call layout_stage,spc_top,eco,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/eco.tcl,build/spc_top/clock/spc_top.odb))
-$(eval $(call layout_stage,spc_top,route,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/route.tcl,build/spc_top/eco/spc_top.odb))
+$(eval $(call layout_stage,spc_top,groute,$(TOP_FLOW) $(SLICE_CLOCK_LIBS) flow/spc_top/groute.tcl,build/spc_top/clock/spc_top.odb))
+$(eval $(call layout_stage,spc_top,route,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/route.tcl,build/spc_top/groute/spc_top.odb))
 $(eval $(call layout_stage,spc_top,route_eco,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_top/route_eco.tcl,build/spc_top/route/spc_top.odb))
 $(eval $(call layout_stage,spc_top,final,$(TOP_FLOW) $(SLICE_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,build/spc_top/route_eco/spc_top.odb))
 
-SLICE_TIMING_floorplan := $(VIEW_DIR)
-SLICE_TIMING_pdn       := $(VIEW_DIR)
-SLICE_TIMING_place     := $(VIEW_DIR)
-SLICE_TIMING_clock     := $(CLOCK_VIEW_DIR)
-SLICE_TIMING_eco       := $(CLOCK_VIEW_DIR)
-SLICE_TIMING_route     := $(ROUTED_VIEW_DIR)
-SLICE_TIMING_route_eco := $(ROUTED_VIEW_DIR)
-SLICE_TIMING_final     := $(ROUTED_VIEW_DIR)
+SLICE_TIMING_build_floorplan := $(VIEW_DIR)
+SLICE_TIMING_build_pdn       := $(VIEW_DIR)
+SLICE_TIMING_build_place     := $(VIEW_DIR)
+SLICE_TIMING_build_clock     := $(CLOCK_VIEW_DIR)
+SLICE_TIMING_build_groute    := $(CLOCK_VIEW_DIR)
+SLICE_TIMING_build_route     := $(ROUTED_VIEW_DIR)
+SLICE_TIMING_build_route_eco := $(ROUTED_VIEW_DIR)
+SLICE_TIMING_build_final     := $(ROUTED_VIEW_DIR)
+
+# -----------------------------------------------------------------------------
+# Final revision as an ECO on the base
+# -----------------------------------------------------------------------------
+# The final netlist takes the base's scan chains (eco_scan), and then replaces
+# the base's netlist on its routed database (eco), so that outline, macros,
+# pins, grid and the cells that still serve stay as they are. The timing ECO
+# and the final checks follow as in the base.
+FINAL          := build/final
+FINAL_SLICE_DB := build/spc_slice/final/spc_slice.odb
+FINAL_TOP_DB   := build/spc_top/final/spc_top.odb
+
+NETLIST_build_final_spc_slice := $(FINAL)/spc_slice/synth/synth.v
+NETLIST_build_final_spc_top   := $(FINAL)/spc_top/synth/synth.v
+
+$(eval $(call layout_stage_in,spc_slice,eco_scan,$(SLICE_FLOW) $(NETLIST_ECO) flow/spc_slice/eco.tcl $(NETLIST_build_final_spc_slice) build/spc_slice/clock/scan_chains.txt,,$(FINAL),eco))
+$(eval $(call layout_stage_in,spc_slice,eco,$(SLICE_FLOW) $(NETLIST_ECO) $(ECO_COMMON) $(ROUTE_COMMON) $(ECO_HOOK) flow/spc_slice/eco.tcl $(FINAL)/spc_slice/eco_scan/spc_slice.v,$(FINAL_SLICE_DB),$(FINAL)))
+$(eval $(call layout_stage_in,spc_slice,route_eco,$(SLICE_FLOW) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_slice/route_eco.tcl,$(FINAL)/spc_slice/eco/spc_slice.odb,$(FINAL)))
+$(eval $(call layout_stage_in,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/final.tcl,$(FINAL)/spc_slice/route_eco/spc_slice.odb,$(FINAL)))
+
+$(FINAL)/spc_slice/eco_scan/spc_slice.odb: export ECO_STEP    := scan
+$(FINAL)/spc_slice/eco_scan/spc_slice.odb: export BASE_CHAINS := build/spc_slice/clock/scan_chains.txt
+$(FINAL)/spc_slice/eco/spc_slice.odb:      export ECO_STEP    := layout
+$(FINAL)/spc_slice/eco/spc_slice.odb:      export TARGET_NETLIST := $(FINAL)/spc_slice/eco_scan/spc_slice.v
+$(FINAL)/spc_slice/eco_scan/spc_slice.v: $(FINAL)/spc_slice/eco_scan/spc_slice.odb
+
+FINAL_VIEW_DIR := $(FINAL)/spc_slice/views_routed
+FINAL_ROUTED   := $(FINAL_VIEW_DIR)/spc_slice.lef $(foreach corner,$(CORNERS),$(FINAL_VIEW_DIR)/spc_slice_$(corner).lib)
+$(eval $(call slice_views,$(FINAL_VIEW_DIR),$(FINAL)/spc_slice/final,flow/common/routed_views.tcl))
+
+# The top keeps the base's slice LEF, whose pins and outline the final
+# shares, and times the slices by the final slice's routed views.
+$(eval $(call layout_stage_in,spc_top,eco_scan,$(TOP_FLOW) $(NETLIST_ECO) flow/spc_top/eco.tcl $(NETLIST_build_final_spc_top) build/spc_top/clock/scan_chains.txt,,$(FINAL),eco))
+$(eval $(call layout_stage_in,spc_top,eco,$(TOP_FLOW) $(FINAL_ROUTED) $(NETLIST_ECO) $(ECO_COMMON) $(ROUTE_COMMON) $(ECO_HOOK) flow/spc_top/eco.tcl $(FINAL)/spc_top/eco_scan/spc_top.v,$(FINAL_TOP_DB),$(FINAL)))
+$(eval $(call layout_stage_in,spc_top,route_eco,$(TOP_FLOW) $(FINAL_ROUTED) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_top/route_eco.tcl,$(FINAL)/spc_top/eco/spc_top.odb,$(FINAL)))
+$(eval $(call layout_stage_in,spc_top,final,$(TOP_FLOW) $(FINAL_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,$(FINAL)/spc_top/route_eco/spc_top.odb,$(FINAL)))
+
+$(FINAL)/spc_top/eco_scan/spc_top.odb: export ECO_STEP    := scan
+$(FINAL)/spc_top/eco_scan/spc_top.odb: export BASE_CHAINS := build/spc_top/clock/scan_chains.txt
+$(FINAL)/spc_top/eco/spc_top.odb:      export ECO_STEP    := layout
+$(FINAL)/spc_top/eco/spc_top.odb:      export TARGET_NETLIST := $(FINAL)/spc_top/eco_scan/spc_top.v
+$(FINAL)/spc_top/eco_scan/spc_top.v: $(FINAL)/spc_top/eco_scan/spc_top.odb
+
+SLICE_TIMING_build_final_eco_scan  := $(ROUTED_VIEW_DIR)
+SLICE_TIMING_build_final_eco       := $(FINAL_VIEW_DIR)
+SLICE_TIMING_build_final_route_eco := $(FINAL_VIEW_DIR)
+SLICE_TIMING_build_final_final     := $(FINAL_VIEW_DIR)
+
+.PHONY: final-slice final-top
+final-slice: $(FINAL)/spc_slice/final/spc_slice.odb $(FINAL)/spc_slice/final/spc_slice.gds
+final-top:   $(FINAL)/spc_top/final/spc_top.odb $(FINAL)/spc_top/final/spc_top.gds
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -166,6 +270,16 @@ build/spc_slice/final/spc_slice.gds: build/spc_slice/final/spc_slice.odb flow/co
 build/spc_top/final/spc_top.gds: GDS_BLOCK_LEFS = $(VIEW_DIR)/spc_slice.lef
 build/spc_top/final/spc_top.gds: GDS_BLOCKS     = build/spc_slice/final/spc_slice.gds
 build/spc_top/final/spc_top.gds: build/spc_top/final/spc_top.odb build/spc_slice/final/spc_slice.gds flow/common/gds.py
+	$(GDS_RUN)
+
+$(FINAL)/spc_slice/final/spc_slice.gds: GDS_BLOCK_LEFS =
+$(FINAL)/spc_slice/final/spc_slice.gds: GDS_BLOCKS     =
+$(FINAL)/spc_slice/final/spc_slice.gds: $(FINAL)/spc_slice/final/spc_slice.odb flow/common/gds.py
+	$(GDS_RUN)
+
+$(FINAL)/spc_top/final/spc_top.gds: GDS_BLOCK_LEFS = $(VIEW_DIR)/spc_slice.lef
+$(FINAL)/spc_top/final/spc_top.gds: GDS_BLOCKS     = $(FINAL)/spc_slice/final/spc_slice.gds
+$(FINAL)/spc_top/final/spc_top.gds: $(FINAL)/spc_top/final/spc_top.odb $(FINAL)/spc_slice/final/spc_slice.gds flow/common/gds.py
 	$(GDS_RUN)
 
 # -----------------------------------------------------------------------------
@@ -262,9 +376,9 @@ build/spc_top/place/spc_top.png: build/spc_top/place/spc_top.odb flow/common/pic
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: slice-floorplan slice-pdn slice-place slice-views slice-clock slice-eco slice-route-eco \
+.PHONY: slice-floorplan slice-pdn slice-place slice-views slice-clock slice-groute slice-route-eco \
         slice-route slice-final slice-routed-views \
-        top-floorplan top-pdn top-place top-clock top-eco top-route top-route-eco top-final layout ci-flow
+        top-floorplan top-pdn top-place top-clock top-groute top-route top-route-eco top-final layout ci-flow
 
 slice-floorplan: build/spc_slice/floorplan/spc_slice.odb
 slice-pdn:       build/spc_slice/pdn/spc_slice.odb
@@ -272,7 +386,7 @@ slice-place:     build/spc_slice/place/spc_slice.odb build/spc_slice/place/spc_s
 slice-views:     $(SLICE_VIEWS)
 slice-routed-views: $(SLICE_ROUTED)
 slice-clock:     build/spc_slice/clock/spc_slice.odb
-slice-eco:       build/spc_slice/eco/spc_slice.odb
+slice-groute:    build/spc_slice/groute/spc_slice.odb
 slice-route:     build/spc_slice/route/spc_slice.odb
 slice-route-eco: build/spc_slice/route_eco/spc_slice.odb
 slice-final:     build/spc_slice/final/spc_slice.odb build/spc_slice/final/spc_slice.gds
@@ -280,7 +394,7 @@ top-floorplan:   build/spc_top/floorplan/spc_top.odb
 top-pdn:         build/spc_top/pdn/spc_top.odb
 top-place:       build/spc_top/place/spc_top.odb build/spc_top/place/spc_top.png
 top-clock:       build/spc_top/clock/spc_top.odb
-top-eco:         build/spc_top/eco/spc_top.odb
+top-groute:      build/spc_top/groute/spc_top.odb
 top-route:       build/spc_top/route/spc_top.odb
 top-route-eco:   build/spc_top/route_eco/spc_top.odb
 top-final:       build/spc_top/final/spc_top.odb build/spc_top/final/spc_top.gds

@@ -5,17 +5,17 @@
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 STA    ?= sta
 
-OWN_DIR := build/own_checks
+OWN_DIR := $(REV_BUILD)/own_checks
 
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
 # Each check takes the final stage where it exists and the placed one before.
-latest = $(firstword $(wildcard build/$(1)/final/$(1).$(2)) build/$(1)/place/$(1).$(2))
+latest = $(firstword $(wildcard $(REV_BUILD)/$(1)/final/$(1).$(2)) build/$(1)/place/$(1).$(2))
 
 SLICE_DEF       ?= $(call latest,spc_slice,def)
 SLICE_START_DEF ?= build/spc_slice/floorplan/spc_slice.def
-SLICE_FINAL_DEF ?= build/spc_slice/final/spc_slice.def
+SLICE_FINAL_DEF ?= $(REV_BUILD)/spc_slice/final/spc_slice.def
 SLICE_LEF       ?= build/spc_slice/views/spc_slice.lef
 SLICE_VERILOG   ?= $(call latest,spc_slice,v)
 TOP_DEF         ?= $(call latest,spc_top,def)
@@ -32,7 +32,7 @@ FLAT_JOBS     ?= 1
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-.PHONY: check-floorplan check-top check-vt check-ir flat-timing own-checks own-checks-bad
+.PHONY: check-floorplan check-top check-vt check-ir check-macros-held flat-timing own-checks own-checks-bad
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_DEF) --start-def $(SLICE_START_DEF)
@@ -44,7 +44,12 @@ check-vt:
 	$(PYTHON) scripts/check_vt.py --slice $(SLICE_VERILOG) --top $(TOP_VERILOG)
 
 check-ir:
-	$(PYTHON) scripts/check_ir_share.py
+	$(PYTHON) scripts/check_ir_share.py --slice-report $(SLICE_RUN)/report.json --top-report $(TOP_RUN)/report.json
+
+# The final revision's SRAMs and slices stand where the base's do.
+check-macros-held:
+	$(PYTHON) scripts/check_macros_held.py $(SLICE_DEF) --base-def build/spc_slice/final/spc_slice.def
+	$(PYTHON) scripts/check_macros_held.py $(TOP_DEF) --base-def build/spc_top/final/spc_top.def
 
 # One session a corner and mode, FLAT_JOBS at a time. Every session runs, and the
 # target fails if any of them does.
@@ -65,7 +70,7 @@ flat-timing:
 # -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-OWN_CHECKS := check-floorplan check-top check-vt check-ir flat-timing
+OWN_CHECKS := check-floorplan check-top check-vt check-ir flat-timing $(if $(filter final,$(REVISION)),check-macros-held)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -105,6 +110,8 @@ own-checks-bad:
 	  $(PYTHON) scripts/check_vt.py --slice tests/cases/bad_vt_mix.v --top tests/cases/bad_vt_mix.v)
 	$(call expect_failure,IR drop over the slice share,FAIL  slice,\
 	  $(PYTHON) scripts/check_ir_share.py --slice-report tests/cases/bad_ir_report.json)
+	$(call expect_failure,SRAM moved against the base,FAIL  macros_held,\
+	  $(PYTHON) scripts/check_macros_held.py tests/cases/bad_moved_macro.def --base-def tests/cases/macros_base.def)
 	$(call expect_failure,flat run without parasitics,FAIL  flat,\
 	  env CORNER=SS MODE=func SLICE_RUN=tests/cases/flat_no_parasitics TOP_RUN=tests/cases/flat_no_parasitics \
 	    OUT_DIR=$(OWN_DIR)/bad/flat $(STA) -no_splash -exit scripts/flat_timing.tcl)

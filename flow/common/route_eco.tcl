@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/finish.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # -----------------------------------------------------------------------------
 # Extracted wires
@@ -48,26 +49,8 @@ report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/befo
 # Cells as routed
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
-proc inst_state {inst} {
-  set location [$inst getLocation]
-  list [[$inst getMaster] getName] {*}$location [$inst getOrient]
-}
-proc inst_nets {inst} {
-  set names {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-
 remove_fillers
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [inst_state $inst] [inst_nets $inst]]
-}
+set routed [eco_snapshot]
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -92,49 +75,12 @@ set_dont_use $hold_delay_cells
 # -----------------------------------------------------------------------------
 # Legalize the new and resized cells
 # -----------------------------------------------------------------------------
-set changed_nets [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [inst_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [inst_state $inst]} {
-    foreach net [inst_nets $inst] {
-      dict set changed_nets $net 1
-    }
-  }
-}
-dict for {name state} $routed {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach net [lindex $state 1] {
-      dict set changed_nets $net 1
-    }
-  }
-}
+eco_legalize $routed
 
 # -----------------------------------------------------------------------------
 # Reroute the changed nets
 # -----------------------------------------------------------------------------
-set rerouted 0
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
+set rerouted [eco_destroy_wires [eco_changed_nets $routed]]
 set out [open $stage_dir/changes.rpt w]
 puts $out [format "%-16s %6d" cells_before [dict size $routed]]
 puts $out [format "%-16s %6d" cells_after  [llength [$block getInsts]]]

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : spc_top repair on global routes
+# groute.tcl : spc_top repair on global routes
 # =============================================================================
 
 source [file dirname [info script]]/setup.tcl
