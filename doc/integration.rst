@@ -9,11 +9,12 @@ Sevan-SPC is delivered as the hard block ``spc_top``, one per graphics
 cluster. It contains eight copies of the hard block ``spc_slice``
 (``u_slice0`` to ``u_slice7``), each with six SRAMs. Slices 0 to 3 form the
 row above the spine and slices 4 to 7 the row below it, mirrored (MX). The
-layout is that of run 014 for both levels, signed off as revision
-``base`` on the RTL frozen at commit 482f0ee. Ports and protocols are given in Sevan-SPC
-interface, sections 2 to 9.
+block is delivered in two revisions, ``base`` and ``final`` (section 2),
+which share the outline, the pins and the supply grid. Ports and protocols
+are given in Sevan-SPC interface, sections 2 to 9, and coarse-pixel mode in
+section 11 of that document.
 
-The physical figures are listed below.
+The physical figures below hold for both revisions.
 
 =================  ==================================================
 item               value
@@ -53,14 +54,107 @@ The ``VDD`` straps are centred at x = 8.064 + 17.5k um (k from 0 to 31), and
 each ``VSS`` strap lies 3.2 um west of its ``VDD`` strap. Straps on M8 and
 M7 carry the current down to the slices' M6 straps.
 
-2. Clocks and resets
+2. Revisions
+============
+
+The base revision is the RTL frozen at commit 482f0ee, with the layout of
+run 014 at both levels, and it was signed off first. The final revision is
+the base with the coarse-pixel drop of Sevan-SPC specification, section 13.
+It is implemented as an ECO on the base's routed databases of both levels.
+The outlines, the placement of the SRAMs and slices, the pins with their
+shapes and order, and the power grid are those of the base. Only new and
+changed logic is placed and routed.
+
+2.1 Changes in the final revision
+---------------------------------
+
+The final revision changes the units below. It adds no pin and no SRAM,
+and the links, quad ports and ring keep their protocols.
+
+=====  ==============================  ==============================================================
+level  unit                            change
+=====  ==============================  ==============================================================
+slice  ``spc_ring_node``               ``CONFIG`` bit 5 (``coarse``), read back and loaded by the core
+slice  ``spc_tile_match``,             one mode bit per bin, set when the bin is allocated, and the
+       ``spc_bin_table``               mode of a W bypass taken from its tile's bin
+slice  ``spc_packer``,                 reduction of coverage to coarse pixels, a wait at each change
+       ``spc_pack_lane``               of mode, and quad bit 124
+slice  ``spc_slice_input``             no pick until the first configuration load after a core reset
+top    ``spc_out_merge`` (four)        quad bit 124 stored, where the base drives it as 0
+=====  ==============================  ==============================================================
+
+With ``coarse`` at 0 in every slice, the final revision packs and times its
+quads as the base does.
+
+2.2 Coarse-pixel mode
+---------------------
+
+Coarse-pixel mode is off after reset, and its rules stay provisional until
+the graphics architects approve them (Sevan-SPC specification, section
+13.9). It is enabled by a ring write of ``CONFIG`` with ``coarse`` set in
+each of the eight slices. The write flit to slice ``s`` has the fields
+below, shown with the reset value of ``release_idle``, which every write
+must repeat or replace.
+
+============  =================================================
+field         value
+============  =================================================
+``data``      ``0x28`` (``release_idle`` 8 and ``coarse`` 1)
+``address``   0
+``hop``       ``s + 1``
+``write``     1
+``response``  0
+============  =================================================
+
+The eight writes may be sent in consecutive ring cycles. A slice applies
+the mode to the bins that it allocates after its load, within 16
+``ring_clk`` cycles of the write, and open bins keep their mode until they
+are freed. Software must therefore wait until the last response has left
+on ``ring_out`` and 16 ``ring_clk`` cycles more before it counts on the new
+mode for tiles that have no record in the block. A switch at an exact
+primitive also needs the block drained first, as Sevan-SPC interface,
+section 11.4 describes. A ring reset returns every slice to the normal
+mode, and a core reset alone keeps the mode.
+
+2.3 Integrating a revision
+--------------------------
+
+The two revisions differ for an integrator as the table below shows.
+
+=========================  =================================  =================================
+item                       base                               final
+=========================  =================================  =================================
+LEF                        outline and pins of section 1      outline and pins of the base
+Liberty                    timing of the base layout          timing of its own layout
+GDS, netlist, SPEF         of the base layout                 of its own layout
+SDC                        budgets of section 4               budgets of the base, references
+                                                              from its own layout
+quad bit 124               0                                  ``coarse``
+quad bits [127:125]        0                                  reserved, 0
+slice ``CONFIG`` bit 5     reads 0, a write is dropped        ``coarse``, reset value 0
+hand-off folder            ``build/handoff``                  ``build/final/handoff``
+=========================  =================================  =================================
+
+The views of the revision being integrated must be used together. Both
+revisions name their cells ``spc_top`` and ``spc_slice``, so a view of one
+revision can silently replace that of the other in a chip database. The LEF
+views are drop-in compatible in pins and outline, but chip-level timing
+must be rerun with the final's Liberty models.
+
+Quad receivers of the final revision must decode bit 124 and treat bits
+[127:125] as reserved. A receiver that does not decode bit 124 reads a
+coarse quad as a quad of pixels, so with such a receiver ``coarse`` must
+stay 0 in every slice. The base revision ignores ``CONFIG`` bit 5, and
+software that sets it on the base keeps the normal mode.
+
+3. Clocks and resets
 ====================
 
 The block has two clocks, asynchronous to each other, and each has its own
 tree from its pin. Both were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 5% on-chip variation, at SS (0.63 V, 100 C) for setup and
 at SS and FF for hold. The table below gives the mean insertion delay from
-each pin to the top's own registers, as measured at sign-off.
+each pin to the top's own registers, as measured at the base's sign-off.
 
 ============  ========  ======  ======  ======
 clock         period    SS      TT      FF
@@ -70,11 +164,13 @@ clock         period    SS      TT      FF
 ============  ========  ======  ======  ======
 
 No port register of ``clk`` lies more than 25.5 ps from that mean at SS,
-and none of ``ring_clk`` more than 1.0 ps. The port budgets of section 3
+and none of ``ring_clk`` more than 1.0 ps. The port budgets of section 4
 count from the mean arrival. The cluster's clock tree must therefore
 deliver each clock to its pin earlier than to the cluster's own registers
 by the insertion delay above, so that the engines and quad receivers are
 clocked in step with the port registers.
+
+final revision figures: see README section 1
 
 The resets ``rst_n`` and ``ring_rst_n`` are active low and may be asserted
 and deasserted asynchronously. Each feeds one two-flop synchronizer in its
@@ -87,12 +183,13 @@ block (Sevan-SPC specification, section 3.2). The wire from each reset pin to
 its synchronizer is bounded to 909 ps inside the block, and no budget is set
 outside it.
 
-3. Port timing
+4. Port timing
 ==============
 
 The constraints ``spc_top.func.sdc`` and ``spc_top.shift.sdc`` give the time
-allowed outside the block as input and output delays. The functional
-budgets are listed below. Every minimum delay is 0 ps.
+allowed outside the block as input and output delays, and they are the same
+for both revisions. The functional budgets are listed below. Every minimum
+delay is 0 ps.
 
 ================================  ============  ========  ========
 ports                             clock         outside   period
@@ -107,16 +204,18 @@ ports                             clock         outside   period
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
 output to see 4 fF. Each data port has a ``BUFx4`` port buffer of its own
-inside the block. The worst setup path of the block at SS runs from
-``ge1_record[65]`` to its input register with 8.1 ps of slack, so the
-budget of the geometry links must be met in full.
+inside the block. In the base revision the worst setup path of the block
+at SS runs from ``ge1_record[65]`` to its input register with 8.1 ps of
+slack, so the budget of the geometry links must be met in full.
+
+final revision figures: see README section 1
 
 The project's files source the sign-off command's SDC procedures, whose
 ``at_mean_arrival`` takes as reference the register nearest the mean clock
-arrival. The hand-off copies of section 6 are written by the timer from the
+arrival. The hand-off copies of section 7 are written by the timer from the
 routed top at SS instead, with each budget's reference register named, so
 that they stand alone. At TT and FF a chip-level timer may choose another
-reference register within the skew of section 2.
+reference register within the skew of section 3.
 
 In shift mode both clock pins carry the 10 ns shift clock and ``scan_en`` is
 held at 1 by case analysis. Every data and scan port then has 4,000 ps
@@ -124,13 +223,13 @@ outside, counted from ``clk`` for the core chains (``scan_*[55:0]``) and
 core ports and from ``ring_clk`` for the ring chain (``scan_*[56]``) and
 ring ports.
 
-4. Power
+5. Power
 ========
 
 The block has one supply pair. Static IR drop is limited to 3% of the
 supply, shared as 2.3% in the top and 0.7% in each slice (Sevan-SPC
-specification, section 10.3). Sign-off measured the drops below from the
-power of the workload run at TT.
+specification, section 10.3). The base's sign-off measured the drops below
+from the power of the workload run at TT.
 
 =====  ======  ===  ============================================
 level  limit   run  measured
@@ -145,16 +244,20 @@ strap of each supply under every bump. Sign-off fed each supply through all
 32 of its M9 straps as ideal sources along their length, so the drop in the
 bumps and the package is not included above.
 
-The workload run at TT gives 401.6 mW for the block, of which the eight
-slices take 381.5 mW (47.7 mW each) and the top's own cells 20.1 mW. The
-SRAMs are abstract models, so their share of the slice figure is an
-estimate.
+In the base revision the workload run at TT gives 401.6 mW for the block,
+of which the eight slices take 381.5 mW (47.7 mW each) and the top's own
+cells 20.1 mW. The SRAMs are abstract models, so their share of the slice
+figure is an estimate.
 
-5. Test
+final revision figures: see README section 1
+
+6. Test
 =======
 
 Every flop is a scan flop, and the chains were stitched by placement. The
-block has 57 chains on ``scan_in`` and ``scan_out``, listed below.
+block has 57 chains on ``scan_in`` and ``scan_out``, listed below with the
+flops of the base revision. The final revision adds its new flops to the
+same chains, so their lengths differ between the revisions.
 
 ===================  ===========================================  ============  ==============
 index                chain                                        clock         flops
@@ -172,17 +275,24 @@ must be 0, and the functional constraints hold ``scan_en`` and every
 Run 003 flushed all 57 chains of the routed netlists in simulation without
 delays. Capture cycles and test patterns have not been checked.
 
-6. Hand-off views
+final revision figures: see README section 1
+
+7. Hand-off views
 =================
 
-The views are built from the signed-off layouts into ``build/handoff`` with
-the command below, which also writes a ``MANIFEST`` of SHA-256 sums.
+The views of each revision are built from its signed-off layouts with the
+commands below. Each writes a ``MANIFEST`` of SHA-256 sums into its folder.
 
-::
+=========  ===============================  ========================
+revision   command                          folder
+=========  ===============================  ========================
+base       ``make handoff REVISION=base``   ``build/handoff``
+final      ``make handoff REVISION=final``  ``build/final/handoff``
+=========  ===============================  ========================
 
-   make handoff
-
-The views of the top are listed below. The folder ``spc_slice`` holds the
+``make read-views REVISION=base`` or ``REVISION=final`` reads the views of
+one revision back from its folder. Both folders hold the same files, and
+the views of the top are listed below. The folder ``spc_slice`` holds the
 same set for the slice, without the SDC.
 
 =======================================  ================================================
@@ -202,10 +312,11 @@ are ASAP7's abstract ``fakeram_256x64`` and ``fakeram7_128x64``, with
 typical timing views only. Their cells are empty in the GDS, and DRC and
 LVS treat them as black boxes.
 
-7. Known limits
+8. Known limits
 ===============
 
-The block leaves the items below open at hand-off.
+The block leaves the items below open at hand-off. The figures are those of
+the base revision.
 
 =========================  ======================================================================
 item                       state
@@ -215,7 +326,8 @@ SRAM models                abstract, with estimated timing and power and no layo
 DRC coverage               336 of the top's 1,680 windows, without the 14 rules that stock
                            blocks also break
 views                      not yet read back into a chip-level flow
+coarse-pixel mode          provisional (Sevan-SPC specification, section 13.9), with no limit set
+                           for its throughput
 =========================  ======================================================================
 
-The final RTL drop (Sevan-SPC specification, section 13) comes as an ECO on
-this database and keeps the pins and the outline.
+final revision figures: see README section 1

@@ -14,6 +14,14 @@ the link protocols and the behaviour at the ports in reset. The ordering
 protocol inside the block is described in Sevan-SPC specification,
 section 5.
 
+The block is delivered in two revisions. The base revision is the frozen
+RTL. The final revision adds coarse-pixel mode to every slice (Sevan-SPC
+specification, section 13), which section 11 describes. Its rules are
+provisional until the graphics architects approve them. With ``coarse`` at
+0 in every slice, the final revision packs and times its quads as the base
+revision does. In the base revision, bit 5 of a slice's ``CONFIG`` reads 0
+and bits [127:124] of every quad are 0.
+
 Ids are 16 bits wide and wrap. Id ``a`` is older than id ``b`` when bit 15
 of ``a - b`` (modulo 2^16) is set. Every comparison of ids in this document
 is made in that sense. A record, quad or flit is transferred at a rising
@@ -133,11 +141,14 @@ bits       field                    content
 [99:92]    pixel 2 ``attr_handle``  zero when pixel 2 is not covered
 [115:100]  pixel 3 ``prim_id``      zero when pixel 3 is not covered
 [123:116]  pixel 3 ``attr_handle``  zero when pixel 3 is not covered
-[127:124]  reserved                 zero
+[124]      ``coarse``               1 for a coarse quad (section 11.2), 0 for
+                                    a quad of pixels and in the base revision
+[127:125]  reserved                 zero
 =========  =======================  =========================================
 
 Pixel ``p`` starts at bit ``28 + 24*p``. Every quad covers at least one
-pixel.
+pixel. A quad with ``coarse`` set covers coarse pixels of 2x2 pixels in
+place of pixels, and its fields are filled as section 11.2 gives.
 
 6. Links
 ========
@@ -241,6 +252,8 @@ The quad ports obey these rules:
   primitive may leave in several quads. Quads of different pixels have no
   required order.
 
+In coarse mode the rules apply to coarse pixels as section 11.3 states.
+
 7.3 Requests that meet
 ----------------------
 
@@ -340,9 +353,11 @@ After a core reset alone, the ring's configuration is kept. The core loads
 it before it opens its links and takes ``batch_log2`` and ``hash_select``
 from that load. Every status counter restarts at 0. After a ring reset
 alone, every ``CONFIG`` register reads its reset value. The slices take the
-default ``release_idle`` at the next load, while the core keeps its
-``batch_log2`` and ``hash_select`` until the next core reset. Traffic on the
-geometry links and quad ports continues without loss during a ring reset.
+default ``release_idle`` and ``coarse`` at the next load, while the core
+keeps its ``batch_log2`` and ``hash_select`` until the next core reset.
+Traffic on the geometry links and quad ports continues without loss during a
+ring reset. The effect of each reset on coarse mode is given in section
+11.5.
 
 9. Register ring
 ================
@@ -414,10 +429,14 @@ The node of slice ``s`` (``hop`` ``s+1``) has these registers.
 +-------+---------------+----------------------------+------------------+--------+--------------------------+
 | addr  | name          | bits                       | reset            | access | content                  |
 +=======+===============+============================+==================+========+==========================+
-| 0     | ``CONFIG``    | [4:0] ``release_idle``,    | 8                | RW     | cycles without a new     |
-|       |               | [31:5] read 0              |                  |        | record before a          |
-|       |               |                            |                  |        | releasable bin is        |
-|       |               |                            |                  |        | released, 0 for at once, |
+| 0     | ``CONFIG``    | [4:0] ``release_idle``,    | ``release_idle`` | RW     | ``release_idle`` cycles  |
+|       |               | [5] ``coarse``, [31:6]     | 8, ``coarse`` 0  |        | without a new record     |
+|       |               | read 0                     |                  |        | before a releasable bin  |
+|       |               |                            |                  |        | is released, 0 for at    |
+|       |               |                            |                  |        | once, and ``coarse`` 1   |
+|       |               |                            |                  |        | for coarse mode in bins  |
+|       |               |                            |                  |        | allocated after the load |
+|       |               |                            |                  |        | (section 11.1), both     |
 |       |               |                            |                  |        | taken at every load      |
 +-------+---------------+----------------------------+------------------+--------+--------------------------+
 | 1     | ``OVERFLOW``  | [31:0]                     | 0                | RO     | records that found their |
@@ -434,6 +453,11 @@ The node of slice ``s`` (``hop`` ``s+1``) has these registers.
 |       |               |                            |                  |        | slice's quad link,       |
 |       |               |                            |                  |        | wrapping                 |
 +-------+---------------+----------------------------+------------------+--------+--------------------------+
+
+In the base revision ``CONFIG`` holds ``release_idle`` alone, bits [31:5]
+read 0, and a written bit 5 is dropped. Both fields of the final revision
+lie in one register, so a write that sets ``coarse`` must also give
+``release_idle``.
 
 9.5 Configuration and status timing
 -----------------------------------
@@ -468,3 +492,175 @@ index                chain
 In the RTL every ``scan_out`` bit of the top's own chains and of the slices
 is tied low until the chains are stitched in the layout, so only the
 stitched netlist shifts data.
+
+11. Coarse-pixel mode
+=====================
+
+Coarse-pixel mode exists in the final revision only, and every rule of this
+section is provisional until the graphics architects approve it. The open
+questions are listed in Sevan-SPC specification, section 13.9. In coarse
+mode a slice reduces the coverage of each record to coarse pixels of 2x2
+pixels and packs them into coarse quads, each of which covers one stamp.
+
+11.1 Selection
+--------------
+
+Coarse mode is bit 5 (``coarse``) of each slice's ``CONFIG`` register
+(section 9.4). Its reset value 0 selects the normal mode. A write to the
+field is read back by the next read, and the core takes it at every
+configuration load, within 16 ``ring_clk`` cycles of the write, as it takes
+``release_idle``. A bin takes the mode that its slice's core holds when the
+bin is allocated and keeps it until the bin is freed.
+
+Software sets the mode of the whole block by writing ``CONFIG`` in each of
+the eight slices (``hop`` 1 to 8). Until every slice has loaded its write,
+the slices differ in mode. This does not affect order, because every tile
+belongs to one slice.
+
+11.2 Coarse quads
+-----------------
+
+A coarse pixel is an aligned block of 2x2 pixels of a tile, the same pixels
+as one quad of the normal mode. A stamp holds 2x2 coarse pixels, which form
+one coarse quad. A record covers a coarse pixel when it covers any of its
+four pixels. The coarse pixels of a stamp are numbered as the table below
+shows.
+
+============  ======================  ====================
+coarse pixel  stamp pixels            record coverage bits
+============  ======================  ====================
+0             ``sx`` 0-1, ``sy`` 0-1  0, 1, 4, 5
+1             ``sx`` 2-3, ``sy`` 0-1  2, 3, 6, 7
+2             ``sx`` 0-1, ``sy`` 2-3  8, 9, 12, 13
+3             ``sx`` 2-3, ``sy`` 2-3  10, 11, 14, 15
+============  ======================  ====================
+
+A coarse quad has the format of section 5 with ``coarse`` set. Its fields
+are filled as follows.
+
+======================  ============================================================
+field                   content in a coarse quad
+======================  ============================================================
+``coverage``            bit ``p`` set when coarse pixel ``p`` is covered
+``quad_x``              ``2*stamp_x`` (0 or 2)
+``quad_y``              ``2*stamp_y`` (0 or 2)
+``tile_x``, ``tile_y``  tile of the stamp
+pixel ``p`` fields      ``prim_id`` and ``attr_handle`` of the record that covers
+                        coarse pixel ``p``, zero when coarse pixel ``p`` is not
+                        covered
+``coarse``              1
+======================  ============================================================
+
+Coarse pixel ``p`` of a coarse quad therefore covers pixels ``px`` in
+{``2*quad_x + 2*(p & 1)``, ``2*quad_x + 2*(p & 1) + 1``} and ``py`` in
+{``2*quad_y + 2*(p >> 1)``, ``2*quad_y + 2*(p >> 1) + 1``} of its tile.
+Every coarse quad covers at least one coarse pixel.
+
+Each record is reduced by itself. A coarse fragment belongs to one
+primitive and carries that record's ``prim_id``, ``attr_handle`` and draw
+state. Fragments of different primitives on one coarse pixel are not
+merged, and they leave in separate coarse quads in id order. Note that a
+coarse quad does not say which of the four pixels of a coarse pixel its
+primitive covers.
+
+11.3 Output rules
+-----------------
+
+For a record packed in coarse mode, the rules of section 7.2 apply with
+coarse pixels in place of pixels:
+
+* Every coarse pixel that the record covers leaves exactly once, with the
+  record's ``prim_id`` and ``attr_handle``, in one coarse quad on the port
+  of its tile's slice.
+* No quad carries a coarse pixel that was not sent.
+* All covered coarse pixels of one quad belong to primitives with the same
+  draw state.
+* All fragments of one record leave in quads of one mode.
+* For order, a coarse fragment counts as a fragment of each of the four
+  pixels of its coarse pixel, so fragments of every pixel leave in
+  increasing id order whether they are coarse or not. This holds also for
+  the pixels of the coarse pixel that the record does not cover.
+
+11.4 Mode changes
+-----------------
+
+A change of mode takes effect per bin, not at a given primitive id. These
+rules apply:
+
+* A record that joins an open bin is packed in the bin's mode, whatever the
+  register holds by then.
+* A bypass of the W record takes the mode of its tile's bin if the tile has
+  one, and the slice's mode otherwise.
+* Across one change, the fragments of each tile change mode once, in id
+  order. One primitive can leave in both modes in one tile, when its
+  records fall on either side of a bin's release.
+
+An open bin keeps the old mode until it is released and freed. A full bin
+that waits for W is only partially released and stays open, so a tile that
+is drawn without a pause can keep the old mode for as long as it is drawn.
+A tile with no record in the block when ``CONFIG`` is written, and none in
+the 16 ``ring_clk`` cycles that follow, leaves in the written mode.
+
+Software that needs the change at an exact primitive must let the block
+drain before it writes ``CONFIG``, in these steps:
+
+1. Every engine sends all its primitives older than the first primitive of
+   the new mode, and holds back that primitive and every later one.
+2. The quad receivers take every fragment of those primitives.
+3. ``CONFIG`` is written in each of the eight slices with the new
+   ``coarse`` and the ``release_idle`` in use.
+4. After the response of the last write has left on ``ring_out_flit``, 16
+   more ``ring_clk`` cycles pass before the engines continue.
+
+The block drains by itself once the engines stop, because every bin is
+released after ``release_idle`` cycles without a new record. Where a change
+of mode meets other requests, the outcome is the following.
+
++--------------------------------+----------------------------------------------------------+
+| case                           | outcome                                                  |
++================================+==========================================================+
+| a ``CONFIG`` write to          | the bin keeps its mode until it is freed, and a record   |
+| ``coarse`` against an open bin | that joins it is packed in that mode                     |
++--------------------------------+----------------------------------------------------------+
+| a bin allocated in the cycle   | the bin state that the tile match forwards to the next   |
+| before a record of its tile    | record carries the bin's mode                            |
++--------------------------------+----------------------------------------------------------+
+| the bypass of the W record     | the bypass takes the mode of the bin                     |
+| against a bin of its tile in   |                                                          |
+| the other mode                 |                                                          |
++--------------------------------+----------------------------------------------------------+
+| a packer job of one mode       | no fragment enters a lane while any lane holds an open   |
+| against quads of the other     | or closed quad of the other mode, whatever jobs lie      |
+| mode still in the lanes        | between them                                             |
++--------------------------------+----------------------------------------------------------+
+| a record against a slice's     | the slice picks the record only after the load           |
+| first configuration load after |                                                          |
+| a core reset                   |                                                          |
++--------------------------------+----------------------------------------------------------+
+
+11.5 Resets
+-----------
+
+A slice picks no record from its input before its first configuration load
+after a core reset has completed, so no bin opens in the reset value of the
+core's copy. A write and the resets act on the mode as the table below
+shows.
+
++----------------------+--------------------+--------------------------+----------------------------------+
+| event                | ``coarse`` in the  | open bins                | bins allocated afterwards        |
+|                      | ring register      |                          |                                  |
++======================+====================+==========================+==================================+
+| ``CONFIG`` write     | written value      | keep their mode          | the new mode, from the core's    |
+|                      |                    |                          | load on                          |
++----------------------+--------------------+--------------------------+----------------------------------+
+| core reset alone     | kept               | cleared with their       | the kept mode                    |
+|                      |                    | records                  |                                  |
++----------------------+--------------------+--------------------------+----------------------------------+
+| ring reset alone     | 0                  | keep their mode, and     | the normal mode, from the load   |
+|                      |                    | traffic goes on          | that follows the reset           |
++----------------------+--------------------+--------------------------+----------------------------------+
+| both resets          | 0                  | cleared                  | the normal mode                  |
++----------------------+--------------------+--------------------------+----------------------------------+
+
+After a ring reset, software must write ``coarse`` again in every slice to
+return to coarse mode.
