@@ -24,7 +24,7 @@ module spc_ring_agent (
   // Shadow of the configuration registers in the ring domain
   // --------------------------------------------------------------------------
   logic [3:0]   top_config    = 4'b0100;
-  logic [4:0]   slice_config[8];
+  logic [5:0]   slice_config[8];
 
   // --------------------------------------------------------------------------
   // Flits to send and responses due
@@ -36,13 +36,14 @@ module spc_ring_agent (
   bit           due_data_known[$];
   int           due_ticket[$];
   logic [31:0]  result_data[int];
+  int           probe_tickets[$];
 
   initial begin
     ring_rst_n    = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_flit  = '0;
     foreach (slice_config[s])
-      slice_config[s] = 5'd8;
+      slice_config[s] = 6'd8;
   end
 
   function automatic logic [41:0] make_flit(bit write, int hop, int address, logic [31:0] data);
@@ -70,7 +71,7 @@ module spc_ring_agent (
       if (address == 0 && hop == 0)
         top_config = flit[3:0];
       else if (address == 0)
-        slice_config[hop - 1] = flit[4:0];
+        slice_config[hop - 1] = flit[5:0];
     end else if (address == 0) begin
       response[31:0] = (hop == 0) ? 32'(top_config) : 32'(slice_config[hop - 1]);
     end else if (address <= 3) begin
@@ -187,8 +188,9 @@ module spc_ring_agent (
 
   // Flits sent while the reset is asserted are dropped. The synchronized reset
   // ends 4 edges after the pin, so the access posted at rise+3 is the first
-  // one a node can take.
-  task automatic reset_ring(input int cycles, input bit probe);
+  // one a node can take. With probe_slices, reads of every slice's CONFIG
+  // follow that access back to back, and their tickets go to probe_tickets.
+  task automatic reset_ring(input int cycles, input bit probe, input bit probe_slices = 1'b0);
     int ticket;
     settle();
     @(negedge ring_clk);
@@ -199,7 +201,7 @@ module spc_ring_agent (
       @(negedge ring_clk);
     top_config = 4'b0100;
     foreach (slice_config[s])
-      slice_config[s] = 5'd8;
+      slice_config[s] = 6'd8;
     if (probe) begin
       post(make_flit(1'b1, 0, 0, 32'h3), 1'b0, ticket);
       post(make_flit(1'b0, 4, 1, 32'h0), 1'b0, ticket);
@@ -214,6 +216,12 @@ module spc_ring_agent (
     hold_until = cycle + 3;
     if (probe)
       post(make_flit(1'b0, 0, 0, 32'h0), 1'b1, ticket);
+    probe_tickets.delete();
+    if (probe_slices)
+      for (int hop = 1; hop <= 8; hop++) begin
+        post(make_flit(1'b0, hop, 0, 32'h0), 1'b1, ticket);
+        probe_tickets.push_back(ticket);
+      end
     settle();
   endtask
 endmodule

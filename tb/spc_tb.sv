@@ -126,12 +126,16 @@ module spc_tb;
   longint           core_rise      = -1;
   bit               core_pin_low   = 1'b1;
   bit               vary_ready     = 1'b0;
+  bit               coarse_cases   = 1'b0;
+  longint           figure_cycles  = -1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    coarse_cases = $test$plusargs("coarse");
     random   = new(seed);
     model    = new();
+    model.coarse_enabled = coarse_cases;
     workload = new(model, random);
     for (int i = 0; i < 4; i++) begin
       engines[i]  = new(i, model, random);
@@ -195,7 +199,7 @@ module spc_tb;
     for (int e = 0; e < 4; e++)
       $display("NOTE  ge%0d: %0d records, worst credit return %0d edges after arrival", e,
                engines[e].sent_total, engines[e].latency_worst);
-    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE cycles %0d", (figure_cycles >= 0) ? figure_cycles : cycle);
     if (spc_tb_report::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -489,6 +493,10 @@ module spc_tb;
         spc_tb_report::error($sformatf("workload: slice %0d packed %0d pixels into %0d quads", s,
                                        model.slice_pixels[s], model.slice_quads[s]));
     print_status_figures("");
+    if (coarse_cases) begin
+      figure_cycles = cycle;
+      coarse_mesh();
+    end
   endtask
 
   task automatic test_batch1();
@@ -1496,6 +1504,14 @@ module spc_tb;
     open_every_bin(1);
     fill_every_bin();
     replay_cases();
+    if (coarse_cases) begin
+      coarse_overlap();
+      mode_changes();
+      bypass_across_change(4);
+      coarse_behind_normal(2);
+      coarse_core_reset();
+      coarse_ring_reset();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1683,8 +1699,12 @@ module spc_tb;
                                          slice_status[s][address]));
 
     // configuration registers, status writes ignored, unknown registers and nodes
+    // Bit 5 of a slice's CONFIG is written as 0, so that the mode stays normal.
     for (int node = 0; node < 9; node++) begin
-      ring.post(ring.make_flit(1'b1, node, 0, random.next()), 1'b1, ticket);
+      data = random.next();
+      if (node != 0)
+        data[5] = 1'b0;
+      ring.post(ring.make_flit(1'b1, node, 0, data), 1'b1, ticket);
       ring.post(ring.make_flit(1'b0, node, 0, 32'h0), 1'b1, ticket);
       for (int address = 1; address < 16; address++)
         ring.post(ring.make_flit(1'b1, node, address, random.next()), 1'b1, ticket);
@@ -2023,18 +2043,354 @@ module spc_tb;
       tags_behind_bypass(engine, (5 + 3 * engine) % 8);
   endtask
 
+  // ==========================================================================
+  // Coarse-pixel mode
+  // ==========================================================================
+
+  // The core takes a CONFIG write within this many ring_clk cycles
+  localparam int MODE_LOAD_RING_CYCLES = 16;
+
+  localparam logic [31:0] CONFIG_NORMAL = 32'h08;
+  localparam logic [31:0] CONFIG_COARSE = 32'h28;
+
+  // Writes the mode of one slice, or of all with slice -1, and waits until
+  // the core has taken it
+  task automatic set_mode(bit coarse, int slice = -1);
+    int ticket;
+    for (int s = 0; s < 8; s++)
+      if (slice < 0 || s == slice)
+        ring.post(ring.make_flit(1'b1, 1 + s, 0, coarse ? CONFIG_COARSE : CONFIG_NORMAL), 1'b1, ticket);
+    ring.settle();
+    repeat (MODE_LOAD_RING_CYCLES)
+      @(posedge ring_clk);
+    @(negedge clk);
+  endtask
+
+  task automatic check_slice_modes(bit coarse, string label);
+    int          tickets[8];
+    logic [31:0] value;
+    for (int s = 0; s < 8; s++)
+      ring.post(ring.make_flit(1'b0, 1 + s, 0, 32'h0), 1'b1, tickets[s]);
+    for (int s = 0; s < 8; s++) begin
+      ring.collect(tickets[s], value);
+      if (value[5] !== coarse)
+        spc_tb_report::error($sformatf("%s: slice %0d CONFIG reads %h", label, s, value));
+    end
+  endtask
+
+  function automatic void mark_tiles(int tiles_x[$], int tiles_y[$], int mode);
+    foreach (tiles_x[n])
+      model.mark_tile(tiles_x[n], tiles_y[n], mode);
+  endfunction
+
+  function automatic bit engines_busy();
+    bit busy;
+    busy = 1'b0;
+    for (int e = 0; e < 4; e++)
+      busy |= !engines[e].finished();
+    return busy;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Workload mesh in coarse mode
+  // --------------------------------------------------------------------------
+  // The run's cycle figure stays that of the normal mesh, and the cycles of
+  // the coarse mesh are given in a note.
+  task automatic coarse_mesh();
+    longint quads_before;
+    longint pixels_before;
+    set_mode(1'b1);
+    model.default_mode = 1;
+    quads_before  = model.quads_delivered;
+    pixels_before = model.pixels_delivered;
+    window_name   = "coarse";
+    run_mesh_rate(0, 10, MESH_WARM, MESH_WINDOW, "quads_per_cycle_coarse");
+    drain(30000, "coarse mesh", 1'b0);
+    spc_tb_report::note($sformatf("coarse mesh: %0.3f quad words per cycle in the window, %0d coarse pixels in %0d quads",
+                                  window_words, model.pixels_delivered - pixels_before,
+                                  model.quads_delivered - quads_before));
+    spc_tb_report::note($sformatf("coarse mesh: OVERFLOW %0d BYPASS %0d WINDOW_HOLDS %0d in total", slice_sum(1),
+                                  slice_sum(2), top_status[1]));
+    spc_tb_report::note($sformatf("coarse mesh: %0d cycles after the normal mesh", cycle - figure_cycles));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Overlapping small primitives in coarse mode
+  // --------------------------------------------------------------------------
+  // A stamp cut into four rows a to d in id order packs into {a0, a1},
+  // {b0, b1, c2, c3} and {d2, d3}. Primitive 0 holds W so that the rows
+  // share one bin.
+  task automatic coarse_rows(int slice);
+    int     base;
+    int     tile_x;
+    int     tile_y;
+    longint quads;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 20, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset >= 16 && offset < 20)
+        workload.stamp(tile_x, tile_y, 1, 0, 16'h000F << (4 * (offset - 16)), workload.draw_code(0),
+                       8'(random.next()));
+      void'(workload.finish());
+    end
+    quads = model.slice_quads[slice];
+    set_limits(base, base + 20, base, base);
+    wait_quiet(20);
+    drain(2000, "coarse rows");
+    if (model.slice_quads[slice] != quads + 3)
+      spc_tb_report::error($sformatf("coarse rows: four rows of one stamp left in %0d coarse quads, expected 3",
+                                     model.slice_quads[slice] - quads));
+  endtask
+
+  task automatic coarse_overlap();
+    int tiles_x[$];
+    int tiles_y[$];
+    set_mode(1'b1);
+    model.default_mode = 1;
+    check_slice_modes(1'b1, "coarse mode written");
+    coarse_rows(5);
+    tiles_x = '{0, 1, 8, 4};
+    tiles_y = '{0, 0, 0, 1};
+    for (int n = 0; n < 16; n++)
+      workload.interleaved_quad(tiles_x[n % 4], tiles_y[n % 4], n & 1, (n >> 1) & 1, workload.draw_code(n));
+    workload.overlap(tiles_x, tiles_y, 150, 10, 3);
+    drain(6000, "coarse overlap");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Changes of mode in mid-traffic
+  // --------------------------------------------------------------------------
+  // Traffic on eight busy tiles runs through both changes and may leave in
+  // either mode. Fresh tiles, one per slice, are drawn only once the core
+  // has taken each change, and must leave in the new mode alone. The
+  // engines offer at a reduced rate, so that the traffic outlasts each
+  // write with few primitives.
+  task automatic mode_changes();
+    int     busy_x[$];
+    int     busy_y[$];
+    int     fresh_x[2][$];
+    int     fresh_y[2][$];
+    int     mixed_x[$];
+    int     mixed_y[$];
+    int     tile_x;
+    int     tile_y;
+    int     left;
+    int     first_index;
+    int     changes;
+    longint start;
+    string  label;
+
+    model.default_mode = -1;
+    first_index = model.next_index();
+    for (int s = 0; s < 8; s++) begin
+      slice_tile(s, 30, tile_x, tile_y);
+      busy_x.push_back(tile_x);
+      busy_y.push_back(tile_y);
+      for (int change = 0; change < 2; change++) begin
+        slice_tile(s, 31 + change, tile_x, tile_y);
+        fresh_x[change].push_back(tile_x);
+        fresh_y[change].push_back(tile_y);
+      end
+    end
+    for (int e = 0; e < 4; e++)
+      engines[e].offer_percent = 40;
+    workload.overlap(busy_x, busy_y, 400, 10, 2);
+    cycles(20);
+
+    for (int change = 0; change < 2; change++) begin
+      label = change ? "change back to coarse mode" : "change to normal mode";
+      set_mode(change == 1);
+      if (!engines_busy())
+        spc_tb_report::note({label, ": traffic had ended before the new mode was taken"});
+      mark_tiles(fresh_x[change], fresh_y[change], change);
+      mixed_x = busy_x;
+      mixed_y = busy_y;
+      foreach (fresh_x[change][n]) begin
+        mixed_x.push_back(fresh_x[change][n]);
+        mixed_y.push_back(fresh_y[change][n]);
+      end
+      workload.overlap(mixed_x, mixed_y, 120, 10, 2);
+      workload.overlap(busy_x, busy_y, change ? 100 : 400, 10, 2);
+
+      // the fresh tiles leave before the next change
+      start = cycle;
+      do begin
+        @(negedge clk);
+        left = 0;
+        foreach (fresh_x[change][n])
+          left += model.tile_pending(fresh_x[change][n], fresh_y[change][n]);
+      end while (left != 0 && cycle - start < 6000);
+      if (left != 0)
+        spc_tb_report::error($sformatf("%s: %0d fragments of fresh tiles left after %0d cycles", label, left,
+                                       cycle - start));
+    end
+    for (int e = 0; e < 4; e++)
+      engines[e].offer_percent = 100;
+    drain(10000, "changes of mode in mid-traffic");
+    foreach (busy_x[n]) begin
+      changes = model.tile_mode_changes(busy_x[n], busy_y[n], first_index, 1'b1);
+      if (changes > 2)
+        spc_tb_report::error($sformatf("changes of mode in mid-traffic: tile (%0d,%0d) changed mode %0d times in id order",
+                                       busy_x[n], busy_y[n], changes));
+    end
+  endtask
+
+  // A coarse bin is full of younger records while primitive 0, the W
+  // record, is held. After the change to normal mode, its bypass and the
+  // records that join the bin stay coarse, so the tile changes mode once in
+  // id order.
+  task automatic bypass_across_change(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    int changes;
+    set_mode(1'b1);
+    model.default_mode = -1;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 50, tile_x, tile_y);
+    for (int offset = 0; offset < 64; offset++) begin
+      workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1),
+                     workload.small_coverage(random.range(1, 8)), workload.draw_code(random.range(0, 1)),
+                     8'(random.next()));
+      void'(workload.finish());
+    end
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    set_mode(1'b0);
+    open_engines();
+    drain(6000, "bypass across a change of mode");
+    changes = model.tile_mode_changes(tile_x, tile_y, base, 1'b1);
+    if (changes > 1)
+      spc_tb_report::error($sformatf("bypass across a change of mode: tile (%0d,%0d) changed mode %0d times in id order",
+                                     tile_x, tile_y, changes));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Coarse quad behind a normal quad of the same pixels
+  // --------------------------------------------------------------------------
+  // The port is held while ten quads of tile F take every quad credit of the
+  // slice (eight in the top's buffer, the skid and port registers). P1 then
+  // leaves four normal quads of stamp 0 of tile T closed in the four lanes.
+  // After the change to coarse mode, P2 covers all four coarse pixels of
+  // that stamp and P3 one of them, so P3 would close P2's coarse quad ahead
+  // of the normal quads of lanes 1 to 3 without the wait at the change.
+  task automatic coarse_behind_normal(int slice);
+    int first;
+    int tile_x;
+    int tile_y;
+    int other_x;
+    int other_y;
+    model.default_mode = -1;
+    set_mode(1'b0);
+    slice_tile(slice, 40, tile_x, tile_y);
+    slice_tile(slice, 41, other_x, other_y);
+    monitors[slice % 4].ready_percent = 0;
+    workload.stamp(other_x, other_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+    workload.stamp(other_x, other_y, 1, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+    workload.stamp(other_x, other_y, 0, 1, 16'h00FF, workload.draw_code(0), 8'(random.next()));
+    void'(workload.finish());
+    wait_quiet(40);
+    cycles(60);
+
+    workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+    first = workload.finish();
+    wait_quiet(40);
+    cycles(60);
+
+    set_mode(1'b1, slice);
+    workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+    void'(workload.finish());
+    workload.stamp(tile_x, tile_y, 0, 0, 16'h0033, workload.draw_code(0), 8'(random.next()));
+    void'(workload.finish());
+    wait_quiet(40);
+    cycles(60);
+    if (!primitive_pending(first))
+      spc_tb_report::error($sformatf("coarse quad behind a normal quad: primitive %0d left while the port was held",
+                                     16'(first)));
+    monitors[slice % 4].ready_percent = 100;
+    drain(3000, "coarse quad behind a normal quad");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone in coarse mode
+  // --------------------------------------------------------------------------
+  // The ring keeps the mode, so every bin after the reset is coarse. The
+  // engines offer their first records in the first cycle that a credit
+  // allows.
+  task automatic coarse_core_reset();
+    int tiles_x[$];
+    int tiles_y[$];
+    set_mode(1'b1);
+    model.default_mode = -1;
+    tiles_x = '{0, 1, 8, 5};
+    tiles_y = '{0, 3, 0, 2};
+    workload.overlap(tiles_x, tiles_y, 300, 10, 2);
+    cycles(150);
+    core_reset(5);
+    model.default_mode = 1;
+    workload.overlap(tiles_x, tiles_y, 200, 10, 2);
+    workload.mesh(0, 0, 16, 1, 1, 0, 10);
+    drain(20000, "coarse mode after a core reset");
+    check_slice_modes(1'b1, "coarse mode after a core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset alone in coarse mode
+  // --------------------------------------------------------------------------
+  // Every slice's CONFIG is read from the first ring cycle allowed after the
+  // reset. Traffic goes on, and fresh tiles drawn once the default has been
+  // taken leave in the normal mode.
+  task automatic coarse_ring_reset();
+    logic [31:0] value;
+    int          tiles_x[$];
+    int          tiles_y[$];
+    int          fresh_x[$];
+    int          fresh_y[$];
+    int          tile_x;
+    int          tile_y;
+    model.default_mode = -1;
+    tiles_x = '{0, 6, 11, 3};
+    tiles_y = '{0, 1, 2, 5};
+    for (int s = 0; s < 8; s++) begin
+      slice_tile(s, 45, tile_x, tile_y);
+      fresh_x.push_back(tile_x);
+      fresh_y.push_back(tile_y);
+    end
+    workload.mesh(0, 0, 16, 2, 1, 0, 5);
+    workload.overlap(tiles_x, tiles_y, 300, 10, 2);
+    cycles(100);
+    ring.reset_ring(10, 1'b0, 1'b1);
+    foreach (ring.probe_tickets[n]) begin
+      ring.collect(ring.probe_tickets[n], value);
+      if (value[5] !== 1'b0)
+        spc_tb_report::error($sformatf("ring reset in coarse mode: slice %0d CONFIG reads %h", n, value));
+    end
+    repeat (MODE_LOAD_RING_CYCLES)
+      @(posedge ring_clk);
+    @(negedge clk);
+    if (!engines_busy())
+      spc_tb_report::note("ring reset in coarse mode: traffic had ended before the default was taken");
+    mark_tiles(fresh_x, fresh_y, 0);
+    workload.overlap(fresh_x, fresh_y, 150, 10, 2);
+    drain(20000, "after a ring reset in coarse mode");
+  endtask
+
   // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   initial begin
     #1;
     case (test_name)
-      "workload":     begin watchdog_cycle = 30000;  test_workload();     end
+      "workload":     begin watchdog_cycle = coarse_cases ? 60000 : 30000;  test_workload(); end
       "batch1":       begin watchdog_cycle = 30000;  test_batch1();       end
       "unaligned":    begin watchdog_cycle = 30000;  test_unaligned();    end
       "overlap":      begin watchdog_cycle = 90000;  test_overlap();      end
       "large":        begin watchdog_cycle = 30000;  test_large();        end
-      "hot":          begin watchdog_cycle = 80000;  test_hot();          end
+      "hot":          begin watchdog_cycle = coarse_cases ? 140000 : 80000;  test_hot(); end
       "pick":         begin watchdog_cycle = 40000;  test_pick();         end
       "backpressure": begin watchdog_cycle = 40000;  test_backpressure(); end
       "core_reset":   begin watchdog_cycle = 30000;  test_core_reset();   end
