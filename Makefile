@@ -285,27 +285,30 @@ $(FINAL)/spc_top/final/spc_top.gds: $(FINAL)/spc_top/final/spc_top.odb $(FINAL)/
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# The views of the signed-off layouts: GDS, LEF, Liberty of each corner,
-# netlist, SPEF and SDC of the top, and the same but SDC of the slice. Each
+# The views of one revision's signed-off layouts: GDS, LEF, Liberty of each
+# corner, netlist, SPEF and SDC of the top, and the same but SDC of the
+# slice, under build/handoff or build/final/handoff. Each
 # SPEF comes from the open extractor that sign-off uses. The top's timing
 # models are written one corner a session, from an SDC without the port
 # driving cells.
-HANDOFF_DIR   := build/handoff
-HANDOFF_SLICE := $(HANDOFF_DIR)/spc_slice
+HANDOFF_DIR      := $(REV_BUILD)/handoff
+HANDOFF_SLICE    := $(HANDOFF_DIR)/spc_slice
+HANDOFF_VIEW_DIR := $(if $(filter final,$(REVISION)),$(FINAL_VIEW_DIR),$(ROUTED_VIEW_DIR))
+HANDOFF_ROUTED   := $(if $(filter final,$(REVISION)),$(FINAL_ROUTED),$(SLICE_ROUTED))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,spc_top.gds spc_top.lef spc_top.v spc_top.spef \
                    spc_top.func.sdc spc_top.shift.sdc $(foreach corner,$(CORNERS),spc_top_$(corner).lib)) \
                  $(addprefix $(HANDOFF_SLICE)/,spc_slice.gds spc_slice.lef spc_slice.v spc_slice.spef \
                    $(foreach corner,$(CORNERS),spc_slice_$(corner).lib))
 
-$(HANDOFF_DIR)/spc_top.spef: build/spc_top/final/spc_top.odb flow/common/extract.tcl
+$(HANDOFF_DIR)/spc_top.spef: $(REV_BUILD)/spc_top/final/spc_top.odb flow/common/extract.tcl
 	@mkdir -p $(@D)
-	env DEF_FILE=build/spc_top/final/spc_top.def BLOCK_LEFS=$(VIEW_DIR)/spc_slice.lef SPEF_FILE=$@.part \
+	env DEF_FILE=$(REV_BUILD)/spc_top/final/spc_top.def BLOCK_LEFS=$(VIEW_DIR)/spc_slice.lef SPEF_FILE=$@.part \
 	  $(EXTRACTOR) -exit -no_splash -threads $(THREADS) flow/common/extract.tcl > $@.log 2>&1 \
 	  && mv $@.part $@ || { tail -20 $@.log; exit 1; }
 
-$(HANDOFF_SLICE)/spc_slice.spef: build/spc_slice/final/spc_slice.odb flow/common/extract.tcl
+$(HANDOFF_SLICE)/spc_slice.spef: $(REV_BUILD)/spc_slice/final/spc_slice.odb flow/common/extract.tcl
 	@mkdir -p $(@D)
-	env DEF_FILE=build/spc_slice/final/spc_slice.def BLOCK_LEFS= SPEF_FILE=$@.part \
+	env DEF_FILE=$(REV_BUILD)/spc_slice/final/spc_slice.def BLOCK_LEFS= SPEF_FILE=$@.part \
 	  $(EXTRACTOR) -exit -no_splash -threads $(THREADS) flow/common/extract.tcl > $@.log 2>&1 \
 	  && mv $@.part $@ || { tail -20 $@.log; exit 1; }
 
@@ -313,11 +316,11 @@ $(HANDOFF_DIR)/spc_top.views.sdc: constraints/spc_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-TOP_VIEW_RUN = env SDC=$(HANDOFF_DIR)/spc_top.views.sdc INPUT_DB=build/spc_top/final/spc_top.odb \
-                 SPEF_FILE=$(HANDOFF_DIR)/spc_top.spef SLICE_VIEW_DIR=$(ROUTED_VIEW_DIR) VIEW_DIR=$(HANDOFF_DIR)
+TOP_VIEW_RUN = env SDC=$(HANDOFF_DIR)/spc_top.views.sdc INPUT_DB=$(REV_BUILD)/spc_top/final/spc_top.odb \
+                 SPEF_FILE=$(HANDOFF_DIR)/spc_top.spef SLICE_VIEW_DIR=$(HANDOFF_VIEW_DIR) VIEW_DIR=$(HANDOFF_DIR)
 
-TOP_VIEW_INPUTS = build/spc_top/final/spc_top.odb $(HANDOFF_DIR)/spc_top.spef $(HANDOFF_DIR)/spc_top.views.sdc \
-                  $(SLICE_ROUTED) flow/spc_top/views.tcl
+TOP_VIEW_INPUTS = $(REV_BUILD)/spc_top/final/spc_top.odb $(HANDOFF_DIR)/spc_top.spef $(HANDOFF_DIR)/spc_top.views.sdc \
+                  $(HANDOFF_ROUTED) flow/spc_top/views.tcl
 
 $(HANDOFF_DIR)/spc_top.lef: $(TOP_VIEW_INPUTS)
 	$(TOP_VIEW_RUN) CORNER=SS VIEW=lef $(PNR) -exit -no_splash -threads $(THREADS) flow/spc_top/views.tcl \
@@ -327,37 +330,37 @@ $(HANDOFF_DIR)/spc_top_%.lib: $(TOP_VIEW_INPUTS)
 	$(TOP_VIEW_RUN) CORNER=$* VIEW=lib $(PNR) -exit -no_splash -threads $(THREADS) flow/spc_top/views.tcl \
 	  > $(HANDOFF_DIR)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lib_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/spc_top.gds: build/spc_top/final/spc_top.gds
+$(HANDOFF_DIR)/spc_top.gds: $(REV_BUILD)/spc_top/final/spc_top.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/spc_top.v: build/spc_top/final/spc_top.odb
+$(HANDOFF_DIR)/spc_top.v: $(REV_BUILD)/spc_top/final/spc_top.odb
 	@mkdir -p $(@D)
-	cp build/spc_top/final/spc_top.v $@
+	cp $(REV_BUILD)/spc_top/final/spc_top.v $@
 
 $(HANDOFF_DIR)/spc_top.%.sdc: constraints/spc_top.%.sdc $(TOP_VIEW_INPUTS)
 	$(TOP_VIEW_RUN) SDC=$< MODE=$* CORNER=SS VIEW=sdc $(PNR) -exit -no_splash -threads $(THREADS) flow/spc_top/views.tcl \
 	  > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
 
-$(HANDOFF_SLICE)/spc_slice.gds: build/spc_slice/final/spc_slice.gds
+$(HANDOFF_SLICE)/spc_slice.gds: $(REV_BUILD)/spc_slice/final/spc_slice.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_SLICE)/spc_slice.v: build/spc_slice/final/spc_slice.odb
+$(HANDOFF_SLICE)/spc_slice.v: $(REV_BUILD)/spc_slice/final/spc_slice.odb
 	@mkdir -p $(@D)
-	cp build/spc_slice/final/spc_slice.v $@
+	cp $(REV_BUILD)/spc_slice/final/spc_slice.v $@
 
-$(HANDOFF_SLICE)/spc_slice.lef: $(SLICE_ROUTED)
+$(HANDOFF_SLICE)/spc_slice.lef: $(HANDOFF_ROUTED)
 	@mkdir -p $(@D)
-	cp $(ROUTED_VIEW_DIR)/$(@F) $@
+	cp $(HANDOFF_VIEW_DIR)/$(@F) $@
 
-$(HANDOFF_SLICE)/spc_slice_%.lib: $(SLICE_ROUTED)
+$(HANDOFF_SLICE)/spc_slice_%.lib: $(HANDOFF_ROUTED)
 	@mkdir -p $(@D)
-	cp $(ROUTED_VIEW_DIR)/$(@F) $@
+	cp $(HANDOFF_VIEW_DIR)/$(@F) $@
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
-	@cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name '*.views.sdc' | sort | xargs sha256sum > MANIFEST
+	@cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name '*.views.sdc' ! -name MANIFEST ! -name '*.part' | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
 # -----------------------------------------------------------------------------

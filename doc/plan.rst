@@ -977,11 +977,10 @@ changes the slice and the top's four output merges (section 13.4).
 
 The rules of this section are provisional. They await the approval of the
 graphics architects, and the questions still open are listed in section
-13.9. Sevan-SPC interface describes the base revision. The ``coarse``
-field of a slice's ``CONFIG`` (bit 5) and the ``coarse`` bit of a quad (bit
-124) that this section names enter it once the rules are approved, and the
-findings of the drop's design review (U1 to U13) are listed in Sevan-SPC
-design review.
+13.9. Sevan-SPC interface, section 11, gives the ``coarse`` field of a
+slice's ``CONFIG`` (bit 5) and the ``coarse`` bit of a quad (bit 124),
+marked provisional in the same way, and the findings of the drop's design
+review (U1 to U13) are listed in Sevan-SPC design review.
 
 13.1 Selection
 --------------
@@ -1040,7 +1039,7 @@ set. Its ``quad_x`` and ``quad_y`` are ``2*stamp_x`` and ``2*stamp_y``,
 which name the quad at the stamp's corner. Coverage bit ``p`` is set for a
 covered coarse pixel ``p``, and pixel field ``p`` holds the id and handle of
 the fragment on coarse pixel ``p``. The format is given in Sevan-SPC
-interface, section 5.
+interface, sections 5 and 11.2.
 
 13.3 Packing and order
 ----------------------
@@ -1096,10 +1095,11 @@ unit                 change
 ``spc_out_merge``    stores bit 124 of each quad (top)
 ===================  ======================================================================
 
-The top's output merges store bits [123:0] of each quad and drive [127:124]
-as 0. They must store bit 124 as well, or the coarse bit is lost between
-the slice and the quad port. The quad ports keep their width and their
-protocol (Sevan-SPC interface, section 6.2).
+In the base revision the top's output merges store bits [123:0] of each
+quad and drive [127:124] as 0. The final revision's merges store bit 124 as
+well, or the coarse bit would be lost between the slice and the quad port.
+The quad ports keep their width and their protocol (Sevan-SPC interface,
+section 6.2).
 
 13.5 Mode changes and resets
 ----------------------------

@@ -70,6 +70,11 @@ rejects_bad_port() {
 step "slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice
 step "top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
 
+# Final revision's sources, from the base RTL and the drop's patch
+step "final revision RTL"           make rtl-final
+step "final slice sign-off: design, bench, coverage, mutants" signoff run signoff/spc_slice_final.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-final
+step "final top sign-off: design, bench, coverage, mutants"   signoff run signoff/spc_top_final.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-final
+
 # Slice through global placement
 step "slice flow to placement"      make ci-flow
 listed_step placed_slice_equivalence "placed slice equivalence" make equiv-slice NETLIST=$slice_netlist EQUIV_BUDGET=900

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : every level to GDS, then sign-off and own checks
+# signoff.sh : both revisions to GDS, sign-off and own checks
 # ============================================================================
 
 set -u -o pipefail
@@ -13,20 +13,29 @@ run() {
   "$@" || failed+=("$*")
 }
 
-# Layout of both levels
+# Base revision: layout of both levels, sign-off, slice first
 run make slice-final slice-routed-views top-final
-
-# Sign-off, slice first
 run signoff run signoff/spc_slice.toml -j 8
 run signoff run signoff/spc_top.toml -j 8
 
-# Own checks and netlist simulations
+# Own checks, netlist simulations and hand-off views of the base
 run make own-checks SLICE_RUN=build/signoff/spc_slice-base TOP_RUN=build/signoff/spc_top-base
 run make scan-sim-slice scan-sim-top scan-sim-broken
 run make reset-sim-slice reset-sim-top reset-sim-broken
-
-# Hand-off views of the signed-off layouts
 run make handoff
+
+# Final revision, as an ECO on the base's layouts
+run make REVISION=final final-slice final-top
+run signoff run signoff/spc_slice_final.toml -j 8
+run signoff run signoff/spc_top_final.toml -j 8
+run make REVISION=final own-checks SLICE_RUN=build/signoff/spc_slice-final TOP_RUN=build/signoff/spc_top-final
+run make REVISION=final scan-sim-slice scan-sim-top
+run make REVISION=final reset-sim-slice reset-sim-top
+run make REVISION=final handoff
+
+# Hand-off views of both revisions read back
+run make read-views REVISION=base
+run make read-views REVISION=final
 
 if [ ${#failed[@]} -ne 0 ]; then
   printf 'failed: %s\n' "${failed[@]}"

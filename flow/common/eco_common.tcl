@@ -21,10 +21,24 @@ proc inst_nets {inst} {
   return $names
 }
 
+# Each pin with its net, NULL where it has none
+proc inst_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] NULL
+    } elseif {[$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
 proc eco_snapshot {} {
   set routed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set routed [$inst getName] [list [inst_state $inst] [inst_nets $inst]]
+    dict set routed [$inst getName] [list [inst_state $inst] [inst_nets $inst] [inst_pins $inst]]
   }
   return $routed
 }
@@ -55,22 +69,28 @@ proc eco_legalize {routed} {
 # Nets to route again
 # -----------------------------------------------------------------------------
 # Every net of a new, moved, resized or removed cell loses its wires, and with
-# compare_nets also every net of a cell whose pins changed nets.
+# compare_nets also both nets of each pin that changed nets. A hardened block
+# with some such pins keeps the wires of its other pins.
 proc eco_changed_nets {routed {compare_nets 0}} {
   set block [ord::get_db_block]
   set changed_nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $routed $name]} {
-      set changed 1
-    } elseif {$compare_nets} {
-      set changed [expr {[dict get $routed $name] ne [list [inst_state $inst] [inst_nets $inst]]}]
-    } else {
-      set changed [expr {[lindex [dict get $routed $name] 0] ne [inst_state $inst]}]
-    }
-    if {$changed} {
+    if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [inst_state $inst]} {
       foreach net [inst_nets $inst] {
         dict set changed_nets $net 1
+      }
+    } elseif {$compare_nets} {
+      set before [lindex [dict get $routed $name] 2]
+      dict for {pin net} [inst_pins $inst] {
+        set old [expr {[dict exists $before $pin] ? [dict get $before $pin] : "NULL"}]
+        if {$old ne $net} {
+          foreach changed [list $old $net] {
+            if {$changed ne "NULL"} {
+              dict set changed_nets $changed 1
+            }
+          }
+        }
       }
     }
   }

@@ -47,8 +47,25 @@ remove_fillers
 set routed [eco_snapshot]
 set std_area_before [eco_std_area]
 
+# Port buffers and the scan-enable tree are kept from repairs. They are
+# released for the change, since a port buffer of the top drives quad bit
+# 124, which the base ties low, and kept again where they remain.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+
 global_route -start_incremental
 set changed_pins [eco_take_netlist $::env(TARGET_NETLIST)]
+foreach name $kept {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Constraints on replaced cells are read again.
 stage_timing
