@@ -2,15 +2,17 @@
 # netlist_sim.mk : scan shift and reset simulation of netlists
 # ==============================================================================
 
-NETSIM_DIR     := build/netsim
+NETSIM_DIR     := $(REV_BUILD)/netsim
 NETSIM_OPTIONS := -nospecify --threads $(TOOL_THREADS)
 PYTHON         ?= python3
 
 # The routed netlist where it exists, else the stitched placed one.
-SLICE_SIM_NETLIST = $(firstword $(wildcard build/spc_slice/final/spc_slice.v) build/spc_slice/place/spc_slice.v)
-TOP_SIM_NETLIST   = $(firstword $(wildcard build/spc_top/final/spc_top.v) build/spc_top/place/spc_top.v)
-SLICE_SIM_CHAINS  = build/spc_slice/clock/scan_chains.txt
-TOP_SIM_CHAINS    = build/spc_top/clock/scan_chains.txt
+# The final revision's chains are those that its ECO stitched.
+SLICE_SIM_NETLIST = $(firstword $(wildcard $(REV_BUILD)/spc_slice/final/spc_slice.v) build/spc_slice/place/spc_slice.v)
+TOP_SIM_NETLIST   = $(firstword $(wildcard $(REV_BUILD)/spc_top/final/spc_top.v) build/spc_top/place/spc_top.v)
+CHAIN_STAGE       = $(if $(filter final,$(REVISION)),eco_scan,clock)
+SLICE_SIM_CHAINS  = $(REV_BUILD)/spc_slice/$(CHAIN_STAGE)/scan_chains.txt
+TOP_SIM_CHAINS    = $(REV_BUILD)/spc_top/$(CHAIN_STAGE)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Cell models
