@@ -267,16 +267,18 @@ the base specification and the draft alone, and worked its cases by hand.
 Nothing was simulated. The findings are listed below. U1, U2, U7, U11 and
 U13 changed the draft; the others wait for the rules' approval or for the
 drop's RTL, and every finding stays open until its covering test passes.
+The bench's coarse cases, written from the specification by an author
+other than the RTL's, close U1, U5 and U7.
 
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | id  | failing case                   | severity | fix                            | covered by                    | status |
 +=====+================================+==========+================================+===============================+========+
-| U1  | a mode-change wait that        | high     | no fragment enters a lane      | directed case in the coarse   | open   |
-|     | compares a job only with the   |          | while any lane holds a quad of | run, slice pipeline model     |        |
-|     | one ahead lets coarse jobs     |          | the other mode (section 13.5)  | with the mode                 |        |
-|     | behind an empty partial        |          |                                |                               |        |
-|     | release overtake normal quads  |          |                                |                               |        |
-|     | of their tile still held in    |          |                                |                               |        |
+| U1  | a mode-change wait that        | high     | no fragment enters a lane      | hot +coarse: a coarse quad    | closed |
+|     | compares a job only with the   |          | while any lane holds a quad of | behind normal quads held in   |        |
+|     | one ahead lets coarse jobs     |          | the other mode (section 13.5)  | all lanes with no credit      |        |
+|     | behind an empty partial        |          |                                | left; the RTL without the     |        |
+|     | release overtake normal quads  |          |                                | wait fails it. The pipeline   |        |
+|     | of their tile still held in    |          |                                | model has no mode yet.        |        |
 |     | lanes 1 to 3                   |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | U2  | a hot tile fed by four engines | medium   | text corrected (section 13.5)  | hot tile counting old-mode    | open   |
@@ -296,10 +298,12 @@ drop's RTL, and every finding stays open until its covering test passes.
 |     | start or end in added logic    |          |                                |                               |        |
 |     | cannot see                     |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| U5  | an RTL whose bypass takes the  | medium   | a port rule: across one change | hot tile with an old-mode bin | open   |
-|     | slice's mode instead of its    |          | each tile's fragments change   | bypassing after a change      |        |
-|     | bin's would pass every listed  |          | mode once, in id order         |                               |        |
-|     | check                          |          |                                |                               |        |
+| U5  | an RTL whose bypass takes the  | medium   | a port rule: across one change | hot +coarse: bypass across a  | closed |
+|     | slice's mode instead of its    |          | each tile's fragments change   | change and mode changes, with |        |
+|     | bin's would pass every listed  |          | mode once, in id order         | one mode change per tile in   |        |
+|     | check                          |          |                                | id order checked; a bypass    |        |
+|     |                                |          |                                | that takes the slice's mode   |        |
+|     |                                |          |                                | fails them                    |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | U6  | the 16 ring cycles after a     | medium   | count from the write flit on   | fresh tiles of slice 7        | open   |
 |     | write name no port event;      |          | ring_in, and from the end of a | offered at each bound         |        |
@@ -307,9 +311,9 @@ drop's RTL, and every finding stays open until its covering test passes.
 |     | cycles later, and a ring reset |          |                                |                               |        |
 |     | alone has no bound             |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| U7  | random CONFIG writes of        | medium   | batch_write writes bit 5 as 0  | batch_write run on the drop   | open   |
-|     | batch_write set bit 5, so the  |          | (section 13.7)                 |                               |        |
-|     | base runs would not match the  |          |                                |                               |        |
+| U7  | random CONFIG writes of        | medium   | batch_write writes bit 5 as 0  | batch_write writes bit 5 as   | closed |
+|     | batch_write set bit 5, so the  |          | (section 13.7)                 | 0, and the base runs' logs    |        |
+|     | base runs would not match the  |          |                                | are unchanged                 |        |
 |     | frozen RTL cycle for cycle     |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | U8  | a receiver cannot tell which   | medium   | open questions 1 and 2, and an | disjoint primitives on one    | open   |
