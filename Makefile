@@ -426,6 +426,7 @@ model:
 # Netlist simulations and own sign-off scripts
 -include tools/netlist_sim.mk
 -include scripts/own_checks.mk
+-include scripts/read_views.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -33,9 +33,9 @@ run make REVISION=final scan-sim-slice scan-sim-top
 run make REVISION=final reset-sim-slice reset-sim-top
 run make REVISION=final handoff
 
-# Hand-off views of both revisions read back
-run make read-views REVISION=base
-run make read-views REVISION=final
+# Hand-off views of both revisions read back, and the check's bad views
+run make read-views
+run make read-views-test
 
 if [ ${#failed[@]} -ne 0 ]; then
   printf 'failed: %s\n' "${failed[@]}"
