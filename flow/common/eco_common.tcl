@@ -148,3 +148,167 @@ proc eco_cell_room {} {
   }
   return $area
 }
+
+# -----------------------------------------------------------------------------
+# Clock leaves of new port registers
+# -----------------------------------------------------------------------------
+# A new register takes a leaf of the base's tree near its place, but a leaf
+# may arrive far from the mean of the port registers of its clock, whose
+# spread the port budgets bound (lane_coarse of the slice came 58 ps early,
+# against 45 ps). A new port register that arrives more than skew_ps from
+# that mean is moved to the leaf, among those that carry the same clock
+# through buffers alone and lie within radius_um, that arrives nearest the
+# mean. Estimates on placement read clock arrivals up to 22 ps later than
+# extraction, so skew_ps stays well inside the bound.
+proc eco_clock_root {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL"} {
+          return [eco_clock_root $input]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# The clock port above a net, through buffers and clock gates
+proc eco_clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set input  NULL
+    if {[regexp {^BUF} $master]} {
+      set input [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set input [[$inst findITerm CLK] getNet]
+    }
+    if {$input ne "NULL"} {
+      return [eco_clock_port $input]
+    }
+  }
+  return ""
+}
+
+proc eco_clock_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[eco_clock_nets_below $output]
+    }
+  }
+  return $nets
+}
+
+proc eco_clock_arrival {inst} {
+  get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise
+}
+
+proc eco_port_registers {} {
+  set registers [dict create]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ring_clk}} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+                 [get_fanout -from $inputs -endpoints_only -flat]] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst ne "NULL"} {
+        dict set registers [$inst getName] 1
+      }
+    }
+  }
+  return $registers
+}
+
+proc eco_clock_leaves {routed skew_ps radius_um report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set ports [eco_port_registers]
+  set sums  [dict create]
+  foreach name [dict keys $ports] {
+    set inst [$block findInst $name]
+    if {[dict exists $routed $name] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      set port [eco_clock_port [[$inst findITerm CLK] getNet]]
+      dict lappend sums $port [eco_clock_arrival $inst]
+    }
+  }
+  set out [open $report w]
+  set means [dict create]
+  dict for {port arrivals} $sums {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set means $port $mean
+    puts $out [format "mean clock arrival of %d port registers on %s: %.1f ps" [llength $arrivals] $port $mean]
+  }
+
+  set moved 0
+  foreach name [dict keys $ports] {
+    set inst [$block findInst $name]
+    if {[dict exists $routed $name] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set port [eco_clock_port [$clock getNet]]
+    if {![dict exists $means $port]} {
+      continue
+    }
+    set mean    [dict get $means $port]
+    set arrival [eco_clock_arrival $inst]
+    if {abs($arrival - $mean) <= $skew_ps} {
+      puts $out [format "%-56s %-24s %7.1f ps  kept" $name [[$clock getNet] getName] $arrival]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach net [eco_clock_nets_below [eco_clock_root [$clock getNet]]] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![dict exists $routed [$other getName]]
+            || ![[$other getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lassign [$other getLocation] u v
+        if {abs($u - $x) + abs($v - $y) > $radius_um * $dbu} {
+          continue
+        }
+        set error [expr {abs([eco_clock_arrival $other] - $mean)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+          set best [list $net $error [eco_clock_arrival $other]]
+        }
+        break
+      }
+    }
+    if {$best eq "" || [lindex $best 1] >= abs($arrival - $mean)} {
+      puts $out [format "%-56s %-24s %7.1f ps  no nearer leaf within %g um" $name [[$clock getNet] getName] $arrival $radius_um]
+      continue
+    }
+    set old [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect [lindex $best 0]
+    incr moved
+    puts $out [format "%-56s %-24s %7.1f ps  to %s at %.1f ps" $name $old $arrival \
+      [[lindex $best 0] getName] [lindex $best 2]]
+  }
+  close $out
+  return $moved
+}

@@ -71,6 +71,10 @@ foreach name $kept {
 stage_timing
 set_propagated_clock [all_clocks]
 
+estimate_parasitics -placement
+set clock_moves [eco_clock_leaves $routed 20 40 $stage_dir/clock_leaves.rpt]
+puts "netlist_eco: $clock_moves new port registers moved to other clock leaves"
+
 # -----------------------------------------------------------------------------
 # Legalize and route the changed nets globally
 # -----------------------------------------------------------------------------
