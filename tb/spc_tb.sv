@@ -28,11 +28,13 @@ module spc_tb;
     end
   end
 
+  real    ring_half_ns = 2.0;
+
   // Odd phase so that the two clock edges drift against each other
   initial begin
     #1.337;
     forever begin
-      #2.0;
+      #(ring_half_ns);
       ring_clk = ~ring_clk;
     end
   end
@@ -338,7 +340,7 @@ module spc_tb;
   // Counters of a drained design match what the bench sent and saw
   // A status read may show a value up to 16 ring_clk cycles old.
   task automatic check_counters(string label, bit counters_only = 1'b1);
-    cycles(int'($ceil(16.0 * 4.0 / period_ns)) + 4);
+    cycles(int'($ceil(16.0 * 2.0 * ring_half_ns / period_ns)) + 4);
     read_status(counters_only);
     if (top_status[3] !== 32'(model.nonempty_sent))
       spc_tb_report::error($sformatf("%s: RECORDS reads %0d, expected %0d", label, top_status[3], model.nonempty_sent));
@@ -1065,7 +1067,7 @@ module spc_tb;
     // refill to 32 records, then one more
     set_limits(base + 132, base + 84, base + OPEN_BINS_W + 1, base + 113);
     wait_quiet(20);
-    cycles(int'($ceil(16.0 * 4.0 / period_ns)) + 4);
+    cycles(int'($ceil(16.0 * 2.0 * ring_half_ns / period_ns)) + 4);
     post_slice_events();
     collect_slice_events(events_after);
     for (int s = 0; s < 8; s++) begin
@@ -1146,7 +1148,7 @@ module spc_tb;
     // the 33rd records
     set_limits(base, base + 32, base + 41, base + 49);
     wait_quiet(20);
-    cycles(int'($ceil(16.0 * 4.0 / period_ns)) + 4);
+    cycles(int'($ceil(16.0 * 2.0 * ring_half_ns / period_ns)) + 4);
     post_slice_events();
     collect_slice_events(events_after);
     for (int s = 0; s < 8; s++)
@@ -1508,8 +1510,9 @@ module spc_tb;
       coarse_overlap();
       mode_changes();
       bypass_across_change(4);
-      coarse_behind_normal(2);
+      quads_held_across_changes(2);
       coarse_core_reset();
+      slow_ring_core_reset();
       coarse_ring_reset();
     end
   endtask
@@ -2050,6 +2053,10 @@ module spc_tb;
   // The core takes a CONFIG write within this many ring_clk cycles
   localparam int MODE_LOAD_RING_CYCLES = 16;
 
+  // Ring cycles from posting the slices' writes to a core reset that falls
+  // while their loads are acknowledged (13 to 15 hit that window)
+  localparam int RESET_AFTER_POST = 14;
+
   localparam logic [31:0] CONFIG_NORMAL = 32'h08;
   localparam logic [31:0] CONFIG_COARSE = 32'h28;
 
@@ -2270,49 +2277,73 @@ module spc_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Coarse quad behind a normal quad of the same pixels
+  // Quads held across a change of mode
   // --------------------------------------------------------------------------
-  // The port is held while ten quads of tile F take every quad credit of the
-  // slice (eight in the top's buffer, the skid and port registers). P1 then
-  // leaves four normal quads of stamp 0 of tile T closed in the four lanes.
-  // After the change to coarse mode, P2 covers all four coarse pixels of
-  // that stamp and P3 one of them, so P3 would close P2's coarse quad ahead
-  // of the normal quads of lanes 1 to 3 without the wait at the change.
-  task automatic coarse_behind_normal(int slice);
-    int first;
+  // Ten quads of tile F take every quad credit of the slice while its port is
+  // held (eight in the top's buffer, the skid and port registers). In coarse
+  // mode each record covers a whole stamp, so every record is one quad.
+  task automatic take_quad_credits(int slice, bit coarse);
     int tile_x;
     int tile_y;
-    int other_x;
-    int other_y;
-    model.default_mode = -1;
-    set_mode(1'b0);
-    slice_tile(slice, 40, tile_x, tile_y);
-    slice_tile(slice, 41, other_x, other_y);
-    monitors[slice % 4].ready_percent = 0;
-    workload.stamp(other_x, other_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
-    workload.stamp(other_x, other_y, 1, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
-    workload.stamp(other_x, other_y, 0, 1, 16'h00FF, workload.draw_code(0), 8'(random.next()));
-    void'(workload.finish());
+    slice_tile(slice, 41, tile_x, tile_y);
+    if (coarse) begin
+      for (int n = 0; n < 10; n++) begin
+        workload.stamp(tile_x, tile_y, n & 1, (n >> 1) & 1, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+        void'(workload.finish());
+      end
+    end else begin
+      workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+      workload.stamp(tile_x, tile_y, 1, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+      workload.stamp(tile_x, tile_y, 0, 1, 16'h00FF, workload.draw_code(0), 8'(random.next()));
+      void'(workload.finish());
+    end
     wait_quiet(40);
     cycles(60);
+  endtask
 
-    workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
+  // P1 leaves one closed quad of tile T in the old mode, on the pixels of
+  // lane l at stamp position p. After the change, P2 and P3 cover the same
+  // pixels, so P3 closes P2's quad and makes it urgent. Without the wait at
+  // the change, that quad would leave ahead of P1's quad when the port is
+  // let go, and the model reports the pixels out of order.
+  task automatic quad_held_across_change(int slice, bit old_coarse, int lane, int position);
+    int          first;
+    int          tile_x;
+    int          tile_y;
+    logic [15:0] pixels;
+    pixels = 16'h0033 << (2 * (lane & 1) + 8 * (lane >> 1));
+    slice_tile(slice, 40, tile_x, tile_y);
+    monitors[slice % 4].ready_percent = 0;
+    take_quad_credits(slice, old_coarse);
+
+    workload.stamp(tile_x, tile_y, position & 1, position >> 1, pixels, workload.draw_code(0), 8'(random.next()));
     first = workload.finish();
     wait_quiet(40);
     cycles(60);
 
-    set_mode(1'b1, slice);
-    workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
-    void'(workload.finish());
-    workload.stamp(tile_x, tile_y, 0, 0, 16'h0033, workload.draw_code(0), 8'(random.next()));
-    void'(workload.finish());
+    set_mode(!old_coarse, slice);
+    for (int n = 0; n < 2; n++) begin
+      workload.stamp(tile_x, tile_y, position & 1, position >> 1, pixels, workload.draw_code(0), 8'(random.next()));
+      void'(workload.finish());
+    end
     wait_quiet(40);
     cycles(60);
     if (!primitive_pending(first))
-      spc_tb_report::error($sformatf("coarse quad behind a normal quad: primitive %0d left while the port was held",
-                                     16'(first)));
+      spc_tb_report::error($sformatf("%s quad on the pixels of lane %0d at position %0d: primitive %0d left while the port was held",
+                                     old_coarse ? "coarse" : "normal", lane, position, 16'(first)));
     monitors[slice % 4].ready_percent = 100;
-    drain(3000, "coarse quad behind a normal quad");
+    drain(3000, "quad held across a change of mode");
+  endtask
+
+  // Every lane and stamp position, each change from normal to coarse mode
+  // followed by the change back
+  task automatic quads_held_across_changes(int slice);
+    model.default_mode = -1;
+    set_mode(1'b0, slice);
+    for (int lane = 0; lane < 4; lane++)
+      for (int position = 0; position < 4; position++)
+        for (int old_coarse = 0; old_coarse < 2; old_coarse++)
+          quad_held_across_change(slice, old_coarse, lane, position);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2321,21 +2352,43 @@ module spc_tb;
   // The ring keeps the mode, so every bin after the reset is coarse. The
   // engines offer their first records in the first cycle that a credit
   // allows.
-  task automatic coarse_core_reset();
+  task automatic coarse_core_reset(bit load_in_flight = 1'b0);
     int tiles_x[$];
     int tiles_y[$];
+    int ticket;
     set_mode(1'b1);
     model.default_mode = -1;
     tiles_x = '{0, 1, 8, 5};
     tiles_y = '{0, 3, 0, 2};
     workload.overlap(tiles_x, tiles_y, 300, 10, 2);
     cycles(150);
+    // The mode is written again to every slice, slice 7 first so that the
+    // writes land on one ring edge. The reset then falls while their loads
+    // are acknowledged, so each slice's own load ends about three ring cycles
+    // after the top's and the slice must hold its picks until then.
+    if (load_in_flight) begin
+      @(negedge ring_clk);
+      for (int s = 7; s >= 0; s--)
+        ring.post(ring.make_flit(1'b1, 1 + s, 0, CONFIG_COARSE), 1'b1, ticket);
+      repeat (RESET_AFTER_POST) @(posedge ring_clk);
+    end
     core_reset(5);
     model.default_mode = 1;
     workload.overlap(tiles_x, tiles_y, 200, 10, 2);
     workload.mesh(0, 0, 16, 1, 1, 0, 10);
     drain(20000, "coarse mode after a core reset");
     check_slice_modes(1'b1, "coarse mode after a core reset");
+  endtask
+
+  // With a 40 ns ring clock a ring cycle spans 44 core cycles, so records
+  // reach the tile match long before a delayed slice load ends. The nominal
+  // period is restored afterwards.
+  task automatic slow_ring_core_reset();
+    @(negedge ring_clk);
+    ring_half_ns = 20.0;
+    coarse_core_reset(1'b1);
+    @(negedge ring_clk);
+    ring_half_ns = 2.0;
   endtask
 
   // --------------------------------------------------------------------------
