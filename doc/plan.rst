@@ -1198,9 +1198,10 @@ cases       covers                            content
 ``coarse``  coarse mode, sections 13.2 to     the workload mesh in coarse mode with its figure, overlapping small
             13.5                              primitives on four tiles in coarse mode, a change to the normal mode
                                               and back in mid-traffic with fresh tiles drawn after each change, a
-                                              coarse quad behind a normal quad that another lane still holds with
-                                              no quad credit left, a core reset alone in coarse mode with a record
-                                              in the first cycle that a credit allows, and a ring reset alone in
+                                              quad of the other mode held with no quad credit left at every lane
+                                              and stamp position in both directions, a core reset alone in coarse
+                                              mode with a record in the first cycle that a credit allows, also with
+                                              a 40 ns ring clock while the loads are open, and a ring reset alone in
                                               coarse mode with a read of every slice's ``CONFIG`` in the first
                                               ring cycle allowed after it
 ==========  ================================  ===================================================================
