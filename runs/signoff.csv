@@ -29,6 +29,37 @@ spc_slice-base,setup_slack_ns,0.064183
 spc_slice-base,synth_cells,31652
 spc_slice-base,timed_endpoints,46294
 spc_slice-base,wire_length_um,250243
+spc_slice-final,bench_bypass_records,0
+spc_slice-final,bench_bypass_records_shifted,0
+spc_slice-final,bench_bypass_records_unaligned,0
+spc_slice-final,bench_cycles,3251
+spc_slice-final,bench_overflow_records,0
+spc_slice-final,bench_overflow_records_shifted,0
+spc_slice-final,bench_overflow_records_unaligned,0
+spc_slice-final,bench_quad_words_per_cycle,3.648
+spc_slice-final,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-final,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-final,bench_quads_per_cycle,3.648
+spc_slice-final,bench_quads_per_cycle_batch1,3.02
+spc_slice-final,bench_quads_per_cycle_coarse,1.381
+spc_slice-final,bench_quads_per_cycle_shifted,3.421
+spc_slice-final,bench_quads_per_cycle_unaligned,3.51
+spc_slice-final,bench_window_hold_cycles,0
+spc_slice-final,bench_window_hold_cycles_shifted,0
+spc_slice-final,bench_window_hold_cycles_unaligned,4
+spc_slice-final,cell_area_um2,6943.67
+spc_slice-final,core_area_um2,16370
+spc_slice-final,die_area_um2,16928
+spc_slice-final,excepted_endpoints,435
+spc_slice-final,exceptions,12
+spc_slice-final,hold_slack_ns,0.003919
+spc_slice-final,max_delays_ns,0.909
+spc_slice-final,period_ns,0.909
+spc_slice-final,power_mw,48.2921
+spc_slice-final,setup_slack_ns,0.050308
+spc_slice-final,synth_cells,31606
+spc_slice-final,timed_endpoints,46448
+spc_slice-final,wire_length_um,253883
 spc_top-base,bench_bypass_records,0
 spc_top-base,bench_bypass_records_shifted,0
 spc_top-base,bench_bypass_records_unaligned,0
