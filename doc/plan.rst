@@ -1263,6 +1263,13 @@ the margin of the ECO until section 13.9 is settled. The new core flops
 join the slice's six core chains and the top's eight, which all stay under
 2,000 flops.
 
+The drop as built (run 016) adds 38 flops to the slice and 72 to the top.
+Synthesized alone, the final slice has 31,612 cells (base 31,658) and the
+final top 44,091 (base 44,235), since synthesis restructures the changed
+modules. As an ECO on the base's routed slice it added 250 cells, removed
+53, resized 67 and moved one, and took the cells to 54.6% of the room left
+by the SRAMs, from 54.4% by the same count.
+
 13.9 Open questions
 -------------------
 
