@@ -90,3 +90,34 @@ spc_top-base,setup_slack_ns,0.04092
 spc_top-base,synth_cells,44235
 spc_top-base,timed_endpoints,63463
 spc_top-base,wire_length_um,809729
+spc_top-final,bench_bypass_records,0
+spc_top-final,bench_bypass_records_shifted,0
+spc_top-final,bench_bypass_records_unaligned,0
+spc_top-final,bench_cycles,3251
+spc_top-final,bench_overflow_records,0
+spc_top-final,bench_overflow_records_shifted,0
+spc_top-final,bench_overflow_records_unaligned,0
+spc_top-final,bench_quad_words_per_cycle,3.648
+spc_top-final,bench_quad_words_per_cycle_shifted,3.421
+spc_top-final,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-final,bench_quads_per_cycle,3.648
+spc_top-final,bench_quads_per_cycle_batch1,3.02
+spc_top-final,bench_quads_per_cycle_coarse,1.381
+spc_top-final,bench_quads_per_cycle_shifted,3.421
+spc_top-final,bench_quads_per_cycle_unaligned,3.51
+spc_top-final,bench_window_hold_cycles,0
+spc_top-final,bench_window_hold_cycles_shifted,0
+spc_top-final,bench_window_hold_cycles_unaligned,4
+spc_top-final,cell_area_um2,9880.88
+spc_top-final,core_area_um2,176419
+spc_top-final,die_area_um2,178199
+spc_top-final,excepted_endpoints,485
+spc_top-final,exceptions,20
+spc_top-final,hold_slack_ns,0.004015
+spc_top-final,max_delays_ns,0.909
+spc_top-final,period_ns,0.909
+spc_top-final,power_mw,405.256
+spc_top-final,setup_slack_ns,0.036022
+spc_top-final,synth_cells,44091
+spc_top-final,timed_endpoints,63759
+spc_top-final,wire_length_um,818984
