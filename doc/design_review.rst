@@ -268,7 +268,8 @@ Nothing was simulated. The findings are listed below. U1, U2, U7, U11 and
 U13 changed the draft; the others wait for the rules' approval or for the
 drop's RTL, and every finding stays open until its covering test passes.
 The bench's coarse cases, written from the specification by an author
-other than the RTL's, close U1, U5 and U7.
+other than the RTL's, close U1, U5 and U7, and the final revision's
+sign-off closes U4 (run 016).
 
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | id  | failing case                   | severity | fix                            | covered by                    | status |
@@ -292,11 +293,12 @@ other than the RTL's, close U1, U5 and U7.
 |     | and no limit is set            |          | closed-quad register on lane 0 |                               |        |
 |     |                                |          | proposed                       |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| U4  | the reduction adds gate levels | medium   | reduce at the bin write, or    | timing through the added      | open   |
-|     | inside the merge-to-lane path, |          | time paths through the added   | cells, equivalence of the ECO |        |
-|     | which a check of paths that    |          | cells of the ECO netlist       | netlist                       |        |
-|     | start or end in added logic    |          |                                |                               |        |
-|     | cannot see                     |          |                                |                               |        |
+| U4  | the reduction adds gate levels | medium   | reduce at the bin write, or    | sign-off of the final         | closed |
+|     | inside the merge-to-lane path, |          | time paths through the added   | revision (run 016): every     |        |
+|     | which a check of paths that    |          | cells of the ECO netlist       | path of the ECO netlists      |        |
+|     | start or end in added logic    |          |                                | timed at both levels, and the |        |
+|     | cannot see                     |          |                                | routed ECO netlists proved    |        |
+|     |                                |          |                                | equal to the final RTL        |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | U5  | an RTL whose bypass takes the  | medium   | a port rule: across one change | hot +coarse: bypass across a  | closed |
 |     | slice's mode instead of its    |          | each tile's fragments change   | change and mode changes, with |        |

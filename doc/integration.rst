@@ -154,23 +154,24 @@ The block has two clocks, asynchronous to each other, and each has its own
 tree from its pin. Both were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 5% on-chip variation, at SS (0.63 V, 100 C) for setup and
 at SS and FF for hold. The table below gives the mean insertion delay from
-each pin to the top's own registers, as measured at the base's sign-off.
+each pin to the top's port registers, as measured at sign-off of each
+revision (runs 014 and 016).
 
-============  ========  ======  ======  ======
-clock         period    SS      TT      FF
-============  ========  ======  ======  ======
-``clk``       909 ps    441 ps  332 ps  270 ps
-``ring_clk``  4.0 ns    311 ps  234 ps  192 ps
-============  ========  ======  ======  ======
+============  ========  ========  ==============  ==============  ==============
+clock         period    revision  SS              TT              FF
+============  ========  ========  ==============  ==============  ==============
+``clk``       909 ps    base      450 ps          344 ps          284 ps
+``clk``       909 ps    final     451 ps          345 ps          284 ps
+``ring_clk``  4.0 ns    base      301 ps          232 ps          193 ps
+``ring_clk``  4.0 ns    final     302 ps          233 ps          194 ps
+============  ========  ========  ==============  ==============  ==============
 
-No port register of ``clk`` lies more than 25.5 ps from that mean at SS,
-and none of ``ring_clk`` more than 1.0 ps. The port budgets of section 4
-count from the mean arrival. The cluster's clock tree must therefore
-deliver each clock to its pin earlier than to the cluster's own registers
-by the insertion delay above, so that the engines and quad receivers are
-clocked in step with the port registers.
-
-final revision figures: see README section 1
+No port register of the top lies more than 22.6 ps from that mean in the
+base, and 22.4 ps in the final revision (at most 45.5 ps for ``clk``). The port
+budgets of section 4 count from the mean arrival. The cluster's clock tree
+must therefore deliver each clock to its pin earlier than to the cluster's
+own registers by the insertion delay above, so that the engines and quad
+receivers are clocked in step with the port registers.
 
 The resets ``rst_n`` and ``ring_rst_n`` are active low and may be asserted
 and deasserted asynchronously. Each feeds one two-flop synchronizer in its
@@ -204,11 +205,10 @@ ports                             clock         outside   period
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
 output to see 4 fF. Each data port has a ``BUFx4`` port buffer of its own
-inside the block. In the base revision the worst setup path of the block
-at SS runs from ``ge1_record[65]`` to its input register with 8.1 ps of
-slack, so the budget of the geometry links must be met in full.
-
-final revision figures: see README section 1
+inside the block. At sign-off the worst setup slack of the block at SS was
++40.9 ps in the base revision and +36.0 ps in the final one, and the
+worst hold slack at FF +4.0 ps and +4.0 ps, so the budgets of the links
+must be met in full.
 
 The project's files source the sign-off command's SDC procedures, whose
 ``at_mean_arrival`` takes as reference the register nearest the mean clock
@@ -244,12 +244,11 @@ strap of each supply under every bump. Sign-off fed each supply through all
 32 of its M9 straps as ideal sources along their length, so the drop in the
 bumps and the package is not included above.
 
-In the base revision the workload run at TT gives 401.6 mW for the block,
-of which the eight slices take 381.5 mW (47.7 mW each) and the top's own
-cells 20.1 mW. The SRAMs are abstract models, so their share of the slice
-figure is an estimate.
-
-final revision figures: see README section 1
+The workload run at TT gives 406.8 mW for the base revision's block and
+48.4 mW for each of its slices, and 405.3 mW and 48.3 mW for the final
+revision, with coarse mode off. The static drop at the top was 1.21% in
+the base and 1.20% in the final revision, and 0.39% in either slice. The
+SRAMs are abstract models, so their share of the figures is an estimate.
 
 6. Test
 =======
@@ -315,19 +314,18 @@ LVS treat them as black boxes.
 8. Known limits
 ===============
 
-The block leaves the items below open at hand-off. The figures are those of
-the base revision.
+The block leaves the items below open at hand-off.
 
 =========================  ======================================================================
 item                       state
 =========================  ======================================================================
-hold margins at FF         +4.0 ps at the top, 2.9 ps in the slice, +1.2 ps flat
+hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 ps flat; final:
+                           +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat
 SRAM models                abstract, with estimated timing and power and no layout
-DRC coverage               336 of the top's 1,680 windows, without the 14 rules that stock
-                           blocks also break
-views                      not yet read back into a chip-level flow
+DRC coverage               sign-off's deck runs on a sample of windows (base top: 360 of 1,798),
+                           without the rules that stock blocks also break
+timing models              the top's Liberty reads up to 8.6 ps pessimistic against the open
+                           timer on ``ring_in_flit`` setup at SS (``make read-views``)
 coarse-pixel mode          provisional (Sevan-SPC specification, section 13.9), with no limit set
                            for its throughput
 =========================  ======================================================================
-
-final revision figures: see README section 1

@@ -36,6 +36,10 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 014    3b07f66  top    sign-off, PASS       +40.9     0         +4.0        0         0      55,513 cells  014-revised-base.rst
 014    3b07f66  both   flat timing          +40.9     0         +1.2 FF     -         -      -             014-revised-base.rst
 015    309a362  both   added cells          -         -         -           -         -      -             015-added-cells.rst
+016    107eac1  slice  final ECO, PASS      +50.3     0         +3.9        0         0      6,944         016-final-revision.rst
+016    107eac1  top    final ECO, PASS      +36.0     0         +4.0        0         0      55,724 cells  016-final-revision.rst
+016    107eac1  both   final flat timing    +41.4     0         +3.5 FF     -         -      -             016-final-revision.rst
+016    fbfa8ce  all    release runs         -         -         -           -         -      -             016-final-revision.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
@@ -46,4 +50,9 @@ the layouts of runs 002 and 004, before the hold repair of run 005. The
 rows of run 014 are the slice's sign-off runs 14, 16 and 19 and the top's
 run 18 (folders ``build/signoff/spc_slice-r14`` and so on); the flat timing
 read the top's partial run 15 and the slice's partial run 15 of the same
-layouts.
+layouts. The rows of run 016 are the final revision's whole runs with
+``--record`` (folders ``build/signoff/spc_slice-final`` and
+``spc_top-final``) and the four ``--release`` runs of commit 7bab258
+(``spc_slice-base-release2``, ``spc_top-base-release``,
+``spc_slice-final-release`` and ``spc_top-final-release``); the final
+layouts were built by the flow of commit 107eac1.
