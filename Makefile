@@ -433,10 +433,12 @@ model:
 # -----------------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks. Every step runs; the target fails if any did.
+# RELEASE=1 gives the sign-off command its release bars.
 .PHONY: signoff
+RELEASE ?= 0
 
 signoff:
-	bash scripts/signoff.sh
+	RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents
