@@ -1743,6 +1743,7 @@ module spc_tb;
     quiet_records(6);
     drain(2000, "quiet records");
     release_timing();
+    config_rewrite();
     for (int s = 0; s < 8; s++)
       ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'h8), 1'b1, ticket);
     ring.settle();
@@ -1805,6 +1806,28 @@ module spc_tb;
     end
     spc_tb_report::note($sformatf("release after %0d cycles with release_idle 31, %0d with 0 (slice 0)",
                                   latency[0][0], latency[1][0]));
+  endtask
+
+  // A CONFIG write that lands while the core loads an earlier one must still
+  // reach the core. Each slice is written 31 and then 0, with zero to three
+  // reads of its CONFIG between the two writes, so that the second write
+  // falls in one of the ring cycles around the load that the first starts.
+  task automatic config_rewrite();
+    longint latency[8];
+    int     ticket;
+    for (int s = 0; s < 8; s++) begin
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'd31), 1'b1, ticket);
+      repeat (s % 4)
+        ring.post(ring.make_flit(1'b0, 1 + s, 0, 32'h0), 1'b1, ticket);
+      ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'h0), 1'b1, ticket);
+    end
+    ring.settle();
+    cycles(80);
+    release_latency(latency);
+    for (int s = 0; s < 8; s++)
+      if (latency[s] > RELEASE_LATENCY_MAX)
+        spc_tb_report::error($sformatf("slice %0d: record left after %0d cycles with release_idle 0 written %0d ring cycles after 31",
+                                       s, latency[s], s % 4 + 1));
   endtask
 
   // --------------------------------------------------------------------------
