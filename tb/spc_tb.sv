@@ -942,8 +942,10 @@ module spc_tb;
   endfunction
 
   // Full bin of each slice, and the records that its partial release leaves
-  int open_bins_full[2][8] = '{'{15, 1, 23, 0, 14, 8, 22, 2}, '{1, 15, 0, 23, 9, 14, 16, 7}};
-  int open_bins_left[2][8] = '{'{5, 2, 11, 8, 3, 16, 1, 12}, '{4, 7, 0, 9, 2, 13, 0, 6}};
+  int open_bins_full[3][8] = '{'{15, 1, 23, 0, 14, 8, 22, 2}, '{1, 15, 0, 23, 9, 14, 16, 7},
+                               '{21, 3, 10, 17, 4, 11, 18, 5}};
+  int open_bins_left[3][8] = '{'{5, 2, 11, 8, 3, 16, 1, 12}, '{4, 7, 0, 9, 2, 13, 0, 6},
+                               '{9, 4, 1, 6, 13, 2, 10, 3}};
 
   int          event_tickets[8][2];
   logic [31:0] events_before[8][2];
@@ -979,7 +981,16 @@ module spc_tb;
   // is emptied by the partial release and then taken again by the refill.
   // Such a bin becomes releasable in the cycle that W reaches the W record,
   // and its own pick may then come first, so its BYPASS may stay unchanged.
-  localparam int OPEN_BINS_W = 40;
+  // Round 2 repeats round 0 with the full bin at bins that the first two
+  // rounds leave out, and the four refill records of primitive 80 come with
+  // the W record. They wait on the held bin and join it as soon as its
+  // partial release ends. The quad ports are held not ready meanwhile, so
+  // that the W record's bypass is still waiting for the lanes when they join.
+  // Each of them may find the bin full once, so OVERFLOW may count up to
+  // four more. Every bin of an even round keeps a younger record, because a
+  // full bin with none would be released before its W record came.
+  localparam int OPEN_BINS_W     = 40;
+  localparam int OPEN_BINS_STALL = 100;
 
   task automatic open_every_bin(int round);
     int base;
@@ -1001,8 +1012,8 @@ module spc_tb;
       other_prims.push_back(p);
 
     // Stamps of the full bin's records, by primitive. The younger records
-    // come from engines 3 and 0 in round 0, and from engine 3 alone in round
-    // 1, whose W record arrives before engine 0 moves.
+    // come from engines 3 and 0 in an even round, and from engine 3 alone in
+    // round 1, whose W record arrives before engine 0 moves.
     for (int s = 0; s < 8; s++) begin
       left      = open_bins_left[round][s];
       old_count = spc_pkg::BIN_RECORDS_MAX - left;
@@ -1010,7 +1021,7 @@ module spc_tb;
       for (int j = 0; j < old_count - 1; j++)
         full_stamps[s][other_prims[j % other_prims.size()]].push_back((j % other_prims.size() + j / other_prims.size()) % 4);
       for (int i = 0; i < left; i++) begin
-        index = (round == 0 && i % 2 == 1) ? 64 + i / 2 : 48 + ((round == 0) ? i / 2 : i);
+        index = (round % 2 == 0 && i % 2 == 1) ? 64 + i / 2 : 48 + ((round % 2 == 0) ? i / 2 : i);
         full_stamps[s][index].push_back(i % 4);
       end
 
@@ -1024,7 +1035,7 @@ module spc_tb;
     for (int offset = 0; offset < 192; offset++) begin
       for (int b = 0; b < spc_pkg::BINS_PER_SLICE; b++) begin
         for (int s = 0; s < 8; s++) begin
-          spread_tile(s, b, round, tile_x, tile_y);
+          spread_tile(s, b, round % 2, tile_x, tile_y);
           if (b == open_bins_full[round][s]) begin
             if (full_stamps[s].exists(offset))
               foreach (full_stamps[s][offset][n])
@@ -1051,17 +1062,25 @@ module spc_tb;
     collect_slice_events(events_before);
     set_limits(base, base + 32, base + OPEN_BINS_W, base + 64);
     wait_quiet(20);
-    if (round == 1) begin
+    if (round % 2 == 1) begin
       set_limits(base, base + 32, base + OPEN_BINS_W + 1, base + 64);
       wait_quiet(20);
     end
 
     // W passes to primitive 40
-    set_limits(base + 80, base + 32, base + OPEN_BINS_W + round, base + 64);
+    set_limits(base + 80, base + 32, base + OPEN_BINS_W + round % 2, base + 64);
     wait_quiet(20);
-    if (round == 0) begin
-      set_limits(base + 80, base + 32, base + OPEN_BINS_W + 1, base + 64);
+    if (round % 2 == 0) begin
+      if (round == 2)
+        foreach (monitors[p])
+          monitors[p].ready_percent = 0;
+      set_limits(base + 80, base + ((round == 2) ? 81 : 32), base + OPEN_BINS_W + 1, base + 64);
       wait_quiet(20);
+      if (round == 2) begin
+        cycles(OPEN_BINS_STALL);
+        foreach (monitors[p])
+          monitors[p].ready_percent = 100;
+      end
     end
 
     // refill to 32 records, then one more
@@ -1072,9 +1091,11 @@ module spc_tb;
     collect_slice_events(events_after);
     for (int s = 0; s < 8; s++) begin
       emptied = open_bins_left[round][s] == 0;
-      if (events_after[s][0] - events_before[s][0] != 2)
-        spc_tb_report::error($sformatf("%s: slice %0d OVERFLOW +%0d, expected +2 (the W record and the 33rd record of bin %0d)",
-                                       label, s, events_after[s][0] - events_before[s][0], open_bins_full[round][s]));
+      if (round == 2 ? events_after[s][0] - events_before[s][0] < 2 || events_after[s][0] - events_before[s][0] > 6
+                     : events_after[s][0] - events_before[s][0] != 2)
+        spc_tb_report::error($sformatf("%s: slice %0d OVERFLOW +%0d, expected +2 (the W record and the 33rd record of bin %0d)%s",
+                                       label, s, events_after[s][0] - events_before[s][0], open_bins_full[round][s],
+                                       (round == 2) ? " and up to 4 records of primitive 80" : ""));
       if (emptied ? events_after[s][1] - events_before[s][1] > 1 : events_after[s][1] - events_before[s][1] != 1)
         spc_tb_report::error($sformatf("%s: slice %0d BYPASS +%0d, expected %s1 for the W record", label, s,
                                        events_after[s][1] - events_before[s][1], emptied ? "at most +" : "+"));
@@ -1504,6 +1525,7 @@ module spc_tb;
     mass_release();
     open_every_bin(0);
     open_every_bin(1);
+    open_every_bin(2);
     fill_every_bin();
     replay_cases();
     if (coarse_cases) begin
