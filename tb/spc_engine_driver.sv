@@ -102,7 +102,8 @@ class spc_engine_driver;
 
     valid = 1'b0;
     if (idle_noise)
-      record = {random.next(), random.next(), random.next(), random.next()};
+      for (int word = 3; word >= 0; word--)
+        record[32 * word +: 32] = random.next();
     if (!in_reset && credits > 0 && !blocked() && random.chance(offer_percent)) begin
       record = model.records[model.prim_first[prim] + record_index];
       valid  = 1'b1;

@@ -630,12 +630,19 @@ module spc_tb;
     for (int offset = 0; offset < 64; offset++) begin
       for (int s = 0; s < 8; s++) begin
         slice_tile(s, 0, tile_x, tile_y);
-        if (offset == 48 || (offset > 16 && offset < 21))
-          workload.stamp(tile_x, tile_y, offset & 1, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        if (offset == 48 || (offset > 16 && offset < 21)) begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = random_coverage();
+          workload.stamp(tile_x, tile_y, offset & 1, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
         if (offset == 32)
           for (int t = 1; t <= fillers[s]; t++) begin
             slice_tile(s, t, tile_x, tile_y);
-            workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+            begin
+              logic [15:0] drawn_coverage;
+              drawn_coverage = random_coverage();
+              workload.stamp(tile_x, tile_y, 1, 1, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+            end
           end
       end
       void'(workload.finish());
@@ -686,7 +693,11 @@ module spc_tb;
         for (int s = 0; s < 8; s++)
           for (int t = 1; t <= fillers[s]; t++) begin
             slice_tile(s, t, tile_x, tile_y);
-            workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+            begin
+              logic [15:0] drawn_coverage;
+              drawn_coverage = random_coverage();
+              workload.stamp(tile_x, tile_y, 1, 1, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+            end
           end
       end
       void'(workload.finish());
@@ -745,9 +756,20 @@ module spc_tb;
       tiles_y.push_back(random.range(0, 7));
     end
     for (int n = 0; n < 240; n++) begin
-      if (random.chance(40))
-        workload.wide_primitive(random.range(0, 100), random.range(0, 40), random.range(4, 36), random.range(4, 24),
-                       random.range(0, 2), workload.draw_code(random.range(0, 3)));
+      if (random.chance(40)) begin
+        int drawn_x0;
+        int drawn_y0;
+        int drawn_width;
+        int drawn_height;
+        int drawn_shape;
+        drawn_x0     = random.range(0, 100);
+        drawn_y0     = random.range(0, 40);
+        drawn_width  = random.range(4, 36);
+        drawn_height = random.range(4, 24);
+        drawn_shape  = random.range(0, 2);
+        workload.wide_primitive(drawn_x0, drawn_y0, drawn_width, drawn_height, drawn_shape,
+                                workload.draw_code(random.range(0, 3)));
+      end
       else
         workload.overlap(tiles_x, tiles_y, 1, 10, 2);
     end
@@ -788,10 +810,23 @@ module spc_tb;
       if (offset == 16)
         for (int t = 0; t < fillers; t++) begin
           slice_tile(slice, 4 + t, other_x, other_y);
-          workload.stamp(other_x, other_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+          begin
+            logic [15:0] drawn_coverage;
+            drawn_coverage = random_coverage();
+            workload.stamp(other_x, other_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+          end
         end
-      workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1),
-                     workload.small_coverage(random.range(1, 8)), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+      begin
+        int          drawn_x;
+        int          drawn_y;
+        logic [15:0] drawn_coverage;
+        logic [7:0]  drawn_state;
+        drawn_x        = random.range(0, 1);
+        drawn_y        = random.range(0, 1);
+        drawn_coverage = workload.small_coverage(random.range(1, 8));
+        drawn_state    = workload.draw_code(random.range(0, 1));
+        workload.stamp(tile_x, tile_y, drawn_x, drawn_y, drawn_coverage, drawn_state, 8'(random.next()));
+      end
       void'(workload.finish());
     end
     snapshot_slices();
@@ -823,17 +858,43 @@ module spc_tb;
     slice_tile(slice, 0, tile_x, tile_y);
     for (int offset = 0; offset < 64; offset++) begin
       if (offset >= 16 && offset < 24) begin
-        for (int s = 0; s < 4; s++)
-          workload.stamp(tile_x, tile_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        for (int s = 0; s < 4; s++) begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset == 24) begin
         slice_tile(slice, 40, other_x, other_y);
-        workload.stamp(other_x, other_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(other_x, other_y, 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset == 32) begin
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset > 32) begin
         slice_tile(slice, offset - 32, other_x, other_y);
-        workload.stamp(other_x, other_y, random.range(0, 1), random.range(0, 1), random_coverage(), workload.draw_code(random.range(0, 1)),
-                       8'(random.next()));
+        begin
+          int          drawn_x;
+          int          drawn_y;
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_x        = random.range(0, 1);
+          drawn_y        = random.range(0, 1);
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(other_x, other_y, drawn_x, drawn_y, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end
       void'(workload.finish());
     end
@@ -872,15 +933,23 @@ module spc_tb;
     for (int offset = 0; offset < 64; offset++) begin
       if (offset < 8) begin
         slice_tile(offset, 8, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = random_coverage();
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset % 16 < 8 && offset >= 16) begin
         first_slice = 3 * (offset / 16 - 1);
         for (int slice = first_slice; slice < first_slice + 3 && slice < 8; slice++)
           for (int t = 0; t < 8; t++) begin
             slice_tile(slice, t, tile_x, tile_y);
-            for (int s = 0; s < 4; s++)
-              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)),
-                             workload.draw_code(random.range(0, 1)), 8'(random.next()));
+            for (int s = 0; s < 4; s++) begin
+              logic [15:0] drawn_coverage;
+              logic [7:0]  drawn_state;
+              drawn_coverage = 16'(1 << random.range(0, 15));
+              drawn_state    = workload.draw_code(random.range(0, 1));
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, drawn_state, 8'(random.next()));
+            end
           end
       end
       void'(workload.finish());
@@ -911,8 +980,13 @@ module spc_tb;
     for (int offset = 0; offset < 64; offset++) begin
       for (int slice = 0; slice < 8; slice++) begin
         slice_tile(slice, offset % 32, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, (offset < 16) ? 16'hFFFF : random_coverage(),
-                       workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = (offset < 16) ? 16'hFFFF : random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end
       void'(workload.finish());
     end
@@ -1038,9 +1112,14 @@ module spc_tb;
           spread_tile(s, b, round % 2, tile_x, tile_y);
           if (b == open_bins_full[round][s]) begin
             if (full_stamps[s].exists(offset))
-              foreach (full_stamps[s][offset][n])
+              foreach (full_stamps[s][offset][n]) begin
+                logic [15:0] drawn_coverage;
+                logic [7:0]  drawn_state;
+                drawn_coverage = sparse_coverage();
+                drawn_state    = workload.draw_code(random.range(0, 1));
                 workload.stamp(tile_x, tile_y, full_stamps[s][offset][n] & 1, full_stamps[s][offset][n] >> 1,
-                               sparse_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+                               drawn_coverage, drawn_state, 8'(random.next()));
+              end
           end else if (offset == 16 || offset == 32 + b % 8 || offset == 48 + b % 16) begin
             pixel = offset / 16 - 1;
             workload.stamp(tile_x, tile_y, b & 1, (b >> 1) & 1,
@@ -1140,16 +1219,30 @@ module spc_tb;
         for (int s = 0; s < 8; s++) begin
           spread_tile(s, b, group % 2, tile_x, tile_y);
           if (offset == 16) begin
-            workload.stamp(tile_x, tile_y, b & 1, (b >> 1) & 1, sparse_coverage(),
-                           workload.draw_code(random.range(0, 1)), 8'(random.next()));
+            begin
+              logic [15:0] drawn_coverage;
+              logic [7:0]  drawn_state;
+              drawn_coverage = sparse_coverage();
+              drawn_state    = workload.draw_code(random.range(0, 1));
+              workload.stamp(tile_x, tile_y, b & 1, (b >> 1) & 1, drawn_coverage, drawn_state, 8'(random.next()));
+            end
           end else if (b >= first && b < first + FULL_BINS_GROUP) begin
             if (fill_stamps.exists(offset))
-              foreach (fill_stamps[offset][n])
+              foreach (fill_stamps[offset][n]) begin
+                logic [15:0] drawn_coverage;
+                logic [7:0]  drawn_state;
+                drawn_coverage = sparse_coverage();
+                drawn_state    = workload.draw_code(random.range(0, 1));
                 workload.stamp(tile_x, tile_y, fill_stamps[offset][n] & 1, fill_stamps[offset][n] >> 1,
-                               sparse_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
-            else if (offset == ((b - first < FULL_BINS_GROUP / 2) ? 40 : 48))
-              workload.stamp(tile_x, tile_y, 0, 0, sparse_coverage(), workload.draw_code(random.range(0, 1)),
-                             8'(random.next()));
+                               drawn_coverage, drawn_state, 8'(random.next()));
+              end
+            else if (offset == ((b - first < FULL_BINS_GROUP / 2) ? 40 : 48)) begin
+              logic [15:0] drawn_coverage;
+              logic [7:0]  drawn_state;
+              drawn_coverage = sparse_coverage();
+              drawn_state    = workload.draw_code(random.range(0, 1));
+              workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+            end
           end
         end
       end
@@ -1197,12 +1290,26 @@ module spc_tb;
     slice_tile(slice, 0, tile_x, tile_y);
     for (int offset = 0; offset < 64; offset++) begin
       if (offset >= 16 && offset < 25) begin
-        for (int s = 0; s < 4; s++)
-          workload.stamp(tile_x, tile_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        for (int s = 0; s < 4; s++) begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset >= 32 && offset < 63) begin
         slice_tile(slice, offset - 31, other_x, other_y);
-        workload.stamp(other_x, other_y, random.range(0, 1), random.range(0, 1), random_coverage(), workload.draw_code(random.range(0, 1)),
-                       8'(random.next()));
+        begin
+          int          drawn_x;
+          int          drawn_y;
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_x        = random.range(0, 1);
+          drawn_y        = random.range(0, 1);
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(other_x, other_y, drawn_x, drawn_y, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end
       void'(workload.finish());
     end
@@ -1279,21 +1386,36 @@ module spc_tb;
     for (int offset = 0; offset < 64; offset++) begin
       if (offset == 0 || offset == 16 + freed) begin
         slice_tile((slice + 1) % 8, offset, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = random_coverage();
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset >= 16 && offset < 16 + freed) begin
         slice_tile(slice, 16, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = random_coverage();
+          workload.stamp(tile_x, tile_y, 1, 1, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset >= 32 && offset < 32 + STREAM_RECORDS) begin
         slice_tile(slice, 17, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
-                       8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = 16'h0001 | (16'(random.next()) & 16'h0032);
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset >= 48) begin
         for (int t = 0; t < 4; t++) begin
           slice_tile(slice, 4 * ((offset - 48) / 4) + t, tile_x, tile_y);
           for (int s = 0; s < 4; s++) begin
-            if (count < 256 - freed)
-              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)),
-                             workload.draw_code(random.range(0, 1)), 8'(random.next()));
+            if (count < 256 - freed) begin
+              logic [15:0] drawn_coverage;
+              logic [7:0]  drawn_state;
+              drawn_coverage = 16'(1 << random.range(0, 15));
+              drawn_state    = workload.draw_code(random.range(0, 1));
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, drawn_state, 8'(random.next()));
+            end
             count++;
           end
         end
@@ -1335,9 +1457,11 @@ module spc_tb;
     set_limits(base, base, base, base);
     slice_tile(slice, 5, tile_x, tile_y);
     for (int offset = 0; offset < 64; offset++) begin
-      if ((offset >= 16 && offset <= 32) || offset >= 48)
-        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
-                       8'(random.next()));
+      if ((offset >= 16 && offset <= 32) || offset >= 48) begin
+        logic [15:0] drawn_coverage;
+        drawn_coverage = 16'h0001 | (16'(random.next()) & 16'h0032);
+        workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+      end
       void'(workload.finish());
     end
 
@@ -1377,9 +1501,11 @@ module spc_tb;
     set_limits(base, base, base, base);
     slice_tile(slice, 6, tile_x, tile_y);
     for (int offset = 0; offset < 80; offset++) begin
-      if (offset <= 32 || offset == 64)
-        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001 | (16'(random.next()) & 16'h0032), workload.draw_code(0),
-                       8'(random.next()));
+      if (offset <= 32 || offset == 64) begin
+        logic [15:0] drawn_coverage;
+        drawn_coverage = 16'h0001 | (16'(random.next()) & 16'h0032);
+        workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+      end
       void'(workload.finish());
     end
 
@@ -1429,11 +1555,18 @@ module spc_tb;
     for (int offset = 0; offset < 128; offset++) begin
       if (offset == 0) begin
         slice_tile((slice + 1) % 8, 0, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = random_coverage();
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset >= 16 && offset < 32) begin
         slice_tile(slice, (offset < 24) ? 20 : 21, tile_x, tile_y);
-        for (int s = 0; s < 4; s++)
-          workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)), workload.draw_code(0), 8'(random.next()));
+        for (int s = 0; s < 4; s++) begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = 16'(1 << random.range(0, 15));
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset == 33) begin
         slice_tile(slice, 0, tile_x, tile_y);
         workload.stamp(tile_x, tile_y, 1, 0, 16'h0001, workload.draw_code(0), 8'(random.next()));
@@ -1441,19 +1574,29 @@ module spc_tb;
         for (int t = 0; t < 6; t++) begin
           slice_tile(slice, 6 * ((offset - 48) / 4) + t, tile_x, tile_y);
           for (int s = 0; s < 4; s++) begin
-            if (count < spc_pkg::RECORD_SLOTS - 2 * spc_pkg::BIN_RECORDS_MAX - 1)
-              workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'(1 << random.range(0, 15)), workload.draw_code(0),
+            if (count < spc_pkg::RECORD_SLOTS - 2 * spc_pkg::BIN_RECORDS_MAX - 1) begin
+              logic [15:0] drawn_coverage;
+              drawn_coverage = 16'(1 << random.range(0, 15));
+              workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, workload.draw_code(0),
                              8'(random.next()));
+            end
             count++;
           end
         end
       end else if (offset >= 56 && offset < 61) begin
         slice_tile(slice, 21, tile_x, tile_y);
-        for (int s = 0; s < 2; s++)
-          workload.stamp(tile_x, tile_y, s, 1, 16'(1 << random.range(0, 15)), workload.draw_code(0), 8'(random.next()));
+        for (int s = 0; s < 2; s++) begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = 16'(1 << random.range(0, 15));
+          workload.stamp(tile_x, tile_y, s, 1, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end else if (offset == 61 || offset == 82) begin
         slice_tile(slice, (offset == 61) ? 20 : 22, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, 16'(1 << random.range(0, 15)), workload.draw_code(0), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          drawn_coverage = 16'(1 << random.range(0, 15));
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+        end
       end
       void'(workload.finish());
     end
@@ -1615,8 +1758,11 @@ module spc_tb;
         workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(random.next()));
       end
       slice_tile(slice, 0, tile_x, tile_y);
-      if (offset == 64 || offset == 112 || (offset > 80 && offset < 85))
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      if (offset == 64 || offset == 112 || (offset > 80 && offset < 85)) begin
+        logic [15:0] drawn_coverage;
+        drawn_coverage = random_coverage();
+        workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+      end
       void'(workload.finish());
     end
     monitors[slice % 4].ready_percent = 0;
@@ -1869,17 +2015,39 @@ module spc_tb;
       slice_tile(slices[h], 2, tile_x[h], tile_y[h]);
     for (int offset = 0; offset < 64; offset++) begin
       if (offset == 16) begin
-        workload.stamp(tile_x[0], tile_y[0], 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x[0], tile_y[0], 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset > 16 && offset < 32) begin
-        for (int h = 1; h < 4; h++)
-          workload.stamp(tile_x[h], tile_y[h], h & 1, offset & 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        for (int h = 1; h < 4; h++) begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x[h], tile_y[h], h & 1, offset & 1, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset >= 32 && offset < 48) begin
         for (int h = 0; h < 2; h++)
-          for (int s = 0; s < 4; s++)
+          for (int s = 0; s < 4; s++) begin
+            logic [15:0] drawn_coverage;
+            logic [7:0]  drawn_state;
+            drawn_coverage = random_coverage();
+            drawn_state    = workload.draw_code(random.range(0, 1));
             workload.stamp(tile_x[h + 2 * (offset >= 40)], tile_y[h + 2 * (offset >= 40)], s & 1, s >> 1,
-                           random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+                           drawn_coverage, drawn_state, 8'(random.next()));
+          end
       end else if (offset >= 48 && offset < 60) begin
-        workload.stamp(tile_x[0], tile_y[0], offset & 1, 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x[0], tile_y[0], offset & 1, 1, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end
       void'(workload.finish());
     end
@@ -1921,7 +2089,13 @@ module spc_tb;
     for (int offset = 0; offset < WINDOW_IDS + 64; offset++) begin
       if (offset % 64 >= 16) begin
         slice_tile(count % 8, (count / 8) % 16, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+        end
         count++;
         if (offset < WINDOW_IDS)
           in_window++;
@@ -1966,12 +2140,27 @@ module spc_tb;
     for (int offset = 0; offset < 64; offset++) begin
       if (offset == 0) begin
         slice_tile(slice, 0, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, 1, 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, 1, 1, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset >= 16 && offset < 32) begin
         for (int t = 0; t < 16; t++) begin
           slice_tile(slice, t, tile_x, tile_y);
-          workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1), random_coverage(), workload.draw_code(random.range(0, 1)),
-                         8'(random.next()));
+          begin
+            int          drawn_x;
+            int          drawn_y;
+            logic [15:0] drawn_coverage;
+            logic [7:0]  drawn_state;
+            drawn_x        = random.range(0, 1);
+            drawn_y        = random.range(0, 1);
+            drawn_coverage = random_coverage();
+            drawn_state    = workload.draw_code(random.range(0, 1));
+            workload.stamp(tile_x, tile_y, drawn_x, drawn_y, drawn_coverage, drawn_state, 8'(random.next()));
+          end
         end
       end
       void'(workload.finish());
@@ -1999,17 +2188,40 @@ module spc_tb;
     slice_tile(slice, 0, tile_x, tile_y);
     for (int offset = 0; offset < 64; offset++) begin
       if (offset >= 16 && offset < 24) begin
-        workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, drawn_coverage, drawn_state,
+                         8'(random.next()));
+        end
       end else if (offset == 24) begin
-        for (int s = 0; s < 4; s++)
-          workload.stamp(tile_x, tile_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        for (int s = 0; s < 4; s++) begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset == 32) begin
-        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, drawn_state, 8'(random.next()));
+        end
       end else if (offset > 32) begin
         for (int t = 0; t < ((offset >= 56) ? 3 : 2); t++) begin
           slice_tile(slice, 1 + (offset - 33 + 13 * t) % 31, other_x, other_y);
-          for (int s = 0; s < 4; s++)
-            workload.stamp(other_x, other_y, s & 1, s >> 1, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+          for (int s = 0; s < 4; s++) begin
+            logic [15:0] drawn_coverage;
+            logic [7:0]  drawn_state;
+            drawn_coverage = random_coverage();
+            drawn_state    = workload.draw_code(random.range(0, 1));
+            workload.stamp(other_x, other_y, s & 1, s >> 1, drawn_coverage, drawn_state, 8'(random.next()));
+          end
         end
       end
       void'(workload.finish());
@@ -2053,8 +2265,14 @@ module spc_tb;
       end else if ((offset >= 16 && offset < 32) || offset == held || (offset >= first && offset < first + HELD_TAGS)
                    || (offset >= younger && offset < younger + 16)) begin
         slice_tile(slice, 0, tile_x, tile_y);
-        workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, random_coverage(),
-                       workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        begin
+          logic [15:0] drawn_coverage;
+          logic [7:0]  drawn_state;
+          drawn_coverage = random_coverage();
+          drawn_state    = workload.draw_code(random.range(0, 1));
+          workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, drawn_coverage, drawn_state,
+                         8'(random.next()));
+        end
       end
       void'(workload.finish());
     end
@@ -2305,9 +2523,17 @@ module spc_tb;
     set_limits(base, base, base, base);
     slice_tile(slice, 50, tile_x, tile_y);
     for (int offset = 0; offset < 64; offset++) begin
-      workload.stamp(tile_x, tile_y, random.range(0, 1), random.range(0, 1),
-                     workload.small_coverage(random.range(1, 8)), workload.draw_code(random.range(0, 1)),
-                     8'(random.next()));
+      begin
+        int          drawn_x;
+        int          drawn_y;
+        logic [15:0] drawn_coverage;
+        logic [7:0]  drawn_state;
+        drawn_x        = random.range(0, 1);
+        drawn_y        = random.range(0, 1);
+        drawn_coverage = workload.small_coverage(random.range(1, 8));
+        drawn_state    = workload.draw_code(random.range(0, 1));
+        workload.stamp(tile_x, tile_y, drawn_x, drawn_y, drawn_coverage, drawn_state, 8'(random.next()));
+      end
       void'(workload.finish());
     end
     set_limits(base, base + 64, base + 64, base + 64);

@@ -30,18 +30,29 @@ class spc_workload;
                       logic [7:0] draw_state, logic [7:0] attr_handle);
     logic [127:0] record;
     record = spc_ref_model::stamp_record(tile_x, tile_y, stamp_x, stamp_y, coverage, draw_state, attr_handle);
-    if (reserved_noise)
-      record[127:71] = {random.next(), random.next()};
+    if (reserved_noise) begin
+      record[127:103] = 25'(random.next());
+      record[102:71]  = random.next();
+    end
     building.push_back(record);
   endfunction
 
   function int finish();
     logic [127:0] record;
     int           index;
+    int           drawn_tile_x;
+    int           drawn_tile_y;
+    int           drawn_x;
+    int           drawn_y;
+    logic [7:0]   drawn_state;
     if (building.size() == 0) begin
-      record = spc_ref_model::stamp_record(random.range(0, 1023), random.range(0, 1023),
-                                           random.range(0, 1), random.range(0, 1), 16'h0,
-                                           8'(random.next()), 8'(random.next()));
+      drawn_tile_x = random.range(0, 1023);
+      drawn_tile_y = random.range(0, 1023);
+      drawn_x      = random.range(0, 1);
+      drawn_y      = random.range(0, 1);
+      drawn_state  = 8'(random.next());
+      record = spc_ref_model::stamp_record(drawn_tile_x, drawn_tile_y, drawn_x, drawn_y, 16'h0, drawn_state,
+                                           8'(random.next()));
       building.push_back(record);
     end
     index = model.add_primitive(building);
@@ -137,7 +148,9 @@ class spc_workload;
   // Four runs as in mesh()
   function void aligned_cut(spc_random source, output int sizes[$]);
     do begin
-      sizes = '{source.range(1, 7), source.range(1, 7), source.range(1, 7)};
+      sizes.delete();
+      repeat (3)
+        sizes.push_back(source.range(1, 7));
       sizes.push_back(16 - sizes[0] - sizes[1] - sizes[2]);
     end while (sizes[3] < 1 || sizes[3] > PART_PIXELS_MAX);
   endfunction
@@ -213,10 +226,17 @@ class spc_workload;
     int pick;
     for (int n = 0; n < count; n++) begin
       pick = random.range(0, tiles_x.size() - 1);
-      if (!random.chance(cull_percent))
-        stamp(tiles_x[pick], tiles_y[pick], random.range(0, 1), random.range(0, 1),
-              small_coverage(random.range(1, 8)), draw_code(random.range(0, draw_states - 1)),
-              8'(random.next()));
+      if (!random.chance(cull_percent)) begin
+        int          drawn_x;
+        int          drawn_y;
+        logic [15:0] drawn_coverage;
+        logic [7:0]  drawn_state;
+        drawn_x        = random.range(0, 1);
+        drawn_y        = random.range(0, 1);
+        drawn_coverage = small_coverage(random.range(1, 8));
+        drawn_state    = draw_code(random.range(0, draw_states - 1));
+        stamp(tiles_x[pick], tiles_y[pick], drawn_x, drawn_y, drawn_coverage, drawn_state, 8'(random.next()));
+      end
       void'(finish());
     end
   endfunction
