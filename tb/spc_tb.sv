@@ -2704,6 +2704,67 @@ module spc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Livelock of two W records
+  // --------------------------------------------------------------------------
+  // Primitives 16 to 23 (engine 1) fill the bin of one tile with 32 records
+  // and primitives 32 to 54 (engines 2 and 3) open the 23 other bins of the
+  // slice while primitive 0 holds W. Primitive 24 (engine 1) brings four
+  // more records for the full bin, which wait. Engine 0 then lets W pass to
+  // 24. The first record of 24 bypasses and holds the bin for its partial
+  // release, and the bin is freed once it has been read.
+  //
+  // From then on every record of 24 must be written into the free bin. No
+  // record of the slice waits for anything but a release, and the slice
+  // reads at most 59 records at one a cycle, so the drain bound below is
+  // about four times what the release needs.
+  localparam int LIVELOCK_DRAIN_CYCLES = 256;
+
+  task automatic test_livelock();
+    int          tile_x;
+    int          tile_y;
+    int          other_x;
+    int          other_y;
+    longint      start;
+    int          left;
+    string       label;
+    logic [31:0] bypass_before;
+    logic [31:0] bypass_after;
+
+    power_up();
+    slice_tile(1, 0, tile_x, tile_y);
+    for (int index = 0; index < 64; index++) begin
+      if (index >= 16 && index <= 24) begin
+        for (int s = 0; s < 4; s++)
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'h0001 << (index % 16), workload.draw_code(0), 8'(index));
+      end else if (index >= 32 && index < 32 + spc_pkg::BINS_PER_SLICE - 1) begin
+        slice_tile(1, index - 31, other_x, other_y);
+        workload.stamp(other_x, other_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end
+      void'(workload.finish());
+    end
+
+    label = "livelock of two W records";
+    set_limits(0, 25, 64, 64);
+    wait_quiet(40);
+    ring.read(2, 2, bypass_before);
+
+    // engine 0 lets W pass to 24
+    open_engines();
+    start = cycle;
+    while (model.pending_total != 0 && cycle - start < LIVELOCK_DRAIN_CYCLES)
+      @(negedge clk);
+    if (model.pending_total != 0) begin
+      left = model.pending_total;
+      ring.read(2, 2, bypass_after);
+      spc_tb_report::error($sformatf("%s: livelock, %0d fragments left %0d cycles after engine 0 let W pass to primitive 24 (slice 1 BYPASS +%0d)",
+                                     label, left, LIVELOCK_DRAIN_CYCLES, bypass_after - bypass_before));
+      model.report_pending(label);
+      finish_run();
+    end
+    drain(2000, label, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test selection
   // --------------------------------------------------------------------------
   initial begin
@@ -2721,6 +2782,7 @@ module spc_tb;
       "ring_reset":   begin watchdog_cycle = 30000;  test_ring_reset();   end
       "batch_write":  begin watchdog_cycle = 30000;  test_batch_write();  end
       "tags":         begin watchdog_cycle = 30000;  test_tags();         end
+      "livelock":     begin watchdog_cycle = 20000;  test_livelock();     end
       default:        spc_tb_report::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
