@@ -727,7 +727,8 @@ run               covers                              content
 ``batch_write``   R6                                  a batch-size write in mid-traffic, every register of every node, an
                                                       unknown node and register
 tags              S3                                  an engine's younger records offered until its tags run out, then its
-                                                      oldest record
+                                                      oldest record, and for each engine 32 records behind full bins in
+                                                      three slices, holding 31 tags until each becomes the W record
 unaligned         target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
                                                       so that batch boundaries fall anywhere in a tile, then the aligned mesh
                                                       shifted by eight primitives (section 11.1)

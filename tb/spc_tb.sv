@@ -2035,6 +2035,58 @@ module spc_tb;
     drain(4000, label);
   endtask
 
+  // Two batches of engine e send one record per primitive to three tiles
+  // whose bins younger records of engine e+1 have filled. The 32 records
+  // wait in the slice inputs and hold 31 of the engine's tags, while the
+  // engine before holds W. Once it lets go, each waiting record becomes the
+  // W record in turn and must bypass ahead of the younger records of its bin.
+  task automatic tags_on_full_bins(int engine);
+    int    base;
+    int    held;
+    int    first;
+    int    second;
+    int    filler;
+    int    tile;
+    int    tiles_x[3];
+    int    tiles_y[3];
+    string label;
+
+    workload.pad_to(64);
+    base   = model.next_index();
+    held   = 48 + 16 * engine;
+    first  = 64 + 16 * engine;
+    second = 128 + 16 * engine;
+    filler = 144 + 16 * engine;
+    for (int t = 0; t < 3; t++)
+      slice_tile((engine + 3 * t) % 8, 3, tiles_x[t], tiles_y[t]);
+    tile = 0;
+    for (int offset = 0; offset < 256; offset++) begin
+      if ((offset >= first && offset < first + 16) || (offset >= second && offset < second + 16)) begin
+        workload.stamp(tiles_x[tile], tiles_y[tile], 0, 0, 16'hFFFF, workload.draw_code(random.range(0, 1)),
+                       8'(random.next()));
+        tile = (tile + 1) % 3;
+      end else if (offset >= filler && offset < filler + 16) begin
+        for (int t = 0; t < 3; t++)
+          for (int r = 0; r < 2; r++)
+            workload.stamp(tiles_x[t], tiles_y[t], r, 0, random_coverage(), workload.draw_code(random.range(0, 1)),
+                           8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("ge%0d tags on records behind full bins", engine);
+    engines[(engine + 3) % 4].limit = base + held;
+    engines[engine].limit           = base + first;
+    engines[(engine + 1) % 4].limit = base + filler + 16;
+    engines[(engine + 2) % 4].limit = base + filler + 16;
+    wait_quiet(40);
+    engines[engine].limit = base + filler;
+    wait_quiet(40);
+    expect_watermark(base + held, {label, ", W held"});
+
+    drain(3000, label);
+  endtask
+
   task automatic test_tags();
     power_up();
     window_hold();
@@ -2044,6 +2096,8 @@ module spc_tb;
     tags_held(0);
     for (int engine = 0; engine < 4; engine++)
       tags_behind_bypass(engine, (5 + 3 * engine) % 8);
+    for (int engine = 0; engine < 4; engine++)
+      tags_on_full_bins(engine);
   endtask
 
   // ==========================================================================
