@@ -728,7 +728,8 @@ run               covers                              content
                                                       unknown node and register
 tags              S3                                  an engine's younger records offered until its tags run out, then its
                                                       oldest record, and for each engine 32 records behind full bins in
-                                                      three slices, holding 31 tags until each becomes the W record
+                                                      three slices, holding 31 tags until each becomes the W record, and the
+                                                      W record taking the last free record slot of every slice
 unaligned         target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
                                                       so that batch boundaries fall anywhere in a tile, then the aligned mesh
                                                       shifted by eight primitives (section 11.1)

@@ -2087,6 +2087,53 @@ module spc_tb;
     drain(3000, label);
   endtask
 
+  // 255 records younger than W take all but one record slot of every slice.
+  // The record of W then needs a new bin and must take the last slot, so no
+  // slice may count a bypass for it.
+  localparam int FILLED_SLOTS = 8 * (spc_pkg::RECORD_SLOTS - 1);
+
+  task automatic last_record_slot();
+    int          base;
+    int          tile_x;
+    int          tile_y;
+    int          count;
+    logic [31:0] bypass_before[8];
+
+    read_status();
+    for (int s = 0; s < 8; s++)
+      bypass_before[s] = slice_status[s][2];
+    workload.pad_to(64);
+    base  = model.next_index();
+    count = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        for (int s = 0; s < 8; s++) begin
+          slice_tile(s, 16, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        end
+      end else if (offset >= 16) begin
+        for (; count < (offset - 15) * FILLED_SLOTS / 48; count++) begin
+          slice_tile(count % 8, (count / 8) % 16, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, (count / 128) & 1, (count / 256) & 1, random_coverage(),
+                         workload.draw_code(random.range(0, 1)), 8'(random.next()));
+        end
+      end
+      void'(workload.finish());
+    end
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(60);
+    expect_watermark(base, "last record slot, primitive 0 held");
+    set_limits(base + 1, base + 64, base + 64, base + 64);
+    wait_quiet(40);
+    cycles(40);
+    read_status();
+    for (int s = 0; s < 8; s++)
+      if (slice_status[s][2] !== bypass_before[s])
+        spc_tb_report::error($sformatf("last record slot: slice %0d BYPASS went from %0d to %0d", s,
+                                       bypass_before[s], slice_status[s][2]));
+    drain(6000, "last record slot");
+  endtask
+
   task automatic test_tags();
     power_up();
     window_hold();
@@ -2098,6 +2145,7 @@ module spc_tb;
       tags_behind_bypass(engine, (5 + 3 * engine) % 8);
     for (int engine = 0; engine < 4; engine++)
       tags_on_full_bins(engine);
+    last_record_slot();
   endtask
 
   // ==========================================================================
