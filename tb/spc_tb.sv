@@ -2304,15 +2304,17 @@ module spc_tb;
   // engine before holds W. Once it lets go, each waiting record becomes the
   // W record in turn and must bypass ahead of the younger records of its bin.
   task automatic tags_on_full_bins(int engine);
-    int    base;
-    int    held;
-    int    first;
-    int    second;
-    int    filler;
-    int    tile;
-    int    tiles_x[3];
-    int    tiles_y[3];
-    string label;
+    int          base;
+    int          held;
+    int          first;
+    int          second;
+    int          filler;
+    int          tile;
+    int          tiles_x[3];
+    int          tiles_y[3];
+    int          drawn_code;
+    logic [15:0] drawn_coverage;
+    string       label;
 
     workload.pad_to(64);
     base   = model.next_index();
@@ -2325,14 +2327,18 @@ module spc_tb;
     tile = 0;
     for (int offset = 0; offset < 256; offset++) begin
       if ((offset >= first && offset < first + 16) || (offset >= second && offset < second + 16)) begin
-        workload.stamp(tiles_x[tile], tiles_y[tile], 0, 0, 16'hFFFF, workload.draw_code(random.range(0, 1)),
+        drawn_code = random.range(0, 1);
+        workload.stamp(tiles_x[tile], tiles_y[tile], 0, 0, 16'hFFFF, workload.draw_code(drawn_code),
                        8'(random.next()));
         tile = (tile + 1) % 3;
       end else if (offset >= filler && offset < filler + 16) begin
         for (int t = 0; t < 3; t++)
-          for (int r = 0; r < 2; r++)
-            workload.stamp(tiles_x[t], tiles_y[t], r, 0, random_coverage(), workload.draw_code(random.range(0, 1)),
+          for (int r = 0; r < 2; r++) begin
+            drawn_coverage = random_coverage();
+            drawn_code     = random.range(0, 1);
+            workload.stamp(tiles_x[t], tiles_y[t], r, 0, drawn_coverage, workload.draw_code(drawn_code),
                            8'(random.next()));
+          end
       end
       void'(workload.finish());
     end
@@ -2361,6 +2367,8 @@ module spc_tb;
     int          tile_y;
     int          count;
     logic [31:0] bypass_before[8];
+    int          drawn_code;
+    logic [15:0] drawn_coverage;
 
     read_status();
     for (int s = 0; s < 8; s++)
@@ -2372,13 +2380,17 @@ module spc_tb;
       if (offset == 0) begin
         for (int s = 0; s < 8; s++) begin
           slice_tile(s, 16, tile_x, tile_y);
-          workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(random.range(0, 1)), 8'(random.next()));
+          drawn_coverage = random_coverage();
+          drawn_code     = random.range(0, 1);
+          workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(drawn_code), 8'(random.next()));
         end
       end else if (offset >= 16) begin
         for (; count < (offset - 15) * FILLED_SLOTS / 48; count++) begin
           slice_tile(count % 8, (count / 8) % 16, tile_x, tile_y);
-          workload.stamp(tile_x, tile_y, (count / 128) & 1, (count / 256) & 1, random_coverage(),
-                         workload.draw_code(random.range(0, 1)), 8'(random.next()));
+          drawn_coverage = random_coverage();
+          drawn_code     = random.range(0, 1);
+          workload.stamp(tile_x, tile_y, (count / 128) & 1, (count / 256) & 1, drawn_coverage,
+                         workload.draw_code(drawn_code), 8'(random.next()));
         end
       end
       void'(workload.finish());
