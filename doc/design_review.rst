@@ -14,8 +14,11 @@ Every finding changed Sevan-SPC specification, except S4, which waited for a
 measurement. The revision that answers S4 (four engine lists per bin) was
 reviewed in the same way: T1 and T2 were found in the revised plan, T3 to
 T11 by one fresh reviewer who had the requirements and the revised
-specification alone, and T12 by the unaligned run's counters. A finding
-stays open until its covering test or run has passed on the design.
+specification alone, and T12 by the unaligned run's counters. T13 was
+found after release 1.0, when the bench's ``hot`` run hung in the two-state
+simulator with seed 2, whose random draws then came in another order. A
+finding stays open until its covering test or run has passed on the
+design.
 
 2. Findings
 ===========
@@ -222,6 +225,15 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | window of 128 ids holds the    |          |                                |                               |        |
 |     | others in 31% of cycles (3.38  |          |                                |                               |        |
 |     | quads per cycle)               |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| T13 | two records of W from one      | high     | open: the send-back rule of T2 | ``livelock`` run, which fails | open   |
+|     | engine and tile wait behind    |          | must not act on a record that  | on both revisions             |        |
+|     | their bin's partial release;   |          | was itself sent back by the    |                               |        |
+|     | each is then sent back by the  |          | rule, or a record of W must be |                               |        |
+|     | T2 rule on the other in every  |          | written within a stated bound  |                               |        |
+|     | cycle, a wake every second     |          | once its bin's release ends    |                               |        |
+|     | cycle clears both waiting      |          | (section 5.7), with the RTL of |                               |        |
+|     | flags, and W never advances    |          | the tile match and slice input |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 
 3. Closing runs

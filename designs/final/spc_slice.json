@@ -78,7 +78,8 @@
       "+test=ring_reset",
       "+test=batch_write",
       "+test=tags",
-      "+test=unaligned"
+      "+test=unaligned",
+      "+test=livelock"
     ]
   },
   "spec": "doc/plan.rst",
