@@ -76,8 +76,7 @@
       "+test=ring_reset",
       "+test=batch_write",
       "+test=tags",
-      "+test=unaligned",
-      "+test=livelock"
+      "+test=unaligned"
     ]
   },
   "spec": "doc/plan.rst",

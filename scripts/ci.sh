@@ -66,12 +66,38 @@ rejects_bad_port() {
   grep -q '^FAIL  pin_edges' <<< "$output"
 }
 
+# The livelock run is a listed miss (row bench_livelock of signoff/pending).
+# It must stay listed, and fail by the livelock alone; once it passes, the
+# row must go.
+livelock_run() {
+  local output
+  local status
+  if ! grep -q '^bench_livelock ' signoff/pending; then
+    echo "the livelock run is not listed in signoff/pending"
+    return 1
+  fi
+  output=$(make --no-print-directory "$@" sim-bench TEST=livelock 2>&1)
+  status=$?
+  tail -n 4 <<< "$output"
+  if [ $status -eq 0 ]; then
+    echo "the livelock run passed, so the row bench_livelock must be removed from signoff/pending"
+    return 1
+  fi
+  if ! grep -q 'ERROR cycle [0-9]*: livelock of two W records: livelock,' <<< "$output"; then
+    echo "the livelock run failed for another reason"
+    return 1
+  fi
+  listed=$((listed + 1))
+}
+
 # Sources
 step "slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice
 step "top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
 
 # Final revision's sources, from the base RTL and the drop's patch
 step "final revision RTL"           make rtl-final
+step "livelock run, base (listed miss)"  livelock_run REVISION=base
+step "livelock run, final (listed miss)" livelock_run REVISION=final
 step "final slice sign-off: design, bench, coverage, mutants" signoff run signoff/spc_slice_final.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-final
 step "final top sign-off: design, bench, coverage, mutants"   signoff run signoff/spc_top_final.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-final
 

@@ -77,8 +77,7 @@
       "+test=ring_reset",
       "+test=batch_write",
       "+test=tags",
-      "+test=unaligned",
-      "+test=livelock"
+      "+test=unaligned"
     ]
   },
   "spec": "doc/plan.rst",
