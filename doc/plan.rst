@@ -725,14 +725,18 @@ run               covers                              content
 ``ring_reset``    R5                                  a ring reset alone in mid-traffic after a ``CONFIG`` write, a ring
                                                       access in the first cycle allowed after it
 ``batch_write``   R6                                  a batch-size write in mid-traffic, every register of every node, an
-                                                      unknown node and register
-tags              S3                                  an engine's younger records offered until its tags run out, then its
+                                                      unknown node and register, a second ``CONFIG`` write zero to three
+                                                      ring cycles after the first, which must reach the core
+``tags``          S3                                  an engine's younger records offered until its tags run out, then its
                                                       oldest record, and for each engine 32 records behind full bins in
                                                       three slices, holding 31 tags until each becomes the W record, and the
                                                       W record taking the last free record slot of every slice
-unaligned         target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
+``unaligned``     target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
                                                       so that batch boundaries fall anywhere in a tile, then the aligned mesh
                                                       shifted by eight primitives (section 11.1)
+``livelock``      T13                                 two records of W of one engine and tile behind their bin's partial
+                                                      release, which must drain within 256 cycles; it fails on the design
+                                                      and is not among the sign-off's twelve runs
 ================  ==================================  ========================================================================
 
 The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
@@ -752,7 +756,10 @@ The ``hot`` run also opens all 24 bins of every slice at once, on tiles
 that set each coordinate bit both ways, partially releases one full bin
 per slice so that it keeps an odd, an even or no number of records,
 refills it to 32 records and one more, and checks ``OVERFLOW`` and
-``BYPASS``. A record that waits for a slot while younger than W must be
+``BYPASS``. A third round puts the full bin at bins that the first two
+leave out, holds the quad ports not ready for 100 cycles, and sends the
+refill records with the W record, so that they join the bin right after
+its partial release. A record that waits for a slot while younger than W must be
 written within 24 cycles of its offer once a slot is free: 15 cycles from
 offer to credit when it is written at once, 3 more for one send-back and
 the wake, and 6 of margin.
