@@ -134,11 +134,13 @@ coverage, lines and branches   100%, 99.7%         100%, 99.7%         100%, 99.
 DRC                            clean               clean               clean               clean, 360 of 1,798 windows
 =============================  ==================  ==================  ==================  ==================
 
-The release runs are ``spc_slice-base-release2`` (commit fbfa8ce),
-``spc_top-base-release`` (commit d88ed10), ``spc_slice-final-release``
-(commit 7bab258) and ``spc_top-final-release`` (commit fbfa8ce). The four
-commits differ only in documents and run records, and each run gave
-``SIGNOFF PASS`` @RELNOTE@. Flat timing of the final revision (``make
+The release runs of this run were ``spc_slice-base-release2`` (commit
+fbfa8ce), ``spc_top-base-release`` (commit d88ed10) and
+``spc_slice-final-release`` (commit 7bab258), each of which gave ``SIGNOFF
+PASS``. The final top's (``spc_top-final-release``, commit fbfa8ce) was cut
+off in its mutation and DRC checks when the machine was shut down, and gave
+no verdict. All four release runs were made again, from a clean clone, in
+run 017. Flat timing of the final revision (``make
 REVISION=final flat-timing``) read setup +41.4 ps at SS and hold +3.5 ps at
 FF in both modes. The own checks of outline, rows, channels, pins, layers,
 SLVT share (slice 2.0%, top 10.7%, all 3.4%) and macros held against the

@@ -39,7 +39,14 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 016    107eac1  slice  final ECO, PASS      +50.3     0         +3.9        0         0      6,944         016-final-revision.rst
 016    107eac1  top    final ECO, PASS      +36.0     0         +4.0        0         0      55,724 cells  016-final-revision.rst
 016    107eac1  both   final flat timing    +41.4     0         +3.5 FF     -         -      -             016-final-revision.rst
-016    fbfa8ce  all    release runs         -         -         -           -         -      -             016-final-revision.rst
+016    fbfa8ce  all    release, 3 of 4 run  -         -         -           -         -      -             016-final-revision.rst
+017    63d5a63  slice  release base, PASS   +64.2     0         +2.9        0         0      6,914         017-clean-release.rst
+017    63d5a63  slice  release final, PASS  +50.3     0         +3.9        0         0      6,944         017-clean-release.rst
+017    63d5a63  top    release base, PASS   +40.9     0         +4.0        0         0      55,513 cells  017-clean-release.rst
+017    63d5a63  top    release final, PASS  +36.0     0         +4.0        0         0      55,724 cells  017-clean-release.rst
+017    63d5a63  both   flat timing          +40.9     0         +1.2 FF     -         -      -             017-clean-release.rst
+018    6b13b07  all    bench and mutants    -         -         -           -         -      -             018-bench-survivors-livelock.rst
+018    2d15d37  slice  13 bench runs, FAIL  -         -         -           -         -      -             018-bench-survivors-livelock.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
@@ -52,7 +59,12 @@ run 18 (folders ``build/signoff/spc_slice-r14`` and so on); the flat timing
 read the top's partial run 15 and the slice's partial run 15 of the same
 layouts. The rows of run 016 are the final revision's whole runs with
 ``--record`` (folders ``build/signoff/spc_slice-final`` and
-``spc_top-final``) and the four ``--release`` runs of commit 7bab258
-(``spc_slice-base-release2``, ``spc_top-base-release``,
-``spc_slice-final-release`` and ``spc_top-final-release``); the final
-layouts were built by the flow of commit 107eac1.
+``spc_top-final``) and three ``--release`` runs that passed
+(``spc_slice-base-release2``, ``spc_top-base-release`` and
+``spc_slice-final-release``); the final top's release run was cut off
+without a verdict. The final layouts were built by the flow of commit
+107eac1. The rows of run 017 are the four ``--release`` runs of ``make
+signoff RELEASE=1`` in a clean clone of commit 63d5a63 (the flat timing
+row is the base's; the final's read +41.4 ps and +3.5 ps). The rows of run
+018 are the source checks of the four configurations with the new bench,
+and the slice's run with a thirteenth bench run.
