@@ -319,6 +319,11 @@ The block leaves the items below open at hand-off.
 =========================  ======================================================================
 item                       state
 =========================  ======================================================================
+livelock (release 1.0)     both revisions: two records of the watermark primitive from one engine
+                           and tile, behind their bin's partial release, can be sent back in turn
+                           without end, and the block then stops (Sevan-SPC design review, T13).
+                           No configuration that avoids it is known, so a chip that takes
+                           release 1.0 must plan for the fixed revision.
 hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 ps flat; final:
                            +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat
 SRAM models                abstract, with estimated timing and power and no layout
