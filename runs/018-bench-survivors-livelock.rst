@@ -103,7 +103,10 @@ step failed, as it must, with the row taken out of ``signoff/pending``.
 5. Not checked
 ==============
 
-The gate-level simulation, power and record checks were not run on the
-new bench; its figures equal the recorded ones. The livelock has no fix
+The gate-level simulation ran the new bench on the layouts of run 017 at
+commit b000834, whose bench equals that of commit 6b13b07, and passed all
+24 items (both corners) at both levels of both revisions (folders
+``build/signoff/r18-gs-LEVEL-REVISION``). Power and the record check were
+not run on the new bench; its figures equal the recorded ones. The livelock has no fix
 yet: its fix changes the send-back rule of the specification and the RTL
 of both revisions, and needs new layouts and sign-off runs of both.

@@ -47,6 +47,7 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 017    63d5a63  both   flat timing          +40.9     0         +1.2 FF     -         -      -             017-clean-release.rst
 018    6b13b07  all    bench and mutants    -         -         -           -         -      -             018-bench-survivors-livelock.rst
 018    2d15d37  slice  13 bench runs, FAIL  -         -         -           -         -      -             018-bench-survivors-livelock.rst
+018    b000834  all    gate-level sims      -         -         -           -         -      -             018-bench-survivors-livelock.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
