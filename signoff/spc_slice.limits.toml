@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline derived from the revised base at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16930

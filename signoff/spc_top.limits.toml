@@ -80,3 +80,8 @@ min = 3.4
 [[goal]]
 figure = "bench_quads_per_cycle_unaligned"
 min = 3.4
+
+# Outline derived from the revised slice, eight slices and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 178200
