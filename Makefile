@@ -5,23 +5,43 @@
 # -----------------------------------------------------------------------------
 # Revision
 # -----------------------------------------------------------------------------
-# REVISION=base builds the frozen RTL under build. REVISION=final builds the
-# base RTL with the coarse-pixel drop of eco/coarse applied to a copy, under
-# build/final, and lays it out as an ECO on the base's routed databases.
+# Release 1.0:
+#   REVISION=base    the frozen RTL, under build
+#   REVISION=final   the base RTL with the coarse-pixel drop of eco/coarse,
+#                    under build/final, laid out as an ECO on the base
+# Release 1.1, the livelock fix of eco/livelock (design review T13):
+#   REVISION=base11  the base RTL with the fix, under build/base11, laid out as
+#                    an ECO on the base's routed databases
+#   REVISION=final11 the final RTL with the fix applied after the drop, under
+#                    build/final11, laid out as an ECO on the final's routed
+#                    databases
+# Every revision but the base takes a patched copy of the RTL in its own
+# folder, and PARENT_BUILD names the build whose layout its ECO starts from.
 REVISION ?= base
 
-ifeq ($(REVISION),final)
-REV_BUILD       := build/final
-FINAL_RTL_DIR   := build/final/rtl
-FINAL_RTL_NAMES := $(sort $(notdir $(wildcard rtl/*.sv) $(wildcard eco/coarse/*.sv)))
-SYNTH_RTL       := $(FINAL_RTL_DIR)/spc_pkg.sv $(addprefix $(FINAL_RTL_DIR)/,$(filter-out spc_pkg.sv,$(FINAL_RTL_NAMES)))
-SYNTH_RTL_STAMP := $(FINAL_RTL_DIR)/rtl.sha
-DESIGN_JSON     := designs/final/spc_top.json
-else ifeq ($(REVISION),base)
+REV_SOURCES_final    := $(wildcard eco/coarse/*.sv)
+REV_PATCHES_final    := eco/coarse/rtl.patch
+REV_PARENT_final     := build
+REV_SOURCES_base11   :=
+REV_PATCHES_base11   := eco/livelock/rtl.patch
+REV_PARENT_base11    := build
+REV_SOURCES_final11  := $(wildcard eco/coarse/*.sv)
+REV_PATCHES_final11  := eco/coarse/rtl.patch eco/livelock/rtl.patch
+REV_PARENT_final11   := build/final
+
+ifeq ($(REVISION),base)
 REV_BUILD       := build
 DESIGN_JSON     := design.json
+else ifneq ($(filter $(REVISION),final base11 final11),)
+REV_BUILD       := build/$(REVISION)
+PARENT_BUILD    := $(REV_PARENT_$(REVISION))
+REV_RTL_DIR     := $(REV_BUILD)/rtl
+REV_RTL_NAMES   := $(sort $(notdir $(wildcard rtl/*.sv) $(REV_SOURCES_$(REVISION))))
+SYNTH_RTL       := $(REV_RTL_DIR)/spc_pkg.sv $(addprefix $(REV_RTL_DIR)/,$(filter-out spc_pkg.sv,$(REV_RTL_NAMES)))
+SYNTH_RTL_STAMP := $(REV_RTL_DIR)/rtl.sha
+DESIGN_JSON     := designs/$(REVISION)/spc_top.json
 else
-$(error REVISION must be base or final)
+$(error REVISION must be base, final, base11 or final11)
 endif
 
 include tools/tools.mk
@@ -48,26 +68,32 @@ FLOW_COMMON   := $(filter-out flow/common/picture.tcl flow/common/views.tcl $(EC
 CORNERS       := SS TT FF
 
 # -----------------------------------------------------------------------------
-# Final revision's RTL
+# Patched RTL of a revision
 # -----------------------------------------------------------------------------
-# The frozen RTL is copied, the drop's edits are applied as a patch, and its
-# new modules are added. rtl.sha changes only when the result does.
-ifeq ($(REVISION),final)
+# The frozen RTL is copied with the revision's new modules, and its patches
+# are applied in order. rtl.sha changes only when the result does.
+ifneq ($(REVISION),base)
 $(SYNTH_RTL_STAMP): $(FORCE_STAMP)
-	@mkdir -p $(FINAL_RTL_DIR).new
-	@rm -f $(FINAL_RTL_DIR).new/*.sv
-	@cp rtl/*.sv eco/coarse/*.sv $(FINAL_RTL_DIR).new/
-	@patch -s -p2 -d $(FINAL_RTL_DIR).new < eco/coarse/rtl.patch
-	@cat $(FINAL_RTL_DIR).new/*.sv | sha256sum > $(FINAL_RTL_DIR).new/rtl.sha
-	@if cmp -s $(FINAL_RTL_DIR).new/rtl.sha $@; then rm -rf $(FINAL_RTL_DIR).new; \
-	 else rm -rf $(FINAL_RTL_DIR) && mv $(FINAL_RTL_DIR).new $(FINAL_RTL_DIR) && echo "rtl: $(FINAL_RTL_DIR) from eco/coarse"; fi
+	@mkdir -p $(REV_BUILD)
+	@exec 9> $(REV_BUILD)/.rtl.lock; flock 9; \
+	 rm -rf $(REV_RTL_DIR).new && mkdir -p $(REV_RTL_DIR).new && \
+	 cp rtl/*.sv $(REV_SOURCES_$(REVISION)) $(REV_RTL_DIR).new/ && \
+	 for patch in $(REV_PATCHES_$(REVISION)); do \
+	   patch -s -p2 --no-backup-if-mismatch -d $(REV_RTL_DIR).new < $$patch || exit 1; \
+	 done && \
+	 cat $(REV_RTL_DIR).new/*.sv | sha256sum > $(REV_RTL_DIR).new/rtl.sha && \
+	 if cmp -s $(REV_RTL_DIR).new/rtl.sha $@; then rm -rf $(REV_RTL_DIR).new; \
+	 else rm -rf $(REV_RTL_DIR) && mv $(REV_RTL_DIR).new $(REV_RTL_DIR) && echo "rtl: $(REV_RTL_DIR) from $(REV_PATCHES_$(REVISION))"; fi
 
 $(filter-out $(SYNTH_RTL_STAMP),$(SYNTH_RTL)): $(SYNTH_RTL_STAMP)
 endif
 
-.PHONY: rtl-final
+.PHONY: rtl-final rtl-rev
 rtl-final:
 	$(MAKE) REVISION=final build/final/rtl/rtl.sha
+
+rtl-rev:
+	$(if $(filter base,$(REVISION)),@echo "rtl: the base revision reads rtl/",$(MAKE) REVISION=$(REVISION) $(SYNTH_RTL_STAMP))
 
 # -----------------------------------------------------------------------------
 # Stage rule
@@ -185,55 +211,84 @@ SLICE_TIMING_build_route_eco := $(ROUTED_VIEW_DIR)
 SLICE_TIMING_build_final     := $(ROUTED_VIEW_DIR)
 
 # -----------------------------------------------------------------------------
-# Final revision as an ECO on the base
+# Revisions as ECOs on a routed layout
 # -----------------------------------------------------------------------------
-# The final netlist takes the base's scan chains (eco_scan), and then replaces
-# the base's netlist on its routed database (eco), so that outline, macros,
-# pins, grid and the cells that still serve stay as they are. The timing ECO
-# and the final checks follow as in the base.
+# A revision's netlist takes its parent's scan chains (eco_scan), and then
+# replaces the parent's netlist on its routed database (eco), so that
+# outline, macros, pins, grid and the cells that still serve stay as they
+# are. The timing ECO and the final checks follow as in the base. The final
+# revision of release 1.0 is an ECO on the base; base11 and final11 of
+# release 1.1 are ECOs on the base and on the final.
+#   $(1) revision build folder   $(2) parent build folder
+#   $(3) stage of the parent's scan chains (clock for the base, eco_scan else)
+#   $(4) routed slice views of the parent
+define eco_revision
+NETLIST_$(subst /,_,$(1))_spc_slice := $(1)/spc_slice/synth/synth.v
+NETLIST_$(subst /,_,$(1))_spc_top   := $(1)/spc_top/synth/synth.v
+
+$(call layout_stage_in,spc_slice,eco_scan,$$(SLICE_FLOW) $$(NETLIST_ECO) flow/spc_slice/eco.tcl $(1)/spc_slice/synth/synth.v $(2)/spc_slice/$(3)/scan_chains.txt,,$(1),eco)
+$(call layout_stage_in,spc_slice,eco,$$(SLICE_FLOW) $$(NETLIST_ECO) $$(ECO_COMMON) $$(ROUTE_COMMON) $$(ECO_HOOK) flow/spc_slice/eco.tcl $(1)/spc_slice/eco_scan/spc_slice.v,$(2)/spc_slice/final/spc_slice.odb,$(1))
+$(call layout_stage_in,spc_slice,route_eco,$$(SLICE_FLOW) $$(ROUTE_COMMON) $$(ECO_COMMON) flow/spc_slice/route_eco.tcl,$(1)/spc_slice/eco/spc_slice.odb,$(1))
+$(call layout_stage_in,spc_slice,final,$$(SLICE_FLOW) $$(ROUTE_COMMON) flow/spc_slice/final.tcl,$(1)/spc_slice/route_eco/spc_slice.odb,$(1))
+
+$(1)/spc_slice/eco_scan/spc_slice.odb: export ECO_STEP    := scan
+$(1)/spc_slice/eco_scan/spc_slice.odb: export BASE_CHAINS := $(2)/spc_slice/$(3)/scan_chains.txt
+$(1)/spc_slice/eco/spc_slice.odb:      export ECO_STEP    := layout
+$(1)/spc_slice/eco/spc_slice.odb:      export TARGET_NETLIST := $(1)/spc_slice/eco_scan/spc_slice.v
+$(1)/spc_slice/eco_scan/spc_slice.v: $(1)/spc_slice/eco_scan/spc_slice.odb
+
+$(call slice_views,$(1)/spc_slice/views_routed,$(1)/spc_slice/final,flow/common/routed_views.tcl)
+
+# The top keeps the base's slice LEF, whose pins and outline every revision
+# shares, and times the slices by its own revision's routed slice views.
+$(call layout_stage_in,spc_top,eco_scan,$$(TOP_FLOW) $$(NETLIST_ECO) flow/spc_top/eco.tcl $(1)/spc_top/synth/synth.v $(2)/spc_top/$(3)/scan_chains.txt,,$(1),eco)
+$(call layout_stage_in,spc_top,eco,$$(TOP_FLOW) $$(ROUTED_$(subst /,_,$(1))) $$(NETLIST_ECO) $$(ECO_COMMON) $$(ROUTE_COMMON) $$(ECO_HOOK) flow/spc_top/eco.tcl $(1)/spc_top/eco_scan/spc_top.v,$(2)/spc_top/final/spc_top.odb,$(1))
+$(call layout_stage_in,spc_top,route_eco,$$(TOP_FLOW) $$(ROUTED_$(subst /,_,$(1))) $$(ROUTE_COMMON) $$(ECO_COMMON) flow/spc_top/route_eco.tcl,$(1)/spc_top/eco/spc_top.odb,$(1))
+$(call layout_stage_in,spc_top,final,$$(TOP_FLOW) $$(ROUTED_$(subst /,_,$(1))) $$(ROUTE_COMMON) flow/spc_top/final.tcl,$(1)/spc_top/route_eco/spc_top.odb,$(1))
+
+$(1)/spc_top/eco_scan/spc_top.odb: export ECO_STEP    := scan
+$(1)/spc_top/eco_scan/spc_top.odb: export BASE_CHAINS := $(2)/spc_top/$(3)/scan_chains.txt
+$(1)/spc_top/eco/spc_top.odb:      export ECO_STEP    := layout
+$(1)/spc_top/eco/spc_top.odb:      export TARGET_NETLIST := $(1)/spc_top/eco_scan/spc_top.v
+$(1)/spc_top/eco_scan/spc_top.v: $(1)/spc_top/eco_scan/spc_top.odb
+
+SLICE_TIMING_$(subst /,_,$(1))_eco_scan  := $(4)
+SLICE_TIMING_$(subst /,_,$(1))_eco       := $(1)/spc_slice/views_routed
+SLICE_TIMING_$(subst /,_,$(1))_route_eco := $(1)/spc_slice/views_routed
+SLICE_TIMING_$(subst /,_,$(1))_final     := $(1)/spc_slice/views_routed
+
+# GDS: the top takes its revision's slice GDS with the base's slice LEF.
+$(1)/spc_slice/final/spc_slice.gds: GDS_BLOCK_LEFS =
+$(1)/spc_slice/final/spc_slice.gds: GDS_BLOCKS     =
+$(1)/spc_slice/final/spc_slice.gds: $(1)/spc_slice/final/spc_slice.odb flow/common/gds.py
+	$$(GDS_RUN)
+
+$(1)/spc_top/final/spc_top.gds: GDS_BLOCK_LEFS = $$(VIEW_DIR)/spc_slice.lef
+$(1)/spc_top/final/spc_top.gds: GDS_BLOCKS     = $(1)/spc_slice/final/spc_slice.gds
+$(1)/spc_top/final/spc_top.gds: $(1)/spc_top/final/spc_top.odb $(1)/spc_slice/final/spc_slice.gds flow/common/gds.py
+	$$(GDS_RUN)
+endef
+
+routed_views = $(1)/spc_slice/views_routed/spc_slice.lef $(foreach corner,$(CORNERS),$(1)/spc_slice/views_routed/spc_slice_$(corner).lib)
+
 FINAL          := build/final
-FINAL_SLICE_DB := build/spc_slice/final/spc_slice.odb
-FINAL_TOP_DB   := build/spc_top/final/spc_top.odb
-
-NETLIST_build_final_spc_slice := $(FINAL)/spc_slice/synth/synth.v
-NETLIST_build_final_spc_top   := $(FINAL)/spc_top/synth/synth.v
-
-$(eval $(call layout_stage_in,spc_slice,eco_scan,$(SLICE_FLOW) $(NETLIST_ECO) flow/spc_slice/eco.tcl $(NETLIST_build_final_spc_slice) build/spc_slice/clock/scan_chains.txt,,$(FINAL),eco))
-$(eval $(call layout_stage_in,spc_slice,eco,$(SLICE_FLOW) $(NETLIST_ECO) $(ECO_COMMON) $(ROUTE_COMMON) $(ECO_HOOK) flow/spc_slice/eco.tcl $(FINAL)/spc_slice/eco_scan/spc_slice.v,$(FINAL_SLICE_DB),$(FINAL)))
-$(eval $(call layout_stage_in,spc_slice,route_eco,$(SLICE_FLOW) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_slice/route_eco.tcl,$(FINAL)/spc_slice/eco/spc_slice.odb,$(FINAL)))
-$(eval $(call layout_stage_in,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/spc_slice/final.tcl,$(FINAL)/spc_slice/route_eco/spc_slice.odb,$(FINAL)))
-
-$(FINAL)/spc_slice/eco_scan/spc_slice.odb: export ECO_STEP    := scan
-$(FINAL)/spc_slice/eco_scan/spc_slice.odb: export BASE_CHAINS := build/spc_slice/clock/scan_chains.txt
-$(FINAL)/spc_slice/eco/spc_slice.odb:      export ECO_STEP    := layout
-$(FINAL)/spc_slice/eco/spc_slice.odb:      export TARGET_NETLIST := $(FINAL)/spc_slice/eco_scan/spc_slice.v
-$(FINAL)/spc_slice/eco_scan/spc_slice.v: $(FINAL)/spc_slice/eco_scan/spc_slice.odb
-
 FINAL_VIEW_DIR := $(FINAL)/spc_slice/views_routed
-FINAL_ROUTED   := $(FINAL_VIEW_DIR)/spc_slice.lef $(foreach corner,$(CORNERS),$(FINAL_VIEW_DIR)/spc_slice_$(corner).lib)
-$(eval $(call slice_views,$(FINAL_VIEW_DIR),$(FINAL)/spc_slice/final,flow/common/routed_views.tcl))
+FINAL_ROUTED   := $(call routed_views,$(FINAL))
+ROUTED_build_final   := $(FINAL_ROUTED)
+ROUTED_build_base11  := $(call routed_views,build/base11)
+ROUTED_build_final11 := $(call routed_views,build/final11)
 
-# The top keeps the base's slice LEF, whose pins and outline the final
-# shares, and times the slices by the final slice's routed views.
-$(eval $(call layout_stage_in,spc_top,eco_scan,$(TOP_FLOW) $(NETLIST_ECO) flow/spc_top/eco.tcl $(NETLIST_build_final_spc_top) build/spc_top/clock/scan_chains.txt,,$(FINAL),eco))
-$(eval $(call layout_stage_in,spc_top,eco,$(TOP_FLOW) $(FINAL_ROUTED) $(NETLIST_ECO) $(ECO_COMMON) $(ROUTE_COMMON) $(ECO_HOOK) flow/spc_top/eco.tcl $(FINAL)/spc_top/eco_scan/spc_top.v,$(FINAL_TOP_DB),$(FINAL)))
-$(eval $(call layout_stage_in,spc_top,route_eco,$(TOP_FLOW) $(FINAL_ROUTED) $(ROUTE_COMMON) $(ECO_COMMON) flow/spc_top/route_eco.tcl,$(FINAL)/spc_top/eco/spc_top.odb,$(FINAL)))
-$(eval $(call layout_stage_in,spc_top,final,$(TOP_FLOW) $(FINAL_ROUTED) $(ROUTE_COMMON) flow/spc_top/final.tcl,$(FINAL)/spc_top/route_eco/spc_top.odb,$(FINAL)))
+$(eval $(call eco_revision,build/final,build,clock,$(ROUTED_VIEW_DIR)))
+$(eval $(call eco_revision,build/base11,build,clock,$(ROUTED_VIEW_DIR)))
+$(eval $(call eco_revision,build/final11,build/final,eco_scan,$(FINAL_VIEW_DIR)))
 
-$(FINAL)/spc_top/eco_scan/spc_top.odb: export ECO_STEP    := scan
-$(FINAL)/spc_top/eco_scan/spc_top.odb: export BASE_CHAINS := build/spc_top/clock/scan_chains.txt
-$(FINAL)/spc_top/eco/spc_top.odb:      export ECO_STEP    := layout
-$(FINAL)/spc_top/eco/spc_top.odb:      export TARGET_NETLIST := $(FINAL)/spc_top/eco_scan/spc_top.v
-$(FINAL)/spc_top/eco_scan/spc_top.v: $(FINAL)/spc_top/eco_scan/spc_top.odb
-
-SLICE_TIMING_build_final_eco_scan  := $(ROUTED_VIEW_DIR)
-SLICE_TIMING_build_final_eco       := $(FINAL_VIEW_DIR)
-SLICE_TIMING_build_final_route_eco := $(FINAL_VIEW_DIR)
-SLICE_TIMING_build_final_final     := $(FINAL_VIEW_DIR)
-
-.PHONY: final-slice final-top
+.PHONY: final-slice final-top rev-slice rev-top
 final-slice: $(FINAL)/spc_slice/final/spc_slice.odb $(FINAL)/spc_slice/final/spc_slice.gds
 final-top:   $(FINAL)/spc_top/final/spc_top.odb $(FINAL)/spc_top/final/spc_top.gds
+
+# The layouts of the revision that REVISION names, base11 or final11 say
+rev-slice: $(REV_BUILD)/spc_slice/final/spc_slice.odb $(REV_BUILD)/spc_slice/final/spc_slice.gds
+rev-top:   $(REV_BUILD)/spc_top/final/spc_top.odb $(REV_BUILD)/spc_top/final/spc_top.gds
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -272,16 +327,6 @@ build/spc_top/final/spc_top.gds: GDS_BLOCKS     = build/spc_slice/final/spc_slic
 build/spc_top/final/spc_top.gds: build/spc_top/final/spc_top.odb build/spc_slice/final/spc_slice.gds flow/common/gds.py
 	$(GDS_RUN)
 
-$(FINAL)/spc_slice/final/spc_slice.gds: GDS_BLOCK_LEFS =
-$(FINAL)/spc_slice/final/spc_slice.gds: GDS_BLOCKS     =
-$(FINAL)/spc_slice/final/spc_slice.gds: $(FINAL)/spc_slice/final/spc_slice.odb flow/common/gds.py
-	$(GDS_RUN)
-
-$(FINAL)/spc_top/final/spc_top.gds: GDS_BLOCK_LEFS = $(VIEW_DIR)/spc_slice.lef
-$(FINAL)/spc_top/final/spc_top.gds: GDS_BLOCKS     = $(FINAL)/spc_slice/final/spc_slice.gds
-$(FINAL)/spc_top/final/spc_top.gds: $(FINAL)/spc_top/final/spc_top.odb $(FINAL)/spc_slice/final/spc_slice.gds flow/common/gds.py
-	$(GDS_RUN)
-
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
@@ -293,8 +338,8 @@ $(FINAL)/spc_top/final/spc_top.gds: $(FINAL)/spc_top/final/spc_top.odb $(FINAL)/
 # driving cells.
 HANDOFF_DIR      := $(REV_BUILD)/handoff
 HANDOFF_SLICE    := $(HANDOFF_DIR)/spc_slice
-HANDOFF_VIEW_DIR := $(if $(filter final,$(REVISION)),$(FINAL_VIEW_DIR),$(ROUTED_VIEW_DIR))
-HANDOFF_ROUTED   := $(if $(filter final,$(REVISION)),$(FINAL_ROUTED),$(SLICE_ROUTED))
+HANDOFF_VIEW_DIR := $(if $(filter base,$(REVISION)),$(ROUTED_VIEW_DIR),$(REV_BUILD)/spc_slice/views_routed)
+HANDOFF_ROUTED   := $(if $(filter base,$(REVISION)),$(SLICE_ROUTED),$(call routed_views,$(REV_BUILD)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,spc_top.gds spc_top.lef spc_top.v spc_top.spef \
                    spc_top.func.sdc spc_top.shift.sdc $(foreach corner,$(CORNERS),spc_top_$(corner).lib)) \
                  $(addprefix $(HANDOFF_SLICE)/,spc_slice.gds spc_slice.lef spc_slice.v spc_slice.spef \

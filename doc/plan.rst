@@ -317,17 +317,88 @@ entries hold records of the same engine and tile, and it does not pick the
 record while any of them waits. An entry that is freed drops out of every
 other entry's note, so a younger record that reuses it never holds an older
 one. Dispatch grants an engine's records for one slice in id order, which
-this rule relies on. A record that the tile match sends back in
-one cycle can already have a younger record of its engine and tile behind
-it in the pipeline, picked in the same cycle. The tile match therefore also
-sends back a record whose engine and tile equal those of the record that it
-sent back in the previous cycle (design review T2). A record sent back by
-this rule waits like any other and is itself remembered for the next
-cycle. Slot and bin
+this rule relies on. The records of one engine for one tile in the slice
+input, in the order in which they entered, form a stream, and the note of
+an entry names exactly the entries ahead of it in its stream.
+
+A record that the tile match sends back in one cycle can already have a
+record behind it in its stream in the pipeline, picked in the same cycle.
+The tile match therefore also sends back a record that is behind, in its
+stream, the record that it sent back in the previous cycle (design review
+T2). The slice input reads this from the picked entry's note at the entry
+that is in the tile match, and passes it with the pick. A record sent back
+by this rule waits like any other and is itself remembered for the next
+cycle, so a chain of records behind a failed one is sent back one by one.
+The rule never sends back a record that is ahead of the failed record in
+its stream, nor a record of another engine or tile. Slot and bin
 availability are decided in the tile match, so one cycle covers the race.
 Without the rule, with every slot in use, record 40 of engine 0 fails for a
 slot while record 41 for the same tile and pixel is picked, a slot frees,
 41 is written first and engine 0's list holds 41 ahead of 40.
+
+Release 1.0 sent back any record of the failed record's engine and tile,
+whichever was ahead. Two records of W of one engine and tile, behind their
+bin's partial release, then sent each other back in every cycle: the older
+one retries every cycle as a W record, a wake in every second cycle cleared
+the waiting flag that held the younger one, and each failure sent the other
+back, so W stopped (design review T13). Under the present rule the record
+at the head of a stream fails only for its own bin, slot or bypass, and the
+loop cannot form, whatever the timing of wakes.
+
+Progress of the W record
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing older holds a W record R when (a) no bin of its tile is held by a
+partial release, (b) every closed bin of its tile has been read and its
+quads queued, (c) the bypass register is empty, and (d) no other W record
+that entered the slice input before R is still there. Once nothing older
+holds it, R is written or bypassed within 3 cycles, unless a W record that
+entered after R takes the bypass register first.
+
+* R is picked in every cycle in which it is not already in the pick or the
+  tile match. It carries the oldest id in the slice, so no younger record
+  is picked ahead of it, and by (d) no record of equal id either (ties go
+  to the earlier entry). The only entries ahead of it in its stream are
+  records of W that entered before it, which (d) excludes, so its note
+  blocks nothing, and a W record ignores its own waiting flag.
+* In the tile match R is not sent back by the T2 rule, which needs a
+  failed record ahead of it in its stream. It is not blocked by (a). It is
+  then written when its tile's bin has room and a slot is free, or a bin
+  is free, and otherwise bypassed, which by (c) it can take. A bypass
+  needs no slot and no bin.
+* R reaches the tile match at the latest in the second cycle after the
+  first in which nothing older holds it, and is accepted there: 3 cycles.
+
+A W record that entered after R may be in the tile match in the cycle
+between two tries of R and take the bypass register. Each W record bypasses
+at most once, and at most 12 other entries exist, so R waits for at most 12
+such bypasses. Each of them ends without any change of W, since its tile's
+closed bins drain and the packer then sends it (case S2 above), after which
+(c) holds again.
+
+Records of W+1 and younger, from any of the four engines, do not delay R.
+The pick takes R ahead of them. They cannot start a partial release or a
+bypass, so they cannot hold R's bin or the bypass register. A record of W+1
+that takes the slot or bin freed in the cycle that R needs it makes R
+bypass instead of being written. The T2 rule sends back only records behind
+a failed record in its own stream, and a stream of W's engine holds its
+records of W ahead of its younger ones, since the engine sends them in id
+order; a record of another engine is never in R's stream. This holds with
+two, three and four engines' records of W+1 waiting for one freed bin or
+slot, and the bound above does not depend on their number. All records of W
+come from the one engine that owns W, so they compete only with each other,
+by (d) and the bypass register.
+
+From its entry into the slice, a W record is therefore accepted once its
+tile's held bin and closed bins and the bypasses ahead of it have drained,
+all of which needs no change of W. Those drains read each record at most
+once: at most 256 records from record slots and 13 from the slice input,
+at one read per cycle (269 cycles), at most one cycle more for each of the
+256 bank writes that can take the port, and at most 24 bin ends of 16
+quads each (384 cycles), 909 cycles in all. The bench's progress check
+bounds the wait of a W record at 2,048 cycles in which the slice's quad
+port takes quads, more than twice that sum. The observable form at the top's ports is given with the bench (section
+11).
 
 5.8 Rate limits
 ---------------

@@ -1,0 +1,44 @@
+# ============================================================================
+# spc_top_base11.toml : sign-off configuration of the base top, release 1.1
+# ============================================================================
+
+include  = ["signoff/spc_top.limits.toml", "signoff/spc_top.common.toml"]
+name     = "spc_top-$variant"
+design   = "designs/base11/spc_top.json"
+patience = 6
+
+[vars]
+variant = "base11"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/base11/spc_top/synth/synth.v"
+def   = "build/base11/spc_top/final/spc_top.def"
+gds   = "build/base11/spc_top/final/spc_top.gds"
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "spc_slice"
+lef  = "build/base11/spc_slice/views_routed/spc_slice.lef"
+gds  = "build/base11/spc_slice/final/spc_slice.gds"
+lib  = { slow = "build/base11/spc_slice/views_routed/spc_slice_SS.lib", typical = "build/base11/spc_slice/views_routed/spc_slice_TT.lib", fast = "build/base11/spc_slice/views_routed/spc_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["qd*_quad[124]", "qd*_quad[125]", "qd*_quad[126]", "qd*_quad[127]"]
+reason = "quad bits 127 to 124 are reserved and driven low"
+
+# ----------------------------------------------------------------------------
+# ECO on release 1.0
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/spc_top/final/spc_top.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.1 fixes the livelock of release 1.0 by an ECO on the signed-off 1.0 layout of the base revision, whose outline, pins and pin order the chip keeps"
