@@ -774,6 +774,21 @@ author. It compares every quad port against the model and checks in every
 cycle the rules of Sevan-SPC interface, sections 6 to 9. Every run ends with a
 line that reports pass or fail.
 
+Every run also checks progress at the top's ports, with the bound of
+section 5.7. An engine is held by the design in a cycle in which it has a
+record to send and no link credit. The check counts the cycles in which
+fragments are outstanding (sent and not yet delivered), every quad port is
+ready, and every engine is either held by the design or has nothing to send
+with the record flagged last of each of its primitives sent. The count
+restarts whenever a quad leaves or an engine gets a credit back, and the run
+fails when it reaches 2,048. In such a cycle the design holds every record
+that W needs, so a W record that waits longer than the bound of section 5.7
+shows as a stop at the ports. The runs in the simulator of ``make sim-bench``
+also read the slice inputs and fail when a W record is not written or
+bypassed within 2,048 cycles in which its slice's quad port takes quads,
+and report the longest such wait. That probe reads inside the design, so
+the sign-off's bench, which also runs on netlists, leaves it out.
+
 The bench has these runs.
 
 ================  ==================================  ========================================================================
