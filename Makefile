@@ -99,7 +99,9 @@ rtl-rev:
 # Stage rule
 # -----------------------------------------------------------------------------
 # A stage reruns only when the content of one of its inputs changes, because
-# its stamp file is rewritten only when the hash of the inputs differs.
+# its stamp file is rewritten only when the hash of the inputs differs. The
+# hash goes through a file of its own, since runs of two revisions side by
+# side check the same stamps of the base.
 #   $(1) level   $(2) stage   $(3) inputs   $(4) previous database or empty
 #   $(5) build folder (build, or build/final for the final revision)
 #   $(6) script of flow/LEVEL, the stage's name if empty
@@ -108,8 +110,8 @@ layout_stage = $(call layout_stage_in,$(1),$(2),$(3),$(4),build)
 define layout_stage_in
 $(5)/$(1)/$(2)/inputs.sha: $(FORCE_STAMP) $(3) $(4)
 	@mkdir -p $$(@D)
-	@cat $(3) $(4) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); cat $(3) $(4) | sha256sum > $$$$tmp; \
+	 if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(5)/$(1)/$(2)/$(1).odb: $(5)/$(1)/$(2)/inputs.sha
 	@echo "layout: $(5) $(1) $(2)"
@@ -153,8 +155,8 @@ $(eval $(call layout_stage,spc_slice,final,$(SLICE_FLOW) $(ROUTE_COMMON) flow/sp
 define slice_views
 $(1)/inputs.sha: $(FORCE_STAMP) $(2)/spc_slice.odb $(1)/spc_slice.views.sdc $(or $(3),flow/common/views.tcl) flow/common/kit.tcl
 	@mkdir -p $$(@D)
-	@cat $$(filter-out $(FORCE_STAMP),$$^) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX); cat $$(filter-out $(FORCE_STAMP),$$^) | sha256sum > $$$$tmp; \
+	 if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(1)/spc_slice.views.sdc: constraints/spc_slice.func.sdc
 	@mkdir -p $$(@D)
@@ -478,12 +480,15 @@ model:
 # -----------------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks. Every step runs; the target fails if any did.
-# RELEASE=1 gives the sign-off command its release bars.
+# RELEASE=1 gives the sign-off command its release bars. RELEASE_REVISIONS
+# names the revisions signed off: "base11 final11" (release 1.1, the
+# default) or "base final" (release 1.0).
 .PHONY: signoff
 RELEASE ?= 0
+RELEASE_REVISIONS ?= base11 final11
 
 signoff:
-	RELEASE=$(RELEASE) bash scripts/signoff.sh
+	RELEASE=$(RELEASE) RELEASE_REVISIONS="$(RELEASE_REVISIONS)" bash scripts/signoff.sh
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents

@@ -46,10 +46,13 @@ check-vt:
 check-ir:
 	$(PYTHON) scripts/check_ir_share.py --slice-report $(SLICE_RUN)/report.json --top-report $(TOP_RUN)/report.json
 
-# The final revision's SRAMs and slices stand where the base's do.
+# An ECO revision's SRAMs and slices stand where its parent's do: the base's
+# for the final revision and for base11, the final's for final11.
+HELD_PARENT := $(or $(PARENT_BUILD),build)
+
 check-macros-held:
-	$(PYTHON) scripts/check_macros_held.py $(SLICE_DEF) --base-def build/spc_slice/final/spc_slice.def
-	$(PYTHON) scripts/check_macros_held.py $(TOP_DEF) --base-def build/spc_top/final/spc_top.def
+	$(PYTHON) scripts/check_macros_held.py $(SLICE_DEF) --base-def $(HELD_PARENT)/spc_slice/final/spc_slice.def
+	$(PYTHON) scripts/check_macros_held.py $(TOP_DEF) --base-def $(HELD_PARENT)/spc_top/final/spc_top.def
 
 # One session a corner and mode, FLAT_JOBS at a time. Every session runs, and the
 # target fails if any of them does.
@@ -68,9 +71,27 @@ flat-timing:
 	exit $$failed
 
 # -----------------------------------------------------------------------------
+# Tile-match paths of an ECO revision
+# -----------------------------------------------------------------------------
+# The slowest paths out of and into the tile match's registers at the slow
+# corner, on the signed-off slice of the revision and of its parent, from
+# the sign-off runs' netlists and parasitics. A report, not a check.
+PARENT_VARIANT  = $(if $(filter final11,$(REVISION)),final,base)
+PARENT_SLICE_RUN ?= build/signoff/spc_slice-$(PARENT_VARIANT)
+
+.PHONY: tile-match-paths
+tile-match-paths:
+	@mkdir -p $(OWN_DIR)
+	@for run in $(PARENT_VARIANT):$(PARENT_SLICE_RUN) $(REVISION):$(SLICE_RUN); do \
+	  env SLICE_RUN=$${run#*:} LABEL=$${run%%:*} $(STA) -no_splash -exit scripts/tile_match_paths.tcl \
+	    > $(OWN_DIR)/tile_match_$${run%%:*}.rpt 2>&1 || { tail -5 $(OWN_DIR)/tile_match_$${run%%:*}.rpt; exit 1; }; \
+	  grep '^tile_match' $(OWN_DIR)/tile_match_$${run%%:*}.rpt; \
+	done
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-OWN_CHECKS := check-floorplan check-top check-vt check-ir flat-timing $(if $(filter final,$(REVISION)),check-macros-held)
+OWN_CHECKS := check-floorplan check-top check-vt check-ir flat-timing $(if $(filter-out base,$(REVISION)),check-macros-held)
 
 own-checks:
 	@passed=0; failed=0; \

@@ -16,9 +16,11 @@ READBACK_JOBS    ?= 3
 # Die of the top (Sevan-SPC integration notes, section 1)
 READBACK_OUTLINE ?= 579.960 307.260
 
-# The base revision, and the final one once it has been handed off. With
-# two folders the second revision's LEFs are compared with the first's.
-HANDOFF_DIRS ?= build/handoff $(wildcard build/final/handoff)
+# The revisions that have been handed off. The LEFs of every later folder
+# are compared with the first's. READBACK_SOURCE gives the views that the
+# bad cases are made from.
+HANDOFF_DIRS    ?= $(wildcard build/handoff build/final/handoff build/base11/handoff build/final11/handoff)
+READBACK_SOURCE ?= $(firstword $(HANDOFF_DIRS))
 
 READBACK = $(PYTHON) scripts/read_views.py --tool $(READBACK_TOOL) --threads $(READBACK_THREADS) \
              --jobs $(READBACK_JOBS) --out $(READBACK_DIR) --outline $(READBACK_OUTLINE)
@@ -60,15 +62,15 @@ read-views-test: SHELL := /bin/bash
 read-views-test:
 	@mkdir -p $(READBACK_BAD_DIR)
 	$(PYTHON) scripts/read_views.py --make-bad-views $(READBACK_BAD_DIR) \
-	  --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef build/handoff
+	  --tech-lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(READBACK_SOURCE)
 	$(call readback_bad,Liberty arc scaled by 1.2,ge0_credit clock_out_max: model,\
 	  --corners SS $(TIMING_CHECKS) $(READBACK_BAD_DIR)/lib_arc_scaled)
 	$(call readback_bad,top LEF without a pin,pins: qd2_ready is in the Liberty view but not in the LEF,\
 	  --corners SS $(TIMING_CHECKS) $(READBACK_BAD_DIR)/top_lef_pin_removed)
 	$(call readback_bad,slice LEF pin moved one track,shapes differ,\
-	  $(COMPARE_CHECKS) build/handoff $(READBACK_BAD_DIR)/slice_lef_pin_moved)
+	  $(COMPARE_CHECKS) $(READBACK_SOURCE) $(READBACK_BAD_DIR)/slice_lef_pin_moved)
 	$(call readback_bad,slice LEF without a pin,missing from,\
-	  $(COMPARE_CHECKS) build/handoff $(READBACK_BAD_DIR)/slice_lef_pin_removed)
+	  $(COMPARE_CHECKS) $(READBACK_SOURCE) $(READBACK_BAD_DIR)/slice_lef_pin_removed)
 	@echo "---- slice LEF rewritten, same abstract"; \
-	set -o pipefail; $(READBACK) $(COMPARE_CHECKS) build/handoff $(READBACK_BAD_DIR)/slice_lef_rewritten \
+	set -o pipefail; $(READBACK) $(COMPARE_CHECKS) $(READBACK_SOURCE) $(READBACK_BAD_DIR)/slice_lef_rewritten \
 	  | grep -E '^(PASS|FAIL|READ-BACK)' && echo "---- slice LEF rewritten: accepted as expected"

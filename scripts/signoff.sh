@@ -1,15 +1,30 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : both revisions to GDS, sign-off and own checks
+# signoff.sh : layouts, sign-off and own checks of one release
 # ============================================================================
-# Every step runs in the order that its inputs allow; independent steps run
-# side by side, and no two top-level sign-off runs overlap (each takes most
-# of the machine's memory). RELEASE=1 runs the sign-off command with its
-# release bars. Each step's output goes to build/make_signoff/STEP.log, its
-# exit status to STEP.status; the script fails if any step failed.
+# RELEASE_REVISIONS names the two revisions to sign off: "base11 final11"
+# (release 1.1, the default) or "base final" (release 1.0). The 1.0 layouts
+# are always built, since the 1.1 revisions are ECOs on them. Every step runs
+# in the order that its inputs allow; independent steps run side by side,
+# and no two top-level sign-off runs overlap (each takes most of the
+# machine's memory). RELEASE=1 runs the sign-off command with its release
+# bars. Each step's output goes to build/make_signoff/STEP.log, its exit
+# status to STEP.status; the script fails if any step failed.
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
+
+read -r -a REVISIONS <<< "${RELEASE_REVISIONS:-base11 final11}"
+for revision in "${REVISIONS[@]}"; do
+  case $revision in
+    base|final|base11|final11) ;;
+    *) echo "signoff.sh: unknown revision $revision" >&2; exit 2 ;;
+  esac
+done
+if [ ${#REVISIONS[@]} -ne 2 ]; then
+  echo "signoff.sh: RELEASE_REVISIONS must name two revisions" >&2
+  exit 2
+fi
 
 LOG_DIR=build/make_signoff
 rm -rf "$LOG_DIR"
@@ -39,40 +54,82 @@ after() {
   done
 }
 
-# Base slice first: every later step reads it
+# config LEVEL REVISION : the sign-off configuration of a level
+config() {
+  case $2 in
+    base) echo "signoff/$1.toml" ;;
+    *)    echo "signoff/$1_$2.toml" ;;
+  esac
+}
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+# The base slice first, since every later step reads it. The final revision
+# is an ECO on the base, base11 on the base and final11 on the final.
 step base_slice_layout make slice-final slice-routed-views
 
-# Layouts: the base top, and the final slice as an ECO on the base slice
 step base_top_layout make top-final &
 step final_slice_layout make REVISION=final final-slice &
 ( after base_top_layout final_slice_layout
   step final_top_layout make REVISION=final final-top ) &
+if [[ " ${REVISIONS[*]} " == *" base11 "* ]]; then
+  step base11_slice_layout make REVISION=base11 rev-slice &
+  ( after base_top_layout base11_slice_layout
+    step base11_top_layout make REVISION=base11 rev-top ) &
+fi
+if [[ " ${REVISIONS[*]} " == *" final11 "* ]]; then
+  ( after final_slice_layout
+    step final11_slice_layout make REVISION=final11 rev-slice ) &
+  ( after final_top_layout final11_slice_layout
+    step final11_top_layout make REVISION=final11 rev-top ) &
+fi
 
-# Sign-off: the two slices side by side, then each top alone
-step base_slice_signoff signoff run signoff/spc_slice.toml "${SIGNOFF_FLAGS[@]}" &
-( after final_slice_layout
-  step final_slice_signoff signoff run signoff/spc_slice_final.toml "${SIGNOFF_FLAGS[@]}" ) &
-( after base_top_layout base_slice_signoff final_slice_signoff
-  step base_top_signoff signoff run signoff/spc_top.toml "${SIGNOFF_FLAGS[@]}"
-  after final_top_layout
-  step final_top_signoff signoff run signoff/spc_top_final.toml "${SIGNOFF_FLAGS[@]}" ) &
+# ----------------------------------------------------------------------------
+# Sign-off of the release's two revisions
+# ----------------------------------------------------------------------------
+# The two slices side by side, then each top alone.
+first=${REVISIONS[0]}
+second=${REVISIONS[1]}
 
+( after "${first}_slice_layout"
+  step "${first}_slice_signoff" signoff run "$(config spc_slice "$first")" "${SIGNOFF_FLAGS[@]}" ) &
+( after "${second}_slice_layout"
+  step "${second}_slice_signoff" signoff run "$(config spc_slice "$second")" "${SIGNOFF_FLAGS[@]}" ) &
+( after "${first}_top_layout" "${first}_slice_signoff" "${second}_slice_signoff"
+  step "${first}_top_signoff" signoff run "$(config spc_top "$first")" "${SIGNOFF_FLAGS[@]}"
+  after "${second}_top_layout"
+  step "${second}_top_signoff" signoff run "$(config spc_top "$second")" "${SIGNOFF_FLAGS[@]}" ) &
+
+# ----------------------------------------------------------------------------
 # Own checks, netlist simulations and hand-off views of each revision
-( after base_top_signoff
-  step base_own_checks make own-checks SLICE_RUN=build/signoff/spc_slice-base TOP_RUN=build/signoff/spc_top-base
-  step base_scan_sim make scan-sim-slice scan-sim-top scan-sim-broken
-  step base_reset_sim make reset-sim-slice reset-sim-top reset-sim-broken
-  step base_handoff make handoff ) &
-( after final_top_signoff
-  step final_own_checks make REVISION=final own-checks SLICE_RUN=build/signoff/spc_slice-final TOP_RUN=build/signoff/spc_top-final
-  step final_scan_sim make REVISION=final scan-sim-slice scan-sim-top
-  step final_reset_sim make REVISION=final reset-sim-slice reset-sim-top
-  step final_handoff make REVISION=final handoff ) &
+# ----------------------------------------------------------------------------
+for revision in "$first" "$second"; do
+  ( after "${revision}_top_signoff"
+    runs=(SLICE_RUN=build/signoff/spc_slice-$revision TOP_RUN=build/signoff/spc_top-$revision)
+    step "${revision}_own_checks" make REVISION=$revision own-checks "${runs[@]}"
+    if [ "$revision" = base11 ] || [ "$revision" = final11 ]; then
+      step "${revision}_tile_match_paths" make REVISION=$revision tile-match-paths "${runs[@]}"
+    fi
+    step "${revision}_scan_sim" make REVISION=$revision scan-sim-slice scan-sim-top
+    step "${revision}_reset_sim" make REVISION=$revision reset-sim-slice reset-sim-top
+    if [ "$revision" = "$first" ]; then
+      step "${revision}_broken_sims" make REVISION=$revision scan-sim-broken reset-sim-broken
+    fi
+    step "${revision}_handoff" make REVISION=$revision handoff ) &
+done
 
 # Hand-off views of both revisions read back, and the check's bad views
-( after base_handoff final_handoff
-  step read_views make read-views
-  step read_views_test make read-views-test ) &
+handoff_dir() {
+  case $1 in
+    base) echo build/handoff ;;
+    *)    echo "build/$1/handoff" ;;
+  esac
+}
+( after "${first}_handoff" "${second}_handoff"
+  dirs="$(handoff_dir "$first") $(handoff_dir "$second")"
+  step read_views make read-views "HANDOFF_DIRS=$dirs"
+  step read_views_test make read-views-test "HANDOFF_DIRS=$dirs" ) &
 
 wait
 
