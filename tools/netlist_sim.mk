@@ -7,10 +7,10 @@ NETSIM_OPTIONS := -nospecify --threads $(TOOL_THREADS)
 PYTHON         ?= python3
 
 # The routed netlist where it exists, else the stitched placed one.
-# The final revision's chains are those that its ECO stitched.
+# An ECO revision's chains are those that its ECO stitched.
 SLICE_SIM_NETLIST = $(firstword $(wildcard $(REV_BUILD)/spc_slice/final/spc_slice.v) build/spc_slice/place/spc_slice.v)
 TOP_SIM_NETLIST   = $(firstword $(wildcard $(REV_BUILD)/spc_top/final/spc_top.v) build/spc_top/place/spc_top.v)
-CHAIN_STAGE       = $(if $(filter final,$(REVISION)),eco_scan,clock)
+CHAIN_STAGE       = $(if $(filter base,$(REVISION)),clock,eco_scan)
 SLICE_SIM_CHAINS  = $(REV_BUILD)/spc_slice/$(CHAIN_STAGE)/scan_chains.txt
 TOP_SIM_CHAINS    = $(REV_BUILD)/spc_top/$(CHAIN_STAGE)/scan_chains.txt
 
