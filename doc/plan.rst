@@ -43,7 +43,7 @@ scan shift clock    10 ns
 clock uncertainty   27 ps setup, 8 ps hold
 on-chip variation   5%
 threshold voltages  LVT unrestricted, SLVT at most 35% of cells
-size                about 217,000 instances and 48 SRAMs (estimate)
+size                297,362 cells and 48 SRAMs at all levels (measured, release 1.0 base, run 017)
 static IR drop      3% of the supply, shared between the levels
 throughput          3.4 quads per cycle in the tiny-triangle run
 ==================  =================================================
@@ -53,14 +53,38 @@ throughput          3.4 quads per cycle in the tiny-triangle run
 
 The design has two levels. The slice is hardened once and placed eight
 times. Both levels are delivered in two revisions, ``base`` and ``final``
-(section 13), against the same limits. The levels are these.
+(section 13), against the same limits. Release 1.1 applies the send-back
+rule of section 5.7 to both, as ``base11`` and ``final11``. The levels are
+these.
 
-=====  =============  ================================  =============================  =============  =========================
-level  module         instances                         routing                        IR-drop share  planned size
-=====  =============  ================================  =============================  =============  =========================
-top    ``spc_top``    1                                 M1 to M7, M8 and M9 for power  2.3%           17,000 instances
-slice  ``spc_slice``  8 (``u_slice0`` to ``u_slice7``)  M1 to M6, power included       0.7%           25,000 instances, 6 SRAMs
-=====  =============  ================================  =============================  =============  =========================
+=====  =============  ================================  =============================  =============  ==================================
+level  module         instances                         routing                        IR-drop share  size, release 1.0 base (run 017)
+=====  =============  ================================  =============================  =============  ==================================
+top    ``spc_top``    1                                 M1 to M7, M8 and M9 for power  2.3%           44,235 synthesized, 55,505 placed
+slice  ``spc_slice``  8 (``u_slice0`` to ``u_slice7``)  M1 to M6, power included       0.7%           31,652 synthesized, 35,362 placed,
+                                                                                                      6 SRAMs
+=====  =============  ================================  =============================  =============  ==================================
+
+The plan gave 17,000 instances for the top and 25,000 for the slice. Both
+are corrected to the measured sizes above, for these reasons.
+
+* The top's plan left out the link buffers of the four output merges, 8
+  quads for each slice, which take about 9,100 of its 14,840 flops. Layout
+  adds 11,270 cells, most of them the placer's buffers on the high-fanout
+  nets of dispatch and the input crossbar (5,455) and about 2,400 hold
+  cells at the link-input registers (Sevan-SPC run records, runs 008 and
+  015).
+* The slice's plan counted about 400 instances a bin and left out its fixed
+  part: 2,048 flops of record-slot links, the four packer lanes with 16
+  open quads each and the pool of 256 record slots. At 24 bins the first
+  synthesis gave 27,375 instances. The registered merge heads of review
+  finding T9 and the read-ahead queues of section 5.9 (review T10) brought
+  it to 31,652. Layout adds 3,710 cells, most of them the clock tree (984),
+  setup buffers (1,395) and the scan-enable tree (510).
+
+The livelock fix of release 1.1 (section 5.7) changes the slice by a few
+hundred cells; its sizes are given in the README with the run that made
+them.
 
 The slices are instantiated without parameter overrides. The interface
 formats, ports and registers are specified in Sevan-SPC interface, and the
