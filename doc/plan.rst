@@ -340,8 +340,10 @@ no others. The slice input notes, when a record enters, which occupied
 entries hold records of the same engine and tile, and it does not pick the
 record while any of them waits. An entry that is freed drops out of every
 other entry's note, so a younger record that reuses it never holds an older
-one. Dispatch grants an engine's records for one slice in id order, which
-this rule relies on. The records of one engine for one tile in the slice
+one, and an entry that is freed in the cycle in which a record enters is
+left out of that record's note (design review V7). Dispatch grants an
+engine's records for one slice in id order, which this rule relies on. The
+records of one engine for one tile in the slice
 input, in the order in which they entered, form a stream, and the note of
 an entry names exactly the entries ahead of it in its stream.
 
@@ -372,33 +374,41 @@ loop cannot form, whatever the timing of wakes.
 Progress of the W record
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+Only the W record that entered the slice input first among the records of
+W may take the bypass register. The slice input finds it from its age order
+and passes the bit with the pick, and the tile match grants a bypass only
+with the bit set. Other records of W can still be written into their bins.
+Without the rule, later records of W could take the register in the cycles
+between the first one's tries for as long as they keep arriving (design
+review V2). The end of a bin's hold also wakes the waiting records, so a
+record that waited on a held bin is replayed when the bin takes records
+again (review V4).
+
 Nothing older holds a W record R when (a) no bin of its tile is held by a
-partial release, (b) every closed bin of its tile has been read and its
-quads queued, (c) the bypass register is empty, and (d) no other W record
-that entered the slice input before R is still there. Once nothing older
-holds it, R is written or bypassed within 3 cycles, unless a W record that
-entered after R takes the bypass register first.
+partial release, (b) the bypass register is empty, and (c) no other W
+record that entered the slice input before R is still there. A bypass
+leaves the register once every closed bin of its tile has been read and
+its quads queued, and the packer has sent it. Once nothing older holds it,
+R is written or bypassed within 3 cycles.
 
 * R is picked in every cycle in which it is not already in the pick or the
   tile match. It carries the oldest id in the slice, so no younger record
-  is picked ahead of it, and by (d) no record of equal id either (ties go
+  is picked ahead of it, and by (c) no record of equal id either (ties go
   to the earlier entry). The only entries ahead of it in its stream are
-  records of W that entered before it, which (d) excludes, so its note
+  records of W that entered before it, which (c) excludes, so its note
   blocks nothing, and a W record ignores its own waiting flag.
 * In the tile match R is not sent back by the T2 rule, which needs a
   failed record ahead of it in its stream. It is not blocked by (a). It is
   then written when its tile's bin has room and a slot is free, or a bin
-  is free, and otherwise bypassed, which by (c) it can take. A bypass
-  needs no slot and no bin.
+  is free, and otherwise bypassed: by (c) it is the first record of W, and
+  by (b) the register is free, since only a first record of W can take it.
+  A bypass needs no slot and no bin.
 * R reaches the tile match at the latest in the second cycle after the
   first in which nothing older holds it, and is accepted there: 3 cycles.
 
-A W record that entered after R may be in the tile match in the cycle
-between two tries of R and take the bypass register. Each W record bypasses
-at most once, and at most 12 other entries exist, so R waits for at most 12
-such bypasses. Each of them ends without any change of W, since its tile's
-closed bins drain and the packer then sends it (case S2 above), after which
-(c) holds again.
+The records of W ahead of R are each accepted in the same way, one after
+the other, and at most 12 exist. A bypass among them holds the register
+until its tile's closed bins have drained, which needs no change of W.
 
 Records of W+1 and younger, from any of the four engines, do not delay R.
 The pick takes R ahead of them. They cannot start a partial release or a
@@ -411,18 +421,22 @@ order; a record of another engine is never in R's stream. This holds with
 two, three and four engines' records of W+1 waiting for one freed bin or
 slot, and the bound above does not depend on their number. All records of W
 come from the one engine that owns W, so they compete only with each other,
-by (d) and the bypass register.
+by (c) and the bypass register.
 
 From its entry into the slice, a W record is therefore accepted once its
-tile's held bin and closed bins and the bypasses ahead of it have drained,
-all of which needs no change of W. Those drains read each record at most
-once: at most 256 records from record slots and 13 from the slice input,
-at one read per cycle (269 cycles), at most one cycle more for each of the
-256 bank writes that can take the port, and at most 24 bin ends of 16
-quads each (384 cycles), 909 cycles in all. The bench's progress check
-bounds the wait of a W record at 2,048 cycles in which the slice's quad
-port takes quads, more than twice that sum. The observable form at the top's ports is given with the bench (section
-11).
+tile's held bin, the closed bins of its tile and of the tiles of the W
+records ahead of it, and their bypasses have drained. None of this needs a
+change of W. The drains are counted in cycles of the slice's own activity,
+in which it sends a quad on its link or its packer reads or writes a bank.
+At most 269 records drain (256 in record slots and 13 in the slice input).
+Each gives up to four quads (1,076), each is read once, and up to 16
+read-ahead entries are read again after each of up to 13 partial releases
+(477 reads). Up to 525 bank writes can come between them (the 256 free
+slots and the 269 freed ones written again). That is 2,078 cycles of
+activity. The probe of section 11 counts the same cycles and fails at
+4,096. A slice shares its quad port with another, and a port that is not
+ready stops the drain, so the wait in clock cycles has no bound of its
+own.
 
 5.8 Rate limits
 ---------------
@@ -806,11 +820,12 @@ ready, and every engine is either held by the design or has nothing to send
 with the record flagged last of each of its primitives sent. The count
 restarts whenever a quad leaves or an engine gets a credit back, and the run
 fails when it reaches 2,048. In such a cycle the design holds every record
-that W needs, so a W record that waits longer than the bound of section 5.7
-shows as a stop at the ports. The runs in the simulator of ``make sim-bench``
+that W needs, and a drain of section 5.7 sends a quad at least every few
+cycles, so a gap of 2,048 cycles with neither a quad nor a credit is a
+stop. The runs in the simulator of ``make sim-bench``
 also read the slice inputs and fail when a W record is not written or
-bypassed within 2,048 cycles in which its slice's quad port takes quads,
-and report the longest such wait. That probe reads inside the design, so
+bypassed within 4,096 cycles of its slice's own activity (a quad sent, or a
+bank read or written), and report the longest such wait. That probe reads inside the design, so
 the sign-off's bench, which also runs on netlists, leaves it out.
 
 The bench has these runs.
@@ -1071,8 +1086,9 @@ Writing the models settled these rules, which the sections above state:
 * slot and bin availability are decided in tile match, so a record that
   passes tile match is always written, and replay starts only there.
 
-The RTL accepts the record of W when its bypass is decided, one cycle
-before it is sent. Its order behind the partial release then rests on the
+The RTL accepts the record of W when its bypass is decided, in the tile
+match, and it is sent later (design review V6). Its order behind the
+partial release then rests on the
 packer's job queue, which takes the partial release ahead of the bypass,
 and on the bin table, which starts no pick while a bypass waits. The slice
 pipeline model shows that acceptance at that point breaks per-pixel order

@@ -1,40 +1,85 @@
 --- a/rtl/spc_slice.sv
 +++ b/rtl/spc_slice.sv
-@@ -75,6 +75,7 @@
+@@ -75,6 +75,8 @@
    logic [1:0]            pick_engine;
    logic [TAG_BITS-1:0]   pick_tag;
    logic                  pick_counted;
 +  logic                  pick_behind;
++  logic                  pick_first_watermark;
    logic                  fail_valid;
    logic [ENTRY_BITS-1:0] fail_entry;
    logic                  count_valid;
-@@ -100,6 +101,7 @@
+@@ -100,6 +102,8 @@
      .pick_engine         (pick_engine),
      .pick_tag            (pick_tag),
      .pick_counted        (pick_counted),
-+    .pick_behind         (pick_behind),
++    .pick_behind          (pick_behind),
++    .pick_first_watermark (pick_first_watermark),
      .fail_valid          (fail_valid),
      .fail_entry          (fail_entry),
      .count_valid         (count_valid),
-@@ -163,6 +165,7 @@
+@@ -163,6 +167,8 @@
      .pick_engine            (pick_engine),
      .pick_tag               (pick_tag),
      .pick_counted           (pick_counted),
 +    .pick_behind            (pick_behind),
++    .pick_first_watermark   (pick_first_watermark),
      .watermark              (watermark),
      .bin_open               (bin_open),
      .bin_held               (bin_held),
+@@ -350,11 +356,13 @@
+   // --------------------------------------------------------------------------
+   // A freed slot or bin reaches the tile match through the candidate
+   // registers one cycle later, and the wake is delayed to match. A candidate
+-  // that reappears after a skipped cycle also wakes the waiting records.
+-  logic wake_first;
+-  logic wake_second;
+-  logic slot_candidate_seen;
+-  logic bin_candidate_seen;
++  // that reappears after a skipped cycle also wakes the waiting records, and
++  // so does the end of a bin's hold (design review V4).
++  logic            wake_first;
++  logic            wake_second;
++  logic            slot_candidate_seen;
++  logic            bin_candidate_seen;
++  logic [BINS-1:0] bin_held_seen;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -362,17 +370,20 @@
+       wake_second         <= 1'b0;
+       slot_candidate_seen <= 1'b0;
+       bin_candidate_seen  <= 1'b0;
++      bin_held_seen       <= '0;
+     end else begin
+       wake_first          <= slot_release_valid | bin_event;
+       wake_second         <= wake_first;
+       slot_candidate_seen <= slot_candidate_valid;
+       bin_candidate_seen  <= bin_candidate_valid;
++      bin_held_seen       <= bin_held;
+     end
+   end
+ 
+   assign wake = wake_second
+               | (slot_candidate_valid & ~slot_candidate_seen)
+-              | (bin_candidate_valid & ~bin_candidate_seen);
++              | (bin_candidate_valid & ~bin_candidate_seen)
++              | (|(bin_held_seen & ~bin_held));
+ 
+   // --------------------------------------------------------------------------
+   // Banks
 --- a/rtl/spc_slice_input.sv
 +++ b/rtl/spc_slice_input.sv
-@@ -29,6 +29,7 @@
+@@ -29,6 +29,8 @@
    output logic [1:0]             pick_engine,
    output logic [TAG_BITS-1:0]    pick_tag,
    output logic                   pick_counted,
 +  output logic                   pick_behind,
++  output logic                   pick_first_watermark,
  
    input  logic                   fail_valid,
    input  logic [ENTRY_BITS-1:0]  fail_entry,
-@@ -244,6 +245,37 @@
+@@ -244,6 +246,62 @@
    end
  
    // --------------------------------------------------------------------------
@@ -69,32 +114,60 @@
 +  end
 +
 +  // --------------------------------------------------------------------------
++  // First record of W
++  // --------------------------------------------------------------------------
++  // Only the record of W that entered first may take the bypass register.
++  // Later records of W that took it in the cycles between the first one's
++  // tries could otherwise hold it off for as long as they keep coming
++  // (design review V2).
++  logic [ENTRIES-1:0] watermark_entry;
++  logic [ENTRIES-1:0] first_watermark;
++
++  always_comb begin
++    for (int i = 0; i < ENTRIES; i++) begin
++      watermark_entry[i] = entry_valid[i] & (entry_record[i].prim_id == watermark);
++    end
++    for (int i = 0; i < ENTRIES; i++) begin
++      first_watermark[i] = watermark_entry[i];
++      for (int j = 0; j < ENTRIES; j++) begin
++        if (j != i && watermark_entry[j] && older[j][i]) begin
++          first_watermark[i] = 1'b0;
++        end
++      end
++    end
++    pick_first_watermark = |(winner & first_watermark);
++  end
++
++  // --------------------------------------------------------------------------
    // Entry state
    // --------------------------------------------------------------------------
    always_ff @(posedge clk) begin
 --- a/rtl/spc_tile_match.sv
 +++ b/rtl/spc_tile_match.sv
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,8 @@
    input  logic [1:0]                           pick_engine,
    input  logic [TAG_BITS-1:0]                  pick_tag,
    input  logic                                 pick_counted,
 +  input  logic                                 pick_behind,
++  input  logic                                 pick_first_watermark,
  
    input  logic [ID_BITS-1:0]                   watermark,
  
-@@ -79,6 +80,7 @@
+@@ -79,6 +81,8 @@
    logic [1:0]            tm_engine;
    logic [TAG_BITS-1:0]   tm_tag;
    logic                  tm_counted;
 +  logic                  tm_behind;
++  logic                  tm_first_watermark;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -92,21 +94,22 @@
+@@ -92,21 +96,23 @@
        tm_engine  <= pick_engine;
        tm_tag     <= pick_tag;
        tm_counted <= pick_counted;
-+      tm_behind  <= pick_behind;
++      tm_behind          <= pick_behind;
++      tm_first_watermark <= pick_first_watermark;
      end
    end
  
@@ -122,7 +195,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -114,15 +117,9 @@
+@@ -114,15 +120,9 @@
      end else begin
        previous_failed <= fail_valid;
      end
@@ -139,3 +212,13 @@
  
    // --------------------------------------------------------------------------
    // Per-bin compare
+@@ -188,7 +188,8 @@
+     can_merge    = any_hit & ~hit_full & slot_candidate_valid;
+     can_alloc    = ~any_hit & ~any_blocked & bin_candidate_valid & slot_candidate_valid;
+     write        = tm_valid & ~follows_failed & (can_merge | can_alloc);
+-    bypass_take  = tm_valid & ~follows_failed & is_watermark & ~write & ~any_blocked & ~bypass_valid;
++    bypass_take  = tm_valid & ~follows_failed & is_watermark & tm_first_watermark & ~write & ~any_blocked
++                 & ~bypass_valid;
+   end
+ 
+   assign commit_valid     = write;
