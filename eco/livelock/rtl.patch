@@ -27,47 +27,6 @@
      .watermark              (watermark),
      .bin_open               (bin_open),
      .bin_held               (bin_held),
-@@ -350,11 +356,13 @@
-   // --------------------------------------------------------------------------
-   // A freed slot or bin reaches the tile match through the candidate
-   // registers one cycle later, and the wake is delayed to match. A candidate
--  // that reappears after a skipped cycle also wakes the waiting records.
--  logic wake_first;
--  logic wake_second;
--  logic slot_candidate_seen;
--  logic bin_candidate_seen;
-+  // that reappears after a skipped cycle also wakes the waiting records, and
-+  // so does the end of a bin's hold (design review V4).
-+  logic            wake_first;
-+  logic            wake_second;
-+  logic            slot_candidate_seen;
-+  logic            bin_candidate_seen;
-+  logic [BINS-1:0] bin_held_seen;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -362,17 +370,20 @@
-       wake_second         <= 1'b0;
-       slot_candidate_seen <= 1'b0;
-       bin_candidate_seen  <= 1'b0;
-+      bin_held_seen       <= '0;
-     end else begin
-       wake_first          <= slot_release_valid | bin_event;
-       wake_second         <= wake_first;
-       slot_candidate_seen <= slot_candidate_valid;
-       bin_candidate_seen  <= bin_candidate_valid;
-+      bin_held_seen       <= bin_held;
-     end
-   end
- 
-   assign wake = wake_second
-               | (slot_candidate_valid & ~slot_candidate_seen)
--              | (bin_candidate_valid & ~bin_candidate_seen);
-+              | (bin_candidate_valid & ~bin_candidate_seen)
-+              | (|(bin_held_seen & ~bin_held));
- 
-   // --------------------------------------------------------------------------
-   // Banks
 --- a/rtl/spc_slice_input.sv
 +++ b/rtl/spc_slice_input.sv
 @@ -29,6 +29,8 @@
