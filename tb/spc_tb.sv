@@ -774,6 +774,7 @@ module spc_tb;
         workload.overlap(tiles_x, tiles_y, 1, 10, 2);
     end
     drain(20000, "large");
+    w_records_bypass();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2421,6 +2422,119 @@ module spc_tb;
     for (int engine = 0; engine < 4; engine++)
       tags_on_full_bins(engine);
     last_record_slot();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records of W contesting the bypass register
+  // --------------------------------------------------------------------------
+  // Primitive 16 (engine 1) opens all 24 bins of slice 3, so no bin is free
+  // and none is releasable while primitive 0 holds W. Primitive 0 (engine 0)
+  // then sends one single-pixel record to each of W_BYPASS_RECORDS other
+  // tiles of the slice. Every record must bypass, and only the first record
+  // of W in the slice input may take the register, so the quads must leave
+  // qd3 in the order in which the records were sent. Each record must leave
+  // within RELEASE_LATENCY_MAX cycles of becoming the first record of W,
+  // which is when its offer or the quad of the record ahead of it came.
+  localparam int W_BYPASS_RECORDS = 600;
+
+  task automatic w_records_bypass();
+    int             base;
+    int             tile_x;
+    int             tile_y;
+    int             sent_seen;
+    int             offers;
+    int             delivered;
+    int             record;
+    int             overtaken;
+    int             wait_cycles;
+    int             longest;
+    int             longest_record;
+    int             record_of_tile[int];
+    longint         offered[W_BYPASS_RECORDS];
+    longint         left[W_BYPASS_RECORDS];
+    longint         start;
+    spc_pkg::quad_t quad;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        for (int n = 0; n < W_BYPASS_RECORDS; n++) begin
+          slice_tile(3, spc_pkg::BINS_PER_SLICE + n, tile_x, tile_y);
+          record_of_tile[spc_ref_model::tile_key(tile_x, tile_y)] = n;
+          workload.stamp(tile_x, tile_y, n & 1, 0, 16'h0001, workload.draw_code(0), 8'(n));
+        end
+      end else if (offset == 16) begin
+        for (int n = 0; n < spc_pkg::BINS_PER_SLICE; n++) begin
+          slice_tile(3, n, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(n));
+        end
+      end
+      void'(workload.finish());
+    end
+
+    // every bin of slice 3 open on a younger primitive
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(40);
+    expect_watermark(base, "records of W bypassing, primitive 0 held");
+
+    // primitive 0, one record a cycle as credits allow
+    sent_seen = int'(engines[0].sent_total);
+    set_limits(base + 1, base + 64, base + 64, base + 64);
+    offers    = 0;
+    delivered = 0;
+    overtaken = 0;
+    start     = cycle;
+    while (delivered < W_BYPASS_RECORDS && cycle - start < 8 * W_BYPASS_RECORDS + 2000) begin
+      @(negedge clk);
+      while (offers < W_BYPASS_RECORDS && offers < int'(engines[0].sent_total) - sent_seen) begin
+        offered[offers] = cycle;
+        offers++;
+      end
+      if (qd_valid[3] === 1'b1 && qd_ready[3] === 1'b1) begin
+        quad   = qd_quad[3];
+        record = -1;
+        for (int p = 0; p < 4; p++)
+          if (quad.coverage[p] && quad.pixel[p].prim_id == 16'(base))
+            record = record_of_tile.exists(spc_ref_model::tile_key(quad.tile_x, quad.tile_y))
+                   ? record_of_tile[spc_ref_model::tile_key(quad.tile_x, quad.tile_y)] : -2;
+        if (record == -2)
+          spc_tb_report::error($sformatf("records of W bypassing: primitive %0d left on tile (%0d,%0d), which it does not cover",
+                                         16'(base), quad.tile_x, quad.tile_y));
+        if (record >= 0) begin
+          if (record != delivered) begin
+            if (overtaken == 0)
+              spc_tb_report::error($sformatf("records of W bypassing: record %0d of primitive %0d left ahead of record %0d",
+                                             record, 16'(base), delivered));
+            overtaken++;
+          end
+          left[record] = cycle;
+          while (delivered < W_BYPASS_RECORDS && left[delivered] != 0)
+            delivered++;
+        end
+      end
+    end
+    if (delivered < W_BYPASS_RECORDS)
+      spc_tb_report::error($sformatf("records of W bypassing: record %0d of primitive %0d has not left", delivered,
+                                     16'(base)));
+
+    // wait of each record from the time it became the first record of W
+    longest        = 0;
+    longest_record = 0;
+    for (int n = 0; n < delivered; n++) begin
+      wait_cycles = int'(left[n] - ((n > 0 && left[n - 1] > offered[n]) ? left[n - 1] : offered[n]));
+      if (wait_cycles > longest) begin
+        longest        = wait_cycles;
+        longest_record = n;
+      end
+    end
+    if (longest > RELEASE_LATENCY_MAX)
+      spc_tb_report::error($sformatf("records of W bypassing: record %0d of primitive %0d left %0d cycles after it became the first record of W, more than %0d",
+                                     longest_record, 16'(base), longest, RELEASE_LATENCY_MAX));
+    spc_tb_report::note($sformatf("records of W bypassing: %0d records left, %0d out of order, first record %0d cycles after its offer, longest wait as first record of W %0d cycles (record %0d)",
+                                  delivered, overtaken, (delivered > 0) ? int'(left[0] - offered[0]) : -1, longest,
+                                  longest_record));
+    drain(6000, "records of W bypassing");
   endtask
 
   // ==========================================================================
