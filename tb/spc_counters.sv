@@ -32,6 +32,7 @@ module spc_slice_counters
   input logic [BINS-1:0][COUNT_BITS-1:0]  record_count,
   input logic [BINS-1:0]                  bin_open,
   input logic [BINS-1:0]                  bin_full,
+  input logic [BINS-1:0]                  bin_held,
   input logic [BINS-1:0][ID_BITS-1:0]     bin_youngest,
   input logic [ID_BITS-1:0]               watermark,
   input logic [ENTRIES-1:0]               entry_valid,
@@ -87,6 +88,10 @@ module spc_slice_counters
   bit                 slot_before;
   int                 races_met;
   int                 blocks_met;
+  int                 hold_limit;
+  longint             hold_end;
+  logic [BINS-1:0]    held_before;
+  bit                 sent_back_held[int];
 
   initial begin
     cycles            = 0;
@@ -146,6 +151,10 @@ module spc_slice_counters
     failed_before = -1;
     races_met     = 0;
     blocks_met    = 0;
+    hold_limit    = spc_tb.hold_wake_limit;
+    hold_end      = -1;
+    held_before   = bin_held;
+    sent_back_held.delete();
     arrived.delete();
     first_sent_back.delete();
     last_sent_back.delete();
@@ -168,6 +177,8 @@ module spc_slice_counters
                                 last_sent_back[i])};
       if (w_reached.exists(i))
         line = {line, $sformatf(", W reached it in cycle %0d", w_reached[i])};
+      if (sent_back_held.exists(i) && hold_end >= 0)
+        line = {line, $sformatf(", its bin's hold ended in cycle %0d", hold_end)};
       if (accepted.exists(i))
         line = {line, $sformatf(", accepted in cycle %0d", accepted[i])};
       else
@@ -204,6 +215,8 @@ module spc_slice_counters
                                       fail_valid ? "sent back" : "accepted"));
       end
       if (fail_valid) begin
+        if (any_blocked)
+          sent_back_held[index] = 1'b1;
         if (!sends_back.exists(index)) begin
           sends_back[index]      = 0;
           first_sent_back[index] = now;
@@ -240,6 +253,18 @@ module spc_slice_counters
           end
     end
     slot_before = slot_candidate_valid;
+
+    // A record sent back on a held bin must be written soon after the hold
+    // ends, whatever else the slice does
+    if (hold_limit > 0) begin
+      if (|(held_before & ~bin_held))
+        hold_end = now;
+      held_before = bin_held;
+      foreach (sent_back_held[i])
+        if (hold_end >= 0 && !accepted.exists(i) && now - hold_end == hold_limit)
+          spc_tb_report::error($sformatf("%s, slice %0d: id %0d, sent back on a held bin, not written %0d cycles after the hold ended in cycle %0d",
+                                         watch_label, SLICE, watch_id(i), hold_limit, hold_end));
+    end
 
     // A waiting record whose id becomes W must be written or bypassed soon
     for (int i = 0; i < watch_count; i++) begin
@@ -388,6 +413,7 @@ endmodule
     .record_count         (spc_tb.dut.u_slice``k.u_bin_table.record_count), \
     .bin_open             (spc_tb.dut.u_slice``k.bin_open), \
     .bin_full             (spc_tb.dut.u_slice``k.bin_full), \
+    .bin_held             (spc_tb.dut.u_slice``k.bin_held), \
     .bin_youngest         (spc_tb.dut.u_slice``k.bin_youngest), \
     .watermark            (spc_tb.dut.u_slice``k.watermark), \
     .entry_valid          (spc_tb.dut.u_slice``k.u_slice_input.entry_valid), \

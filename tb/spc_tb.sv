@@ -1672,6 +1672,8 @@ module spc_tb;
     open_every_bin(2);
     fill_every_bin();
     replay_cases();
+    hold_end_wake(1);
+    freed_as_stream_enters();
     if (coarse_cases) begin
       coarse_overlap();
       mode_changes();
@@ -2535,6 +2537,127 @@ module spc_tb;
                                   delivered, overtaken, (delivered > 0) ? int'(left[0] - offered[0]) : -1, longest,
                                   longest_record));
     drain(6000, "records of W bypassing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Wake at the end of a hold
+  // --------------------------------------------------------------------------
+  // Read by spc_counters.sv: a watched record that was sent back on a held
+  // bin must be written within this many cycles of the end of the hold
+  int hold_wake_limit = 0;
+
+  // Primitive 63 (engine 3) and primitives 80 to 110 (engines 1 and 2) fill
+  // the bin of one tile, and Z (111, engine 2) finds it full and waits.
+  // Engine 0 then lets W reach 64, whose record R finds the bin full, so 63
+  // is partially released and R bypasses while the bin is held. Z is
+  // replayed on the held bin by the wake of 63's slot. After the hold ends
+  // no slot or bin of the slice changes, and Z must be written within
+  // SLOT_WAKE_CYCLES of the end of the hold.
+  task automatic hold_end_wake(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 7, tile_x, tile_y);
+    for (int offset = 0; offset < 128; offset++) begin
+      if (offset == 63 || offset == 64 || (offset >= 80 && offset <= 111)) begin
+        logic [15:0] drawn_coverage;
+        drawn_coverage = 16'h0001 | (16'(random.next()) & 16'h0032);
+        workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+
+    // the full bin, then Z
+    hold_wake_limit = SLOT_WAKE_CYCLES;
+    watch(slice, base + 111, 1, 1'b0, "wake at the end of a hold");
+    set_limits(base, base + 96, base + 111, base + 64);
+    wait_quiet(40);
+    set_limits(base, base + 96, base + 112, base + 64);
+    wait_quiet(40);
+    expect_watermark(base, "wake at the end of a hold, primitive 0 held");
+
+    // W reaches 64, then R
+    set_limits(base + 64, base + 96, base + 112, base + 64);
+    wait_quiet(40);
+    set_limits(base + 65, base + 96, base + 112, base + 64);
+    wait_quiet(40);
+    cycles(SLOT_WAKE_CYCLES);
+    expect_watermark(base + 65, "wake at the end of a hold, R accepted");
+    open_engines();
+    settle(3000, "wake at the end of a hold");
+    unwatch();
+    hold_wake_limit = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Entry freed as a record of its stream enters
+  // --------------------------------------------------------------------------
+  // Primitives 32 to 63 (engines 2 and 3) take 255 of the 256 record slots
+  // of the slice while primitive 0 holds W, 30 of them in the bin of tile T.
+  // X (16, engine 1) takes the last slot in that bin, and C (17) and D (18)
+  // of the same engine and tile follow back to back after the given delay.
+  // At one of the delays X's entry is freed in the cycle in which C enters,
+  // and D then takes X's entry. C fails for a slot, and D, picked right
+  // behind it, is sent back with it. Once engine 0 lets W reach C, C must
+  // bypass. The bin keeps younger records, so W passing X releases nothing
+  // and no wake comes. A note of C that still named X's entry would name
+  // the waiting D, and neither record could then be picked again.
+  task automatic stream_after_freed_entry(int slice, int delay);
+    int    base;
+    int    tile_x;
+    int    tile_y;
+    string label;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        slice_tile((slice + 1) % 8, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 16 && offset <= 18) begin
+        slice_tile(slice, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 1, 16'h0001 << (offset - 16), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 32) begin
+        for (int t = (offset < 34) ? 1 : 0; t < ((offset == 34) ? 9 : 8); t++) begin
+          slice_tile(slice, t, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, t & 1, (t >> 2) & 1, 16'(1 << (offset % 16)), workload.draw_code(0),
+                         8'(random.next()));
+        end
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("entry freed as its stream enters, delay %0d", delay);
+    watch(slice, base + 16, 3, 1'b1, label);
+    set_limits(base, base + 16, base + 64, base + 64);
+    wait_quiet(40);
+
+    // X, then C and D
+    set_limits(base, base + 17, base + 64, base + 64);
+    cycles(delay);
+    set_limits(base, base + 19, base + 64, base + 64);
+    wait_quiet(20);
+    expect_watermark(base, {label, ", primitive 0 held"});
+
+    // W reaches C
+    set_limits(base + 16, base + 19, base + 64, base + 64);
+    wait_quiet(20);
+    cycles(W_RECORD_CYCLES);
+    if (primitive_pending(base + 17))
+      spc_tb_report::error($sformatf("%s: primitive %0d has not left %0d cycles after W was let reach it", label,
+                                     16'(base + 17), W_RECORD_CYCLES));
+    open_engines();
+    settle(3000, label);
+    unwatch();
+  endtask
+
+  task automatic freed_as_stream_enters();
+    for (int delay = 2; delay <= 4; delay++)
+      stream_after_freed_entry(6, delay);
+    drain(2000, "entry freed as its stream enters");
   endtask
 
   // ==========================================================================
