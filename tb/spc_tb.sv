@@ -2660,6 +2660,99 @@ module spc_tb;
     drain(2000, "entry freed as its stream enters");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Open bin joined across the id wrap
+  // --------------------------------------------------------------------------
+  // Bins of tiles A, D, E and F of slice 2 take 32 records each of
+  // primitives 16 to 47, which cover stamp (0,0) whole. Bin B then takes
+  // primitive 48 on pixel q, and primitives 80 to 98 open the other 19 bins
+  // while primitive 0 holds W. With qd2 held not ready, W passes 48: A's
+  // bin fills the lanes and the link credits, and D, E and F fill the job
+  // queue, so the table picks no more bins and B stays open. The W record
+  // R (64) for tile A finds no open bin and no free bin and bypasses. Culled
+  // primitives then take W past 48 + 2^15, and primitive 48 + WRAP_DISTANCE
+  // of engine 0 brings a record for tile B on pixel q, which must not join
+  // B. Once qd2 is ready again, further culled primitives take W a whole
+  // turn of the ids past 48, so that B is released even by a compare that
+  // wraps, and the model checks the order of the two records on pixel q.
+  localparam int WRAP_DISTANCE = 32784;
+  localparam int WRAP_QUIET    = 2000;
+
+  // expect_watermark sign-extends ids from 32768 up, which this run reaches
+  task automatic expect_wide_watermark(int index, string label);
+    logic [31:0] value;
+    cycles(60);
+    ring.read(0, 2, value);
+    if (value !== 32'(index % 65536))
+      spc_tb_report::error($sformatf("%s: WATERMARK reads %0d, expected %0d", label, value, index % 65536));
+  endtask
+
+  task automatic test_id_wrap();
+    int     tile_x;
+    int     tile_y;
+    int     late;
+    int     key;
+    longint held_from;
+    power_up();
+    late = 48 + WRAP_DISTANCE;
+    for (int index = 0; index < 48 + 65536 + 64; index++) begin
+      if (index >= 16 && index < 48) begin
+        for (int t = 0; t < 4; t++) begin
+          slice_tile(2, t, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(index));
+        end
+      end else if (index == 48 || index == late) begin
+        slice_tile(2, 4, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end else if (index == 64) begin
+        slice_tile(2, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end else if (index >= 80 && index < 99) begin
+        slice_tile(2, index - 75, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end
+      void'(workload.finish());
+    end
+    slice_tile(2, 4, tile_x, tile_y);
+    key = spc_ref_model::pixel_key(tile_x, tile_y, 0, 0);
+
+    // every bin of slice 2 open, in the order A, D, E, F, B, then the rest
+    set_limits(0, 32, 48, 0);
+    wait_quiet(40);
+    set_limits(0, 32, 48, 64);
+    wait_quiet(40);
+    set_limits(0, 96, 112, 64);
+    wait_quiet(40);
+    expect_watermark(0, "id wrap, primitive 0 held");
+
+    // qd2 held while W passes 48 and R bypasses
+    monitors[2].ready_percent = 0;
+    held_from = cycle;
+    set_limits(64, 96, 112, 64);
+    wait_quiet(40);
+    set_limits(65, 96, 112, 64);
+    wait_quiet(40);
+    expect_watermark(65, "id wrap, R accepted with qd2 held");
+
+    // culled primitives up to the late record, then the late record
+    set_limits(late, late, late, late);
+    wait_quiet(40);
+    expect_wide_watermark(late, "id wrap, culled primitives with qd2 held");
+    set_limits(late + 1, late, late, late);
+    wait_quiet(40);
+    monitors[2].ready_percent = 100;
+    spc_tb_report::note($sformatf("id wrap: qd2 held for %0d cycles while W went from 0 to %0d", cycle - held_from,
+                                  late + 1));
+    cycles(WRAP_QUIET);
+    if (model.pending.exists(key) && model.pending[key].size() == 2)
+      spc_tb_report::note($sformatf("id wrap: pixel q still holds primitives 48 and %0d %0d cycles after qd2 became ready",
+                                    late, WRAP_QUIET));
+
+    // a whole turn of the ids past 48
+    open_engines();
+    drain(30000, "id wrap");
+  endtask
+
   // ==========================================================================
   // Coarse-pixel mode
   // ==========================================================================
@@ -3134,6 +3227,7 @@ module spc_tb;
       "batch_write":  begin watchdog_cycle = 30000;  test_batch_write();  end
       "tags":         begin watchdog_cycle = 30000;  test_tags();         end
       "livelock":     begin watchdog_cycle = 20000;  test_livelock();     end
+      "id_wrap":      begin watchdog_cycle = 60000;  test_id_wrap();      end
       default:        spc_tb_report::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
