@@ -838,8 +838,12 @@ run               covers                              content
 ``batch1``        R4, the small-batch limit           batches of 1, written over the ring and taken at a core reset
 ``overlap``       R2, R19                             overlapping small primitives on the same pixels, culled primitives, ids
                                                       wrapping past 65535
-``large``         R18                                 large primitives over many stamps and tiles
-``hot``           R13, R14, S1, S2, T2 to T5          hot tile with full bins, partial release and bypass, a bin one short of
+``large``         R18, V2                             large primitives over many stamps and tiles, then 600 records of one W
+                                                      primitive for tiles of a slice whose 24 bins are open on younger
+                                                      primitives, which must bypass in the order in which they were sent, each
+                                                      within 32 cycles (the latency of a lone record on an idle design) of
+                                                      becoming the first record of W in the slice
+``hot``           R13, R14, S1, S2, T2 to T5, V4, V7  hot tile with full bins, partial release and bypass, a bin one short of
                                                       full with two back-to-back records, a new tile during a read-out, all
                                                       slots used while bins are free, a bypass behind a closed bin, the
                                                       replay cases below
@@ -862,6 +866,12 @@ run               covers                              content
 ``livelock``      T13                                 two records of W of one engine and tile behind their bin's partial
                                                       release, which must drain within 256 cycles; it fails on the design
                                                       and is not among the sign-off's twelve runs
+``id_wrap``       V1                                  a bin of slice 2 kept open behind a full packer job queue while ``qd2``
+                                                      is held, culled primitives that take W 32,784 ids past the bin's record,
+                                                      and a record of another engine that then joins the bin on the same
+                                                      pixel. In ``make sim-bench`` it fails on base11 and final11 with the
+                                                      later primitive sent first, and it is not among the sign-off's twelve
+                                                      runs
 ================  ==================================  ========================================================================
 
 The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
@@ -875,7 +885,12 @@ The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
   bin's younger primitives, with a record of the W record's engine and tile
   right behind it (T3, T5),
 * one full bin in an otherwise idle slice, a younger record of another
-  engine sent back on it, and W then advancing to that record (T4).
+  engine sent back on it, and W then advancing to that record (T4),
+* a younger record sent back on a bin held by a partial release, with no
+  other slot or bin event in the slice once the hold ends (V4),
+* an entry freed in the cycle in which a record of its stream enters, the
+  next record of the stream taking that entry, and both sent back while the
+  bin keeps younger records, so that no release wakes them (V7).
 
 The ``hot`` run also opens all 24 bins of every slice at once, on tiles
 that set each coordinate bit both ways, partially releases one full bin
@@ -887,7 +902,8 @@ refill records with the W record, so that they join the bin right after
 its partial release. A record that waits for a slot while younger than W must be
 written within 24 cycles of its offer once a slot is free: 15 cycles from
 offer to credit when it is written at once, 3 more for one send-back and
-the wake, and 6 of margin.
+the wake, and 6 of margin. The record of the V4 case must be written
+within the same 24 cycles of the end of the hold.
 
 The ``hot``, ``pick`` and ``tags`` runs also hold the counterexamples of the
 protocol models (section 12).
