@@ -2671,10 +2671,10 @@ module spc_tb;
   // queue, so the table picks no more bins and B stays open. The W record
   // R (64) for tile A finds no open bin and no free bin and bypasses. Culled
   // primitives then take W past 48 + 2^15, and primitive 48 + WRAP_DISTANCE
-  // of engine 0 brings a record for tile B on pixel q, which must not join
-  // B. Once qd2 is ready again, further culled primitives take W a whole
-  // turn of the ids past 48, so that B is released even by a compare that
-  // wraps, and the model checks the order of the two records on pixel q.
+  // of engine 0 brings a record for tile B on pixel q. A compare that wraps
+  // keeps B from being released until W comes round to 48 again, so once
+  // qd2 is ready further culled primitives take W a whole turn past 48, and
+  // the model checks the order of the two records on pixel q.
   localparam int WRAP_DISTANCE = 32784;
   localparam int WRAP_QUIET    = 2000;
 
