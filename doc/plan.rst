@@ -1022,6 +1022,7 @@ signal                                  meaning
 ``u_tile_match.slot_candidate_valid``   a free record slot is available
 ``u_bin_table.record_count``            records held by each bin
 ``bin_open``, ``bin_full``              each bin is open, each bin is full
+``bin_held``                            each bin is held by a partial release
 ``bin_youngest``                        youngest id of each bin
 ``watermark``                           the watermark W as the slice sees it
 ``u_slice_input.entry_valid``           occupied slice-input entries, the reserved one included
