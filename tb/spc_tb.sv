@@ -774,6 +774,7 @@ module spc_tb;
         workload.overlap(tiles_x, tiles_y, 1, 10, 2);
     end
     drain(20000, "large");
+    w_records_bypass();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1671,6 +1672,8 @@ module spc_tb;
     open_every_bin(2);
     fill_every_bin();
     replay_cases();
+    hold_end_wake(1);
+    freed_as_stream_enters();
     if (coarse_cases) begin
       coarse_overlap();
       mode_changes();
@@ -2423,6 +2426,333 @@ module spc_tb;
     last_record_slot();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Records of W contesting the bypass register
+  // --------------------------------------------------------------------------
+  // Primitive 16 (engine 1) opens all 24 bins of slice 3, so no bin is free
+  // and none is releasable while primitive 0 holds W. Primitive 0 (engine 0)
+  // then sends one single-pixel record to each of W_BYPASS_RECORDS other
+  // tiles of the slice. Every record must bypass, and only the first record
+  // of W in the slice input may take the register, so the quads must leave
+  // qd3 in the order in which the records were sent. Each record must leave
+  // within RELEASE_LATENCY_MAX cycles of becoming the first record of W,
+  // which is when its offer or the quad of the record ahead of it came.
+  localparam int W_BYPASS_RECORDS = 600;
+
+  task automatic w_records_bypass();
+    int             base;
+    int             tile_x;
+    int             tile_y;
+    int             sent_seen;
+    int             offers;
+    int             delivered;
+    int             record;
+    int             overtaken;
+    int             wait_cycles;
+    int             longest;
+    int             longest_record;
+    int             record_of_tile[int];
+    longint         offered[W_BYPASS_RECORDS];
+    longint         left[W_BYPASS_RECORDS];
+    longint         start;
+    spc_pkg::quad_t quad;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        for (int n = 0; n < W_BYPASS_RECORDS; n++) begin
+          slice_tile(3, spc_pkg::BINS_PER_SLICE + n, tile_x, tile_y);
+          record_of_tile[spc_ref_model::tile_key(tile_x, tile_y)] = n;
+          workload.stamp(tile_x, tile_y, n & 1, 0, 16'h0001, workload.draw_code(0), 8'(n));
+        end
+      end else if (offset == 16) begin
+        for (int n = 0; n < spc_pkg::BINS_PER_SLICE; n++) begin
+          slice_tile(3, n, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(n));
+        end
+      end
+      void'(workload.finish());
+    end
+
+    // every bin of slice 3 open on a younger primitive
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(40);
+    expect_watermark(base, "records of W bypassing, primitive 0 held");
+
+    // primitive 0, one record a cycle as credits allow
+    sent_seen = int'(engines[0].sent_total);
+    set_limits(base + 1, base + 64, base + 64, base + 64);
+    offers    = 0;
+    delivered = 0;
+    overtaken = 0;
+    start     = cycle;
+    while (delivered < W_BYPASS_RECORDS && cycle - start < 8 * W_BYPASS_RECORDS + 2000) begin
+      @(negedge clk);
+      while (offers < W_BYPASS_RECORDS && offers < int'(engines[0].sent_total) - sent_seen) begin
+        offered[offers] = cycle;
+        offers++;
+      end
+      if (qd_valid[3] === 1'b1 && qd_ready[3] === 1'b1) begin
+        quad   = qd_quad[3];
+        record = -1;
+        for (int p = 0; p < 4; p++)
+          if (quad.coverage[p] && quad.pixel[p].prim_id == 16'(base))
+            record = record_of_tile.exists(spc_ref_model::tile_key(quad.tile_x, quad.tile_y))
+                   ? record_of_tile[spc_ref_model::tile_key(quad.tile_x, quad.tile_y)] : -2;
+        if (record == -2)
+          spc_tb_report::error($sformatf("records of W bypassing: primitive %0d left on tile (%0d,%0d), which it does not cover",
+                                         16'(base), quad.tile_x, quad.tile_y));
+        if (record >= 0) begin
+          if (record != delivered) begin
+            if (overtaken == 0)
+              spc_tb_report::error($sformatf("records of W bypassing: record %0d of primitive %0d left ahead of record %0d",
+                                             record, 16'(base), delivered));
+            overtaken++;
+          end
+          left[record] = cycle;
+          while (delivered < W_BYPASS_RECORDS && left[delivered] != 0)
+            delivered++;
+        end
+      end
+    end
+    if (delivered < W_BYPASS_RECORDS)
+      spc_tb_report::error($sformatf("records of W bypassing: record %0d of primitive %0d has not left", delivered,
+                                     16'(base)));
+
+    // wait of each record from the time it became the first record of W
+    longest        = 0;
+    longest_record = 0;
+    for (int n = 0; n < delivered; n++) begin
+      wait_cycles = int'(left[n] - ((n > 0 && left[n - 1] > offered[n]) ? left[n - 1] : offered[n]));
+      if (wait_cycles > longest) begin
+        longest        = wait_cycles;
+        longest_record = n;
+      end
+    end
+    if (longest > RELEASE_LATENCY_MAX)
+      spc_tb_report::error($sformatf("records of W bypassing: record %0d of primitive %0d left %0d cycles after it became the first record of W, more than %0d",
+                                     longest_record, 16'(base), longest, RELEASE_LATENCY_MAX));
+    spc_tb_report::note($sformatf("records of W bypassing: %0d records left, %0d out of order, first record %0d cycles after its offer, longest wait as first record of W %0d cycles (record %0d)",
+                                  delivered, overtaken, (delivered > 0) ? int'(left[0] - offered[0]) : -1, longest,
+                                  longest_record));
+    drain(6000, "records of W bypassing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Wake at the end of a hold
+  // --------------------------------------------------------------------------
+  // Read by spc_counters.sv: a watched record that was sent back on a held
+  // bin must be written within this many cycles of the end of the hold
+  int hold_wake_limit = 0;
+
+  // Primitive 63 (engine 3) and primitives 80 to 110 (engines 1 and 2) fill
+  // the bin of one tile, and Z (111, engine 2) finds it full and waits.
+  // Engine 0 then lets W reach 64, whose record R finds the bin full, so 63
+  // is partially released and R bypasses while the bin is held. Z is
+  // replayed on the held bin by the wake of 63's slot. After the hold ends
+  // no slot or bin of the slice changes, and Z must be written within
+  // SLOT_WAKE_CYCLES of the end of the hold.
+  task automatic hold_end_wake(int slice);
+    int base;
+    int tile_x;
+    int tile_y;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(slice, 7, tile_x, tile_y);
+    for (int offset = 0; offset < 128; offset++) begin
+      if (offset == 63 || offset == 64 || (offset >= 80 && offset <= 111)) begin
+        logic [15:0] drawn_coverage;
+        drawn_coverage = 16'h0001 | (16'(random.next()) & 16'h0032);
+        workload.stamp(tile_x, tile_y, 0, 0, drawn_coverage, workload.draw_code(0), 8'(random.next()));
+      end
+      void'(workload.finish());
+    end
+
+    // the full bin, then Z
+    hold_wake_limit = SLOT_WAKE_CYCLES;
+    watch(slice, base + 111, 1, 1'b0, "wake at the end of a hold");
+    set_limits(base, base + 96, base + 111, base + 64);
+    wait_quiet(40);
+    set_limits(base, base + 96, base + 112, base + 64);
+    wait_quiet(40);
+    expect_watermark(base, "wake at the end of a hold, primitive 0 held");
+
+    // W reaches 64, then R
+    set_limits(base + 64, base + 96, base + 112, base + 64);
+    wait_quiet(40);
+    set_limits(base + 65, base + 96, base + 112, base + 64);
+    wait_quiet(40);
+    cycles(SLOT_WAKE_CYCLES);
+    expect_watermark(base + 65, "wake at the end of a hold, R accepted");
+    open_engines();
+    settle(3000, "wake at the end of a hold");
+    unwatch();
+    hold_wake_limit = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Entry freed as a record of its stream enters
+  // --------------------------------------------------------------------------
+  // Primitives 32 to 63 (engines 2 and 3) take 255 of the 256 record slots
+  // of the slice while primitive 0 holds W, 30 of them in the bin of tile T.
+  // X (16, engine 1) takes the last slot in that bin, and C (17) and D (18)
+  // of the same engine and tile follow back to back after the given delay.
+  // At one of the delays X's entry is freed in the cycle in which C enters,
+  // and D then takes X's entry. C fails for a slot, and D, picked right
+  // behind it, is sent back with it. Once engine 0 lets W reach C, C must
+  // bypass. The bin keeps younger records, so W passing X releases nothing
+  // and no wake comes. A note of C that still named X's entry would name
+  // the waiting D, and neither record could then be picked again.
+  task automatic stream_after_freed_entry(int slice, int delay);
+    int    base;
+    int    tile_x;
+    int    tile_y;
+    string label;
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        slice_tile((slice + 1) % 8, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, random_coverage(), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 16 && offset <= 18) begin
+        slice_tile(slice, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 1, 1, 16'h0001 << (offset - 16), workload.draw_code(0), 8'(random.next()));
+      end else if (offset >= 32) begin
+        for (int t = (offset < 34) ? 1 : 0; t < ((offset == 34) ? 9 : 8); t++) begin
+          slice_tile(slice, t, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, t & 1, (t >> 2) & 1, 16'(1 << (offset % 16)), workload.draw_code(0),
+                         8'(random.next()));
+        end
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("entry freed as its stream enters, delay %0d", delay);
+    watch(slice, base + 16, 3, 1'b1, label);
+    set_limits(base, base + 16, base + 64, base + 64);
+    wait_quiet(40);
+
+    // X, then C and D
+    set_limits(base, base + 17, base + 64, base + 64);
+    cycles(delay);
+    set_limits(base, base + 19, base + 64, base + 64);
+    wait_quiet(20);
+    expect_watermark(base, {label, ", primitive 0 held"});
+
+    // W reaches C
+    set_limits(base + 16, base + 19, base + 64, base + 64);
+    wait_quiet(20);
+    cycles(W_RECORD_CYCLES);
+    if (primitive_pending(base + 17))
+      spc_tb_report::error($sformatf("%s: primitive %0d has not left %0d cycles after W was let reach it", label,
+                                     16'(base + 17), W_RECORD_CYCLES));
+    open_engines();
+    settle(3000, label);
+    unwatch();
+  endtask
+
+  task automatic freed_as_stream_enters();
+    for (int delay = 2; delay <= 4; delay++)
+      stream_after_freed_entry(6, delay);
+    drain(2000, "entry freed as its stream enters");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Open bin joined across the id wrap
+  // --------------------------------------------------------------------------
+  // Bins of tiles A, D, E and F of slice 2 take 32 records each of
+  // primitives 16 to 47, which cover stamp (0,0) whole. Bin B then takes
+  // primitive 48 on pixel q, and primitives 80 to 98 open the other 19 bins
+  // while primitive 0 holds W. With qd2 held not ready, W passes 48: A's
+  // bin fills the lanes and the link credits, and D, E and F fill the job
+  // queue, so the table picks no more bins and B stays open. The W record
+  // R (64) for tile A finds no open bin and no free bin and bypasses. Culled
+  // primitives then take W past 48 + 2^15, and primitive 48 + WRAP_DISTANCE
+  // of engine 0 brings a record for tile B on pixel q. A compare that wraps
+  // keeps B from being released until W comes round to 48 again, so once
+  // qd2 is ready further culled primitives take W a whole turn past 48, and
+  // the model checks the order of the two records on pixel q.
+  localparam int WRAP_DISTANCE = 32784;
+  localparam int WRAP_QUIET    = 2000;
+
+  // expect_watermark sign-extends ids from 32768 up, which this run reaches
+  task automatic expect_wide_watermark(int index, string label);
+    logic [31:0] value;
+    cycles(60);
+    ring.read(0, 2, value);
+    if (value !== 32'(index % 65536))
+      spc_tb_report::error($sformatf("%s: WATERMARK reads %0d, expected %0d", label, value, index % 65536));
+  endtask
+
+  task automatic test_id_wrap();
+    int     tile_x;
+    int     tile_y;
+    int     late;
+    int     key;
+    longint held_from;
+    power_up();
+    late = 48 + WRAP_DISTANCE;
+    for (int index = 0; index < 48 + 65536 + 64; index++) begin
+      if (index >= 16 && index < 48) begin
+        for (int t = 0; t < 4; t++) begin
+          slice_tile(2, t, tile_x, tile_y);
+          workload.stamp(tile_x, tile_y, 0, 0, 16'hFFFF, workload.draw_code(0), 8'(index));
+        end
+      end else if (index == 48 || index == late) begin
+        slice_tile(2, 4, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end else if (index == 64) begin
+        slice_tile(2, 0, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end else if (index >= 80 && index < 99) begin
+        slice_tile(2, index - 75, tile_x, tile_y);
+        workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+      end
+      void'(workload.finish());
+    end
+    slice_tile(2, 4, tile_x, tile_y);
+    key = spc_ref_model::pixel_key(tile_x, tile_y, 0, 0);
+
+    // every bin of slice 2 open, in the order A, D, E, F, B, then the rest
+    set_limits(0, 32, 48, 0);
+    wait_quiet(40);
+    set_limits(0, 32, 48, 64);
+    wait_quiet(40);
+    set_limits(0, 96, 112, 64);
+    wait_quiet(40);
+    expect_watermark(0, "id wrap, primitive 0 held");
+
+    // qd2 held while W passes 48 and R bypasses
+    monitors[2].ready_percent = 0;
+    held_from = cycle;
+    set_limits(64, 96, 112, 64);
+    wait_quiet(40);
+    set_limits(65, 96, 112, 64);
+    wait_quiet(40);
+    expect_watermark(65, "id wrap, R accepted with qd2 held");
+
+    // culled primitives up to the late record, then the late record
+    set_limits(late, late, late, late);
+    wait_quiet(40);
+    expect_wide_watermark(late, "id wrap, culled primitives with qd2 held");
+    set_limits(late + 1, late, late, late);
+    wait_quiet(40);
+    monitors[2].ready_percent = 100;
+    spc_tb_report::note($sformatf("id wrap: qd2 held for %0d cycles while W went from 0 to %0d", cycle - held_from,
+                                  late + 1));
+    cycles(WRAP_QUIET);
+    if (model.pending.exists(key) && model.pending[key].size() == 2)
+      spc_tb_report::note($sformatf("id wrap: pixel q still holds primitives 48 and %0d %0d cycles after qd2 became ready",
+                                    late, WRAP_QUIET));
+
+    // a whole turn of the ids past 48
+    open_engines();
+    drain(30000, "id wrap");
+  endtask
+
   // ==========================================================================
   // Coarse-pixel mode
   // ==========================================================================
@@ -2897,6 +3227,7 @@ module spc_tb;
       "batch_write":  begin watchdog_cycle = 30000;  test_batch_write();  end
       "tags":         begin watchdog_cycle = 30000;  test_tags();         end
       "livelock":     begin watchdog_cycle = 20000;  test_livelock();     end
+      "id_wrap":      begin watchdog_cycle = 60000;  test_id_wrap();      end
       default:        spc_tb_report::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
