@@ -380,9 +380,9 @@ and passes the bit with the pick, and the tile match grants a bypass only
 with the bit set. Other records of W can still be written into their bins.
 Without the rule, later records of W could take the register in the cycles
 between the first one's tries for as long as they keep arriving (design
-review V2). The end of a bin's hold also wakes the waiting records, so a
-record that waited on a held bin is replayed when the bin takes records
-again (review V4).
+review V2). The end of a partial release is a bin event, which wakes the
+waiting records, so a record that waited on a held bin is replayed when the
+bin takes records again (review V4).
 
 Nothing older holds a W record R when (a) no bin of its tile is held by a
 partial release, (b) the bypass register is empty, and (c) no other W
