@@ -226,14 +226,14 @@ for a margin or a rule that was missing, and low for a corner case.
 |     | others in 31% of cycles (3.38  |          |                                |                               |        |
 |     | quads per cycle)               |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| T13 | two records of W from one      | high     | open: the send-back rule of T2 | ``livelock`` run, which fails | open   |
-|     | engine and tile wait behind    |          | must not act on a record that  | on both revisions             |        |
-|     | their bin's partial release;   |          | was itself sent back by the    |                               |        |
-|     | each is then sent back by the  |          | rule, or a record of W must be |                               |        |
-|     | T2 rule on the other in every  |          | written within a stated bound  |                               |        |
-|     | cycle, a wake every second     |          | once its bin's release ends    |                               |        |
-|     | cycle clears both waiting      |          | (section 5.7), with the RTL of |                               |        |
-|     | flags, and W never advances    |          | the tile match and slice input |                               |        |
+| T13 | two records of W from one      | high     | release 1.1: the T2 rule acts  | the livelock case of section  | closed |
+|     | engine and tile wait behind    |          | only on a record behind the    | 5, which fails on release 1.0 |        |
+|     | their bin's partial release;   |          | failed one in its stream       |                               |        |
+|     | each is then sent back by the  |          | (section 5.7, eco/livelock);   |                               |        |
+|     | T2 rule on the other in every  |          | release 1.0 keeps it           |                               |        |
+|     | cycle, a wake every second     |          |                                |                               |        |
+|     | cycle clears both waiting      |          |                                |                               |        |
+|     | flags, and W never advances    |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 
 3. Closing runs
@@ -364,3 +364,88 @@ sign-off closes U4 (run 016).
 |     | pixel where its figures        |          |                                |                               |        |
 |     | counted 4                      |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+
+5. Release 1.1
+==============
+
+The send-back rule of release 1.1 and its progress bound (Sevan-SPC
+specification, section 5.7) were reviewed by one fresh reviewer who had the
+requirements and the revised specification alone, and worked the cases by
+hand. The reviewer found the new rule sound: the T13 loop cannot form,
+chains of records behind a failed one are sent back in turn, records of
+several engines on one tile, an id wrap inside the slice input, a core
+reset in the middle of a send-back loop and coarse mode leave the rule and
+its argument unchanged, and the rule adds no gate level to the tile match
+(one bit of the pick's record multiplexer and one gate on registered
+inputs). The findings below concern the rules around it, the bound and the
+test plan. Each case was then written for the bench by an author other than
+the RTL's and run on both revisions of release 1.1. V2 changed the RTL of
+the fix; V1 stays open in both releases.
+
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| id  | failing case                   | severity | fix                            | covered by                    | status |
++=====+================================+==========+================================+===============================+========+
+| T13 | two records of W from one      | high     | the T2 rule sends back only a  | the livelock case inside a    | closed |
+|     | engine and tile wait behind    |          | record behind the failed one   | sign-off run, and the         |        |
+|     | their bin's partial release;   |          | in its stream (section 5.7,    | standalone livelock run; both |        |
+|     | each is then sent back by the  |          | eco/livelock)                  | fail on release 1.0           |        |
+|     | T2 rule on the other in every  |          |                                |                               |        |
+|     | cycle, a wake every second     |          |                                |                               |        |
+|     | cycle clears both waiting      |          |                                |                               |        |
+|     | flags, and W never advances    |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V1  | a quad port held not ready for | high     | open in both releases: a bin   | id_wrap run, outside the      | open   |
+|     | about 8,600 cycles, with three |          | must take no record 2^14 or    | sign-off's bench, which fails |        |
+|     | closed bins queued, keeps the  |          | more ids younger than its      | on both revisions of release  |        |
+|     | packer's job queue full, so no |          | youngest, and W's lead over    | 1.1                           |        |
+|     | bin is picked; culled          |          | the oldest record that a slice |                               |        |
+|     | primitives take W 32,784 ids   |          | holds must be bounded; the     |                               |        |
+|     | past a record of an open bin,  |          | second needs a signal from     |                               |        |
+|     | and a record of another engine |          | slice to top, which the frozen |                               |        |
+|     | then joins that bin on the     |          | pins do not allow              |                               |        |
+|     | same pixel and, by the wrapped |          |                                |                               |        |
+|     | compare, leaves first          |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V2  | later records of W reach the   | medium   | only the first record of W in  | large: 600 records of one W   | closed |
+|     | tile match between the tries   |          | the slice input may take the   | that all bypass on one slice, |        |
+|     | of the first one and take the  |          | bypass register (section 5.7)  | in order and each within 32   |        |
+|     | bypass register as it frees,   |          |                                | cycles of becoming the first; |        |
+|     | for as long as they keep       |          |                                | the first version of the fix  |        |
+|     | arriving, so the first one's   |          |                                | kept record 1 waiting 2,397   |        |
+|     | wait has no bound              |          |                                | cycles                        |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V3  | the progress bound of 909      | medium   | bound restated in cycles of    | the W-record probe of the     | open   |
+|     | cycles left out four quads a   |          | the slice's own activity,      | simulator's runs, which       |        |
+|     | record, the shared quad port,  |          | 2,078; the probe fails at      | reports the longest wait      |        |
+|     | the re-reads after partial     |          | 4,096 (section 5.7)            |                               |        |
+|     | releases and the rewritten     |          |                                |                               |        |
+|     | slots                          |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V4  | the specification named no     | medium   | text: the end of a partial     | hot: a record sent back on a  | closed |
+|     | wake at the end of a bin's     |          | release is a bin event and     | held bin is written within 24 |        |
+|     | hold, so a younger record that |          | wakes the waiting records, as  | cycles of the hold's end (3   |        |
+|     | waited on the held bin would   |          | the RTL already did            | cycles); a copy of the RTL    |        |
+|     | wait for an unrelated event    |          |                                | without the wake fails it     |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V5  | the livelock run stood outside | medium   | the livelock case inside a     | that run on base11 and        | open   |
+|     | the sign-off's bench, so a     |          | sign-off run                   | final11; it fails on release  |        |
+|     | return of the 1.0 rule would   |          |                                | 1.0                           |        |
+|     | pass sign-off                  |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V6  | the specification gave the     | low      | acceptance at the bypass       | none needed                   | closed |
+|     | acceptance point of a bypass   |          | decision, in the tile match    |                               |        |
+|     | two ways                       |          | (sections 5.7 and 12)          |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V7  | the note of a record that      | low      | text: the freed entry is left  | hot: an entry freed as a      | closed |
+|     | enters in the cycle in which   |          | out of the new note, as the    | record of its stream enters,  |        |
+|     | an entry of its stream is      |          | RTL does (section 5.7)         | at three delays; a copy of    |        |
+|     | freed was not defined, and a   |          |                                | the RTL without the mask      |        |
+|     | stale bit would stop the       |          |                                | deadlocks                     |        |
+|     | stream                         |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+| V8  | a record sent back by the T2   | low      | counters only: give it the     | the hot run's T2 cases with   | open   |
+|     | rule has no wait reason of its |          | reason of the record ahead, or | the counters read             |        |
+|     | own and is counted as waiting  |          | a counter of its own           |                               |        |
+|     | for a slot                     |          |                                |                               |        |
++-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
+
