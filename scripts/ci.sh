@@ -66,40 +66,51 @@ rejects_bad_port() {
   grep -q '^FAIL  pin_edges' <<< "$output"
 }
 
-# The livelock run is a listed miss (row bench_livelock of signoff/pending).
-# It must stay listed, and fail by the livelock alone; once it passes, the
-# row must go.
-livelock_run() {
+# A run that stands as a listed miss must fail with its own message, and
+# no other; once it passes, its row in signoff/pending must go.
+#   $1 key in signoff/pending   $2 message   then the make arguments
+listed_run() {
+  local key=$1
+  local message=$2
   local output
   local status
-  if ! grep -q '^bench_livelock ' signoff/pending; then
-    echo "the livelock run is not listed in signoff/pending"
+  shift 2
+  if ! grep -q "^$key " signoff/pending; then
+    echo "$key is not listed in signoff/pending"
     return 1
   fi
-  output=$(make --no-print-directory "$@" sim-bench TEST=livelock 2>&1)
+  output=$(make --no-print-directory "$@" 2>&1)
   status=$?
   tail -n 4 <<< "$output"
   if [ $status -eq 0 ]; then
-    echo "the livelock run passed, so the row bench_livelock must be removed from signoff/pending"
+    echo "the run passed, so the row $key must be removed from signoff/pending"
     return 1
   fi
-  if ! grep -q 'ERROR cycle [0-9]*: livelock of two W records: livelock,' <<< "$output"; then
-    echo "the livelock run failed for another reason"
+  if ! grep -q "$message" <<< "$output"; then
+    echo "the run failed for another reason than '$message'"
     return 1
   fi
   listed=$((listed + 1))
 }
 
-# Sources
-step "slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice
-step "top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top
+# Release 1.1: the RTL of every revision from the base RTL and its patches,
+# and the sign-off's source checks of both of its revisions
+step "final RTL"                    make rtl-final
+step "base11 RTL"                   make rtl-rev REVISION=base11
+step "final11 RTL"                  make rtl-rev REVISION=final11
+step "base11 slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice_base11.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-base11
+step "base11 top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top_base11.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-base11
+step "final11 slice sign-off: design, bench, coverage, mutants" signoff run signoff/spc_slice_final11.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-final11
+step "final11 top sign-off: design, bench, coverage, mutants"   signoff run signoff/spc_top_final11.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-final11
+step "livelock run, base11"         make --no-print-directory sim-bench TEST=livelock REVISION=base11
+step "livelock run, final11"        make --no-print-directory sim-bench TEST=livelock REVISION=final11
 
-# Final revision's sources, from the base RTL and the drop's patch
-step "final revision RTL"           make rtl-final
-step "livelock run, base (listed miss)"  livelock_run REVISION=base
-step "livelock run, final (listed miss)" livelock_run REVISION=final
-step "final slice sign-off: design, bench, coverage, mutants" signoff run signoff/spc_slice_final.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-final
-step "final top sign-off: design, bench, coverage, mutants"   signoff run signoff/spc_top_final.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-final
+# Listed misses: release 1.0 carries the livelock of design review T13, and
+# release 1.1 the id wrap of V1
+step "livelock run, base (listed miss)"    listed_run bench_livelock_1_0 'ERROR cycle [0-9]*: livelock of two W records: livelock,' sim-bench TEST=livelock REVISION=base
+step "livelock run, final (listed miss)"   listed_run bench_livelock_1_0 'ERROR cycle [0-9]*: livelock of two W records: livelock,' sim-bench TEST=livelock REVISION=final
+step "id wrap run, base11 (listed miss)"   listed_run bench_id_wrap 'left before older primitive 48' sim-bench TEST=id_wrap REVISION=base11
+step "id wrap run, final11 (listed miss)"  listed_run bench_id_wrap 'left before older primitive 48' sim-bench TEST=id_wrap REVISION=final11
 
 # Slice through global placement
 step "slice flow to placement"      make ci-flow
