@@ -134,7 +134,7 @@ module spc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    coarse_cases = $test$plusargs("coarse");
+    coarse_cases   = $test$plusargs("coarse");
     random   = new(seed);
     model    = new();
     model.coarse_enabled = coarse_cases;
@@ -146,6 +146,66 @@ module spc_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Progress at the ports
+  // --------------------------------------------------------------------------
+  // A cycle counts as a stop when fragments are outstanding, every quad port
+  // is ready, and every engine is either held by the design (a record to
+  // send and no credit) or has sent every record it was given. An engine
+  // that the bench holds, or that stops inside a primitive, ends no stop.
+  localparam int PROGRESS_CYCLES = 2048;
+
+  int     stop_cycles       = 0;
+  int     stop_longest      = 0;
+  longint last_quad_cycle   = 0;
+  longint last_credit_cycle = 0;
+
+  function automatic bit engine_held(int e);
+    return !engines[e].in_reset && engines[e].credits == 0 && !engines[e].blocked();
+  endfunction
+
+  function automatic bit engine_done(int e);
+    return !engines[e].in_reset && engines[e].finished();
+  endfunction
+
+  function automatic string engine_states();
+    string line;
+    line = "";
+    for (int e = 0; e < 4; e++)
+      line = {line, (e > 0) ? ", " : "", $sformatf("ge%0d %s", e, engine_held(e) ? "held" : engine_done(e) ? "done" : "free")};
+    return line;
+  endfunction
+
+  // Called at each core edge ahead of the engines, with their credits as
+  // they stood before the edge
+  function automatic void progress_step();
+    bit stopped;
+    bit moved;
+
+    moved = !rst_n;
+    for (int p = 0; p < 4; p++)
+      if (qd_valid[p] === 1'b1 && qd_ready[p] === 1'b1) begin
+        moved           = 1'b1;
+        last_quad_cycle = cycle;
+      end
+    for (int e = 0; e < 4; e++)
+      if (ge_credit[e] === 1'b1) begin
+        moved             = 1'b1;
+        last_credit_cycle = cycle;
+      end
+
+    stopped = model.pending_total > 0 && qd_ready === 4'hF;
+    for (int e = 0; e < 4; e++)
+      stopped &= engine_held(e) || engine_done(e);
+
+    if (moved)
+      stop_cycles = 0;
+    else if (stopped)
+      stop_cycles++;
+    if (stop_cycles > stop_longest)
+      stop_longest = stop_cycles;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Core clock edge
   // --------------------------------------------------------------------------
   always @(posedge clk) begin
@@ -155,6 +215,7 @@ module spc_tb;
     logic         next_ready[4];
 
     spc_tb_report::cycle = cycle;
+    progress_step();
     in_window = (cycle >= core_fall + 7) && (core_pin_low || cycle <= core_rise + 4);
 
     for (int e = 0; e < 4; e++) begin
@@ -185,6 +246,13 @@ module spc_tb;
 
     if (spc_tb_report::errors >= 20)
       finish_run();
+    if (stop_cycles >= PROGRESS_CYCLES) begin
+      spc_tb_report::error($sformatf("no progress for %0d cycles: %0d fragments outstanding, every quad port ready, %s, last quad out in cycle %0d, last credit in cycle %0d",
+                                     stop_cycles, model.pending_total, engine_states(), last_quad_cycle,
+                                     last_credit_cycle));
+      model.report_pending("no progress");
+      finish_run();
+    end
     if (cycle >= watchdog_cycle) begin
       spc_tb_report::error($sformatf("watchdog: test %s still running", test_name));
       finish_run();
@@ -198,6 +266,7 @@ module spc_tb;
   task automatic finish_run();
     foreach (spc_tb_report::deferred[i])
       $display("%s", spc_tb_report::deferred[i]);
+    $display("NOTE  longest stop at the ports %0d cycles (bound %0d)", stop_longest, PROGRESS_CYCLES);
     for (int e = 0; e < 4; e++)
       $display("NOTE  ge%0d: %0d records, worst credit return %0d edges after arrival", e,
                engines[e].sent_total, engines[e].latency_worst);
@@ -2825,15 +2894,19 @@ module spc_tb;
   // slice while primitive 0 holds W. Primitive 24 (engine 1) brings four
   // more records for the full bin, which wait. Engine 0 then lets W pass to
   // 24. The first record of 24 bypasses and holds the bin for its partial
-  // release, and the bin is freed once it has been read.
+  // release, and the bin is freed once it has been read. Primitive numbers
+  // count from the first multiple of 64 at the start of the case, which
+  // runs on a drained design with batches of 16.
   //
   // From then on every record of 24 must be written into the free bin. No
   // record of the slice waits for anything but a release, and the slice
   // reads at most 59 records at one a cycle, so the drain bound below is
-  // about four times what the release needs.
+  // about four times what the release needs. With +no_livelock_bound the
+  // case waits without it, so that the progress check alone judges it.
   localparam int LIVELOCK_DRAIN_CYCLES = 256;
 
-  task automatic test_livelock();
+  task automatic livelock_case();
+    int          base;
     int          tile_x;
     int          tile_y;
     int          other_x;
@@ -2844,38 +2917,48 @@ module spc_tb;
     logic [31:0] bypass_before;
     logic [31:0] bypass_after;
 
-    power_up();
+    workload.pad_to(64);
+    base = model.next_index();
     slice_tile(1, 0, tile_x, tile_y);
-    for (int index = 0; index < 64; index++) begin
-      if (index >= 16 && index <= 24) begin
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset >= 16 && offset <= 24) begin
         for (int s = 0; s < 4; s++)
-          workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'h0001 << (index % 16), workload.draw_code(0), 8'(index));
-      end else if (index >= 32 && index < 32 + spc_pkg::BINS_PER_SLICE - 1) begin
-        slice_tile(1, index - 31, other_x, other_y);
-        workload.stamp(other_x, other_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(index));
+          workload.stamp(tile_x, tile_y, s & 1, s >> 1, 16'h0001 << (offset % 16), workload.draw_code(0), 8'(offset));
+      end else if (offset >= 32 && offset < 32 + spc_pkg::BINS_PER_SLICE - 1) begin
+        slice_tile(1, offset - 31, other_x, other_y);
+        workload.stamp(other_x, other_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(offset));
       end
       void'(workload.finish());
     end
 
     label = "livelock of two W records";
-    set_limits(0, 25, 64, 64);
+    set_limits(base, base + 25, base + 64, base + 64);
     wait_quiet(40);
     ring.read(2, 2, bypass_before);
 
     // engine 0 lets W pass to 24
     open_engines();
+    if ($test$plusargs("no_livelock_bound")) begin
+      drain(3 * PROGRESS_CYCLES, label, 1'b0);
+      return;
+    end
     start = cycle;
     while (model.pending_total != 0 && cycle - start < LIVELOCK_DRAIN_CYCLES)
       @(negedge clk);
     if (model.pending_total != 0) begin
       left = model.pending_total;
       ring.read(2, 2, bypass_after);
-      spc_tb_report::error($sformatf("%s: livelock, %0d fragments left %0d cycles after engine 0 let W pass to primitive 24 (slice 1 BYPASS +%0d)",
-                                     label, left, LIVELOCK_DRAIN_CYCLES, bypass_after - bypass_before));
+      spc_tb_report::error($sformatf("%s: livelock, %0d fragments left %0d cycles after engine 0 let W pass to primitive %0d (slice 1 BYPASS +%0d)",
+                                     label, left, LIVELOCK_DRAIN_CYCLES, 16'(base + 24), bypass_after - bypass_before));
       model.report_pending(label);
       finish_run();
     end
     drain(2000, label, 1'b0);
+  endtask
+
+  task automatic test_livelock();
+    power_up();
+    livelock_case();
   endtask
 
   // --------------------------------------------------------------------------
