@@ -39,7 +39,9 @@ module spc_slice_counters
   input logic                             read_enable,
   input logic                             bank_write,
   input logic                             rec_valid,
-  input logic [ID_BITS-1:0]               rec_id
+  input logic [ID_BITS-1:0]               rec_id,
+  input record_t [ENTRIES-1:0]            entry_record,
+  input logic                             port_takes_quads
 );
 
   typedef enum int {NONE, LATE, FULL, BIN, SLOT} reason_t;
@@ -67,6 +69,18 @@ module spc_slice_counters
   logic [ENTRIES-1:0] valid_before;
   bit                 picked_before;
   int                 picked_entry;
+
+  // --------------------------------------------------------------------------
+  // Wait of each W record
+  // --------------------------------------------------------------------------
+  // A slice-input entry whose record's id equals the slice's W must be freed
+  // within W_RECORD_WAIT_MAX cycles in which the slice's quad port has a
+  // credit. Cycles in which the port is held do not count, since the drains
+  // that the W record may wait for need the port.
+  localparam int W_RECORD_WAIT_MAX = 2048;
+
+  int w_wait[ENTRIES];
+  int w_wait_longest;
 
   // --------------------------------------------------------------------------
   // Records watched by the replay cases of the hot run
@@ -106,9 +120,11 @@ module spc_slice_counters
       sent_back[e] = 1'b0;
       entry_id[e]  = '0;
     end
-    watching      = 1'b0;
-    failed_before = -1;
-    slot_before   = 1'b0;
+    watching       = 1'b0;
+    failed_before  = -1;
+    slot_before    = 1'b0;
+    w_wait         = '{default: 0};
+    w_wait_longest = 0;
   end
 
   // Reason found by the tile match for the record it sends back
@@ -302,6 +318,21 @@ module spc_slice_counters
     if (watching && rst_n)
       watch_decision(spc_tb.cycle);
 
+    // W records
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rst_n && entry_valid[e] && entry_record[e].prim_id == watermark) begin
+        if (port_takes_quads)
+          w_wait[e]++;
+        if (w_wait[e] > w_wait_longest)
+          w_wait_longest = w_wait[e];
+        if (port_takes_quads && w_wait[e] == W_RECORD_WAIT_MAX)
+          spc_tb_report::error($sformatf("slice %0d: W record of primitive %0d in slice-input entry %0d not written or bypassed in %0d cycles in which the quad port takes quads",
+                                         SLICE, watermark, e, W_RECORD_WAIT_MAX));
+      end else begin
+        w_wait[e] = 0;
+      end
+    end
+
     if (!rst_n) begin
       arrivals.delete();
       foreach (reason[e]) begin
@@ -395,7 +426,9 @@ endmodule
     .read_enable          (spc_tb.dut.u_slice``k.read_enable), \
     .bank_write           (spc_tb.dut.u_slice``k.bank_write), \
     .rec_valid            (spc_tb.dut.u_slice``k.rec_valid), \
-    .rec_id               (spc_tb.dut.u_slice``k.rec_record[15:0]) \
+    .rec_id               (spc_tb.dut.u_slice``k.rec_record[15:0]), \
+    .entry_record         (spc_tb.dut.u_slice``k.u_slice_input.entry_record), \
+    .port_takes_quads     (spc_tb.dut.u_slice``k.u_quad_out.credits != '0) \
   );
 
 module spc_counters;
@@ -429,7 +462,27 @@ module spc_counters;
     if (was_open && !spc_tb.window_open && spc_tb.window_name != "")
       report(spc_tb.window_name);
     was_open = spc_tb.window_open;
+    note_w_record_wait();
   end
+
+  // Longest wait of a W record in any slice, in cycles that count
+  int w_wait_max = -1;
+
+  function automatic void note_w_record_wait();
+    int longest;
+    longest = u_slice0.w_wait_longest;
+    if (u_slice1.w_wait_longest > longest) longest = u_slice1.w_wait_longest;
+    if (u_slice2.w_wait_longest > longest) longest = u_slice2.w_wait_longest;
+    if (u_slice3.w_wait_longest > longest) longest = u_slice3.w_wait_longest;
+    if (u_slice4.w_wait_longest > longest) longest = u_slice4.w_wait_longest;
+    if (u_slice5.w_wait_longest > longest) longest = u_slice5.w_wait_longest;
+    if (u_slice6.w_wait_longest > longest) longest = u_slice6.w_wait_longest;
+    if (u_slice7.w_wait_longest > longest) longest = u_slice7.w_wait_longest;
+    if (longest != w_wait_max) begin
+      w_wait_max = longest;
+      spc_tb_report::summarize("w_record_wait_max", $sformatf("FIGURE w_record_wait_max %0d", longest));
+    end
+  endfunction
 
   function automatic void report(string run);
     u_slice0.report(run);

@@ -266,6 +266,8 @@ module spc_tb;
   task automatic finish_run();
     foreach (spc_tb_report::deferred[i])
       $display("%s", spc_tb_report::deferred[i]);
+    foreach (spc_tb_report::summary[key])
+      $display("%s", spc_tb_report::summary[key]);
     $display("NOTE  longest stop at the ports %0d cycles (bound %0d)", stop_longest, PROGRESS_CYCLES);
     for (int e = 0; e < 4; e++)
       $display("NOTE  ge%0d: %0d records, worst credit return %0d edges after arrival", e,

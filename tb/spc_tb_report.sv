@@ -7,6 +7,7 @@ class spc_tb_report;
   static int     errors = 0;
   static int     shown  = 0;
   static string  deferred[$];
+  static string  summary[string];
 
   static function void error(string message);
     errors++;
@@ -23,5 +24,10 @@ class spc_tb_report;
   // Printed at the end of the run, ahead of the verdict
   static function void defer(string line);
     deferred.push_back(line);
+  endfunction
+
+  // Printed at the end of the run, the last line given for each key
+  static function void summarize(string key, string line);
+    summary[key] = line;
   endfunction
 endclass
