@@ -129,12 +129,14 @@ module spc_tb;
   bit               core_pin_low   = 1'b1;
   bit               vary_ready     = 1'b0;
   bit               coarse_cases   = 1'b0;
+  bit               livelock_cases = 1'b0;
   longint           figure_cycles  = -1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     coarse_cases   = $test$plusargs("coarse");
+    livelock_cases = $test$plusargs("livelock");
     random   = new(seed);
     model    = new();
     model.coarse_enabled = coarse_cases;
@@ -2492,6 +2494,8 @@ module spc_tb;
     for (int engine = 0; engine < 4; engine++)
       tags_on_full_bins(engine);
     last_record_slot();
+    if (livelock_cases)
+      livelock_case();
   endtask
 
   // ==========================================================================

@@ -77,7 +77,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=batch_write",
-      "+test=tags",
+      "+test=tags +livelock",
       "+test=unaligned"
     ]
   },
