@@ -786,8 +786,9 @@ that W needs, so a W record that waits longer than the bound of section 5.7
 shows as a stop at the ports. The runs in the simulator of ``make sim-bench``
 also read the slice inputs and fail when a W record is not written or
 bypassed within 2,048 cycles in which its slice's quad port takes quads,
-and report the longest such wait. That probe reads inside the design, so
-the sign-off's bench, which also runs on netlists, leaves it out.
+and report the longest such wait as ``w_record_wait_max``. That probe reads
+inside the design, so the sign-off's bench, which also runs on netlists,
+leaves it out.
 
 The bench has these runs.
 
@@ -813,17 +814,29 @@ run               covers                              content
 ``batch_write``   R6                                  a batch-size write in mid-traffic, every register of every node, an
                                                       unknown node and register, a second ``CONFIG`` write zero to three
                                                       ring cycles after the first, which must reach the core
-``tags``          S3                                  an engine's younger records offered until its tags run out, then its
+``tags``          S3, T13                             an engine's younger records offered until its tags run out, then its
                                                       oldest record, and for each engine 32 records behind full bins in
                                                       three slices, holding 31 tags until each becomes the W record, and the
-                                                      W record taking the last free record slot of every slice
+                                                      W record taking the last free record slot of every slice; with
+                                                      ``+livelock``, the case of the ``livelock`` run at its end
 ``unaligned``     target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
                                                       so that batch boundaries fall anywhere in a tile, then the aligned mesh
                                                       shifted by eight primitives (section 11.1)
 ``livelock``      T13                                 two records of W of one engine and tile behind their bin's partial
-                                                      release, which must drain within 256 cycles; it fails on the design
-                                                      and is not among the sign-off's twelve runs
+                                                      release, which must drain within 256 cycles, from reset alone
 ================  ==================================  ========================================================================
+
+The sign-off's bench takes at most twelve runs, so the livelock case of
+design review T13 runs inside the ``tags`` run, after its last case, when
+``+livelock`` is given. It counts its primitives from the first multiple of
+64 after the run's last primitive and uses tiles of slice 1 that the run has
+drained, so it reproduces the loop of the ``livelock`` run there. The
+sign-off benches of release 1.1 (base11 and final11) give ``+livelock``.
+Release 1.0 carries the livelock, so its sign-off benches leave the case
+out, and on its RTL the ``tags`` run with ``+livelock`` fails. The
+``livelock`` run stays as a short repeat of the case from reset. With
+``+no_livelock_bound`` the case drops its own 256-cycle bound and waits,
+so that the progress check alone judges it.
 
 The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
 
@@ -970,6 +983,9 @@ signal                                  meaning
 ``bin_youngest``                        youngest id of each bin
 ``watermark``                           the watermark W as the slice sees it
 ``u_slice_input.entry_valid``           occupied slice-input entries, the reserved one included
+``u_slice_input.entry_record``          record held by each slice-input entry (W-record probe)
+``u_quad_out.credits``                  quad credits of the slice's port, nonzero when it takes quads
+                                        (W-record probe)
 ``u_packer.read_active``                the packer is reading a released bin
 ``read_enable``, ``bank_write``         a packer bank read, a bin write
 ======================================  =============================================================
