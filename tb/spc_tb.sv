@@ -152,8 +152,9 @@ module spc_tb;
   // --------------------------------------------------------------------------
   // A cycle counts as a stop when fragments are outstanding, every quad port
   // is ready, and every engine is either held by the design (a record to
-  // send and no credit) or has sent every record it was given. An engine
-  // that the bench holds, or that stops inside a primitive, ends no stop.
+  // send and no credit) or has sent every record it was given. Cycles in
+  // which the bench holds an engine back, or an engine stops inside a
+  // primitive, do not count, because W may then wait for the bench.
   localparam int PROGRESS_CYCLES = 2048;
 
   int     stop_cycles       = 0;
