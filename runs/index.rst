@@ -48,6 +48,7 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 018    6b13b07  all    bench and mutants    -         -         -           -         -      -             018-bench-survivors-livelock.rst
 018    2d15d37  slice  13 bench runs, FAIL  -         -         -           -         -      -             018-bench-survivors-livelock.rst
 018    b000834  all    gate-level sims      -         -         -           -         -      -             018-bench-survivors-livelock.rst
+019    29def01  top    bench, 20 seeds      -         -         -           -         -      -             019-progress-and-seeds.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
@@ -68,4 +69,6 @@ without a verdict. The final layouts were built by the flow of commit
 signoff RELEASE=1`` in a clean clone of commit 63d5a63 (the flat timing
 row is the base's; the final's read +41.4 ps and +3.5 ps). The rows of run
 018 are the source checks of the four configurations with the new bench,
-and the slice's run with a thirteenth bench run.
+and the slice's run with a thirteenth bench run. The row of run 019 is the
+bench of base11 and final11 with seeds 1 to 20 in both simulators, the
+two-state runs through scratch copies of the top's configurations.
