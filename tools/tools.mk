@@ -159,7 +159,7 @@ sim-bench: $(BENCH_FILES)
 	@test -f $(BENCH_FILES) || { echo "simulation: $(BENCH_FILES) not found" >&2; exit 1; }
 	@mkdir -p $(SIM_DIR)
 	@echo "$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)"
-	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(TOOL_THREADS) \
+	@$(SIMULATOR) sim -f $(BENCH_FILES) --top spc_tb --timescale 1ns/1ps --seed $(SEED) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
 	    +test=$(TEST) +seed=$(SEED) $(PLUSARGS) > $(SIM_DIR)/$(TEST).log 2>&1; \
 	status=$$?; cat $(SIM_DIR)/$(TEST).log; \
 	if [ $$status -ne 0 ]; then exit $$status; fi; \
