@@ -109,6 +109,7 @@ step "livelock run, final11"        make --no-print-directory sim-bench TEST=liv
 # release 1.1 the id wrap of V1
 step "livelock run, base (listed miss)"    listed_run bench_livelock_1_0 'ERROR cycle [0-9]*: livelock of two W records: livelock,' sim-bench TEST=livelock REVISION=base
 step "livelock run, final (listed miss)"   listed_run bench_livelock_1_0 'ERROR cycle [0-9]*: livelock of two W records: livelock,' sim-bench TEST=livelock REVISION=final
+step "livelock run, base, progress check alone (listed miss)" listed_run bench_livelock_1_0 'no progress for 2048 cycles' sim-bench TEST=livelock REVISION=base PLUSARGS=+no_livelock_bound
 step "id wrap run, base11 (listed miss)"   listed_run bench_id_wrap 'left before older primitive 48' sim-bench TEST=id_wrap REVISION=base11
 step "id wrap run, final11 (listed miss)"  listed_run bench_id_wrap 'left before older primitive 48' sim-bench TEST=id_wrap REVISION=final11
 
