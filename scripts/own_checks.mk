@@ -74,10 +74,11 @@ flat-timing:
 # Tile-match paths of an ECO revision
 # -----------------------------------------------------------------------------
 # The slowest paths out of and into the tile match's registers at the slow
-# corner, on the signed-off slice of the revision and of its parent, from
-# the sign-off runs' netlists and parasitics. A report, not a check.
-PARENT_VARIANT  = $(if $(filter final11,$(REVISION)),final,base)
-PARENT_SLICE_RUN ?= build/signoff/spc_slice-$(PARENT_VARIANT)
+# corner, on the signed-off slice of the revision and on its parent's, from
+# the netlists and parasitics that sign-off writes (for the parent, a run of
+# its parasitics alone). A report, not a check.
+PARENT_VARIANT   = $(if $(filter final11,$(REVISION)),final,base)
+PARENT_SLICE_RUN ?= build/signoff/spc_slice-$(PARENT_VARIANT)-parasitics
 
 .PHONY: tile-match-paths
 tile-match-paths:

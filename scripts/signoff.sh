@@ -85,6 +85,18 @@ if [[ " ${REVISIONS[*]} " == *" final11 "* ]]; then
     step final11_top_layout make REVISION=final11 rev-top ) &
 fi
 
+# The parasitics of each ECO's parent slice, for the tile-match path report
+if [[ " ${REVISIONS[*]} " == *" base11 "* ]]; then
+  ( after base_slice_layout
+    step base_slice_parasitics signoff run signoff/spc_slice.toml --only parasitics -j 2 \
+      --out build/signoff/spc_slice-base-parasitics ) &
+fi
+if [[ " ${REVISIONS[*]} " == *" final11 "* ]]; then
+  ( after final_slice_layout
+    step final_slice_parasitics signoff run signoff/spc_slice_final.toml --only parasitics -j 2 \
+      --out build/signoff/spc_slice-final-parasitics ) &
+fi
+
 # ----------------------------------------------------------------------------
 # Sign-off of the release's two revisions
 # ----------------------------------------------------------------------------
@@ -107,8 +119,15 @@ second=${REVISIONS[1]}
 for revision in "$first" "$second"; do
   ( after "${revision}_top_signoff"
     runs=(SLICE_RUN=build/signoff/spc_slice-$revision TOP_RUN=build/signoff/spc_top-$revision)
-    step "${revision}_own_checks" make REVISION=$revision own-checks "${runs[@]}"
+    # The first revision's flat timing shares the machine with the second
+    # top's sign-off and runs one session at a time; the second runs alone.
+    flat_jobs=1
+    if [ "$revision" = "$second" ]; then
+      flat_jobs=4
+    fi
+    step "${revision}_own_checks" make REVISION=$revision own-checks "${runs[@]}" FLAT_JOBS=$flat_jobs
     if [ "$revision" = base11 ] || [ "$revision" = final11 ]; then
+      after "${revision%11}_slice_parasitics"
       step "${revision}_tile_match_paths" make REVISION=$revision tile-match-paths "${runs[@]}"
     fi
     step "${revision}_scan_sim" make REVISION=$revision scan-sim-slice scan-sim-top
