@@ -456,11 +456,13 @@ module spc_tb;
 
   task automatic expect_watermark(int index, string label);
     logic [31:0] value;
+    logic [31:0] expected;
     cycles(60);
     ring.read(0, 2, value);
-    if (value !== 32'(16'(index)))
+    expected = {16'h0000, 16'(index)};
+    if (value !== expected)
       spc_tb_report::error($sformatf("%s: WATERMARK reads %0d, expected %0d (engines at %0d %0d %0d %0d)", label,
-                                     value, 16'(index), engines[0].prim, engines[1].prim, engines[2].prim,
+                                     value, expected, engines[0].prim, engines[1].prim, engines[2].prim,
                                      engines[3].prim));
   endtask
 
@@ -2754,15 +2756,6 @@ module spc_tb;
   localparam int WRAP_DISTANCE = 32784;
   localparam int WRAP_QUIET    = 2000;
 
-  // expect_watermark sign-extends ids from 32768 up, which this run reaches
-  task automatic expect_wide_watermark(int index, string label);
-    logic [31:0] value;
-    cycles(60);
-    ring.read(0, 2, value);
-    if (value !== 32'(index % 65536))
-      spc_tb_report::error($sformatf("%s: WATERMARK reads %0d, expected %0d", label, value, index % 65536));
-  endtask
-
   task automatic test_id_wrap();
     int     tile_x;
     int     tile_y;
@@ -2813,7 +2806,7 @@ module spc_tb;
     // culled primitives up to the late record, then the late record
     set_limits(late, late, late, late);
     wait_quiet(40);
-    expect_wide_watermark(late, "id wrap, culled primitives with qd2 held");
+    expect_watermark(late, "id wrap, culled primitives with qd2 held");
     set_limits(late + 1, late, late, late);
     wait_quiet(40);
     monitors[2].ready_percent = 100;
