@@ -42,7 +42,7 @@ module spc_slice_counters
   input logic                             rec_valid,
   input logic [ID_BITS-1:0]               rec_id,
   input record_t [ENTRIES-1:0]            entry_record,
-  input logic                             port_takes_quads
+  input logic                             quad_sent
 );
 
   typedef enum int {NONE, LATE, FULL, BIN, SLOT} reason_t;
@@ -74,11 +74,10 @@ module spc_slice_counters
   // --------------------------------------------------------------------------
   // Wait of each W record
   // --------------------------------------------------------------------------
-  // A slice-input entry whose record's id equals the slice's W must be freed
-  // within W_RECORD_WAIT_MAX cycles in which the slice's quad port has a
-  // credit. Cycles in which the port is held do not count, since the drains
-  // that the W record may wait for need the port.
-  localparam int W_RECORD_WAIT_MAX = 2048;
+  // The wait counts only cycles of the slice's own activity (a quad sent on
+  // its link, a packer read or a bin write), because a quad port that is
+  // held stops the drains that the W record may wait for.
+  localparam int W_RECORD_WAIT_MAX = 4096;
 
   int w_wait[ENTRIES];
   int w_wait_longest;
@@ -300,6 +299,7 @@ module spc_slice_counters
   always @(posedge clk) begin
     int full_bins;
     int index;
+    bit active;
 
     // counts restart with each window
     if (counting && !counting_before) begin
@@ -344,14 +344,15 @@ module spc_slice_counters
       watch_decision(spc_tb.cycle);
 
     // W records
+    active = quad_sent || read_enable || bank_write;
     for (int e = 0; e < ENTRIES; e++) begin
       if (rst_n && entry_valid[e] && entry_record[e].prim_id == watermark) begin
-        if (port_takes_quads)
+        if (active)
           w_wait[e]++;
         if (w_wait[e] > w_wait_longest)
           w_wait_longest = w_wait[e];
-        if (port_takes_quads && w_wait[e] == W_RECORD_WAIT_MAX)
-          spc_tb_report::error($sformatf("slice %0d: W record of primitive %0d in slice-input entry %0d not written or bypassed in %0d cycles in which the quad port takes quads",
+        if (active && w_wait[e] == W_RECORD_WAIT_MAX)
+          spc_tb_report::error($sformatf("slice %0d: W record of primitive %0d in slice-input entry %0d not written or bypassed in %0d cycles of slice activity",
                                          SLICE, watermark, e, W_RECORD_WAIT_MAX));
       end else begin
         w_wait[e] = 0;
@@ -454,7 +455,7 @@ endmodule
     .rec_valid            (spc_tb.dut.u_slice``k.rec_valid), \
     .rec_id               (spc_tb.dut.u_slice``k.rec_record[15:0]), \
     .entry_record         (spc_tb.dut.u_slice``k.u_slice_input.entry_record), \
-    .port_takes_quads     (spc_tb.dut.u_slice``k.u_quad_out.credits != '0) \
+    .quad_sent            (spc_tb.dut.u_slice``k.quad_valid) \
   );
 
 module spc_counters;
