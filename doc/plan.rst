@@ -824,8 +824,8 @@ that W needs, and a drain of section 5.7 sends a quad at least every few
 cycles, so a gap of 2,048 cycles with neither a quad nor a credit is a
 stop. The runs in the simulator of ``make sim-bench``
 also read the slice inputs and fail when a W record is not written or
-bypassed within 4,096 cycles of its slice's own activity (a quad sent, or a
-bank read or written), and report the longest such wait as
+bypassed within 4,096 cycles of its slice's own activity (a quad sent on
+its link, a packer read or a bin write), and report the longest such wait as
 ``w_record_wait_max``. That probe reads inside the design, so the
 sign-off's bench, which also runs on netlists, leaves it out.
 
@@ -1040,10 +1040,9 @@ signal                                  meaning
 ``watermark``                           the watermark W as the slice sees it
 ``u_slice_input.entry_valid``           occupied slice-input entries, the reserved one included
 ``u_slice_input.entry_record``          record held by each slice-input entry (W-record probe)
-``u_quad_out.credits``                  quad credits of the slice's port, nonzero when it takes quads
-                                        (W-record probe)
+``quad_valid``                          the slice sends a quad on its link (W-record probe)
 ``u_packer.read_active``                the packer is reading a released bin
-``read_enable``, ``bank_write``         a packer bank read, a bin write
+``read_enable``, ``bank_write``         a packer bank read, a bin write (also the W-record probe)
 ======================================  =============================================================
 
 At the top, ``window_hold`` (dispatch holds a record for the window),
