@@ -826,8 +826,11 @@ stop. The runs in the simulator of ``make sim-bench``
 also read the slice inputs and fail when a W record is not written or
 bypassed within 4,096 cycles of its slice's own activity (a quad sent on
 its link, a packer read or a bin write), and report the longest such wait as
-``w_record_wait_max``. That probe reads inside the design, so the
-sign-off's bench, which also runs on netlists, leaves it out.
+``w_record_wait_max``. A W record that waits in an idle slice adds
+nothing to that count, so a stop with no activity, such as the livelock of
+design review T13, is left to the progress check. The probe reads inside
+the design, so the sign-off's bench, which also runs on netlists, leaves it
+out.
 
 The bench has these runs.
 
