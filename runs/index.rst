@@ -49,6 +49,7 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 018    2d15d37  slice  13 bench runs, FAIL  -         -         -           -         -      -             018-bench-survivors-livelock.rst
 018    b000834  all    gate-level sims      -         -         -           -         -      -             018-bench-survivors-livelock.rst
 019    29def01  top    bench, 20 seeds      -         -         -           -         -      -             019-progress-and-seeds.rst
+020    cf0ae37  top    bench, 20 seeds      -         -         -           -         -      -             020-seeds-release-1-1.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
@@ -71,4 +72,7 @@ row is the base's; the final's read +41.4 ps and +3.5 ps). The rows of run
 018 are the source checks of the four configurations with the new bench,
 and the slice's run with a thirteenth bench run. The row of run 019 is the
 bench of base11 and final11 with seeds 1 to 20 in both simulators, the
-two-state runs through scratch copies of the top's configurations.
+two-state runs through scratch copies of the top's configurations. The row of
+run 020 is the same on the bench of release 1.1 with the W-record probe in
+cycles of slice activity, the two-state runs made from commit 5cf8473,
+whose sign-off bench files equal those of cf0ae37.
