@@ -414,11 +414,11 @@ the fix; V1 stays open in both releases.
 |     | arriving, so the first one's   |          |                                | kept record 1 waiting 2,397   |        |
 |     | wait has no bound              |          |                                | cycles                        |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| V3  | the progress bound of 909      | medium   | bound restated in cycles of    | the W-record probe of the     | open   |
-|     | cycles left out four quads a   |          | the slice's own activity,      | simulator's runs, which       |        |
-|     | record, the shared quad port,  |          | 2,078; the probe fails at      | reports the longest wait      |        |
-|     | the re-reads after partial     |          | 4,096 (section 5.7)            |                               |        |
-|     | releases and the rewritten     |          |                                |                               |        |
+| V3  | the progress bound of 909      | medium   | bound restated in cycles of    | the W-record probe of the     | closed |
+|     | cycles left out four quads a   |          | the slice's own activity,      | simulator's runs, in cycles   |        |
+|     | record, the shared quad port,  |          | 2,078; the probe fails at      | of slice activity: longest    |        |
+|     | the re-reads after partial     |          | 4,096 (section 5.7)            | wait 380 of 4,096 over 20     |        |
+|     | releases and the rewritten     |          |                                | seeds (run 020)               |        |
 |     | slots                          |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | V4  | the specification named no     | medium   | text: the end of a partial     | hot: a record sent back on a  | closed |
@@ -427,10 +427,12 @@ the fix; V1 stays open in both releases.
 |     | waited on the held bin would   |          | the RTL already did            | cycles); a copy of the RTL    |        |
 |     | wait for an unrelated event    |          |                                | without the wake fails it     |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-| V5  | the livelock run stood outside | medium   | the livelock case inside a     | that run on base11 and        | open   |
-|     | the sign-off's bench, so a     |          | sign-off run                   | final11; it fails on release  |        |
-|     | return of the 1.0 rule would   |          |                                | 1.0                           |        |
-|     | pass sign-off                  |          |                                |                               |        |
+| V5  | the livelock run stood outside | medium   | the livelock case inside a     | the tags run with +livelock   | closed |
+|     | the sign-off's bench, so a     |          | sign-off run                   | in the sign-off's bench of    |        |
+|     | return of the 1.0 rule would   |          |                                | base11 and final11, which     |        |
+|     | pass sign-off                  |          |                                | passes there and fails on     |        |
+|     |                                |          |                                | release 1.0 (runs 019 and     |        |
+|     |                                |          |                                | 021)                          |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
 | V6  | the specification gave the     | low      | acceptance at the bypass       | none needed                   | closed |
 |     | acceptance point of a bypass   |          | decision, in the tile match    |                               |        |
@@ -448,4 +450,3 @@ the fix; V1 stays open in both releases.
 |     | own and is counted as waiting  |          | a counter of its own           |                               |        |
 |     | for a slot                     |          |                                |                               |        |
 +-----+--------------------------------+----------+--------------------------------+-------------------------------+--------+
-

@@ -427,7 +427,8 @@ From its entry into the slice, a W record is therefore accepted once its
 tile's held bin, the closed bins of its tile and of the tiles of the W
 records ahead of it, and their bypasses have drained. None of this needs a
 change of W. The drains are counted in cycles of the slice's own activity,
-in which it sends a quad on its link or its packer reads or writes a bank.
+in which it sends a quad on its link, its packer reads a bank or its bin
+writer writes one.
 At most 269 records drain (256 in record slots and 13 in the slice input).
 Each gives up to four quads (1,076), each is read once, and up to 16
 read-ahead entries are read again after each of up to 13 partial releases
