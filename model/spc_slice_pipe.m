@@ -10,19 +10,25 @@ const
   FIX_R14        : true;
   FIX_B          : true;
   FIX_T2         : true;
+  FIX_T13        : true;
 
   ENGINES        : 2;
   PRIMS          : 3;
   TILES          : 2;
+  STAMPS         : 2;
+  STAMP_PRIM     : PRIMS - 1;
+  STAMP_TILE     : 0;
   NORMAL_ENTRIES : 2;
   BINS           : 2;
   SLOTS          : 2;
   BIN_RECORDS    : 2;
+  STALL_BOUND    : 3;
 
   -- start patterns, 2 ^ (PRIMS * TILES) and ENGINES ^ (PRIMS - 1)
   COVERS         : 64;
   OWNERS         : 4;
-  NO_ARRIVAL     : PRIMS * TILES;
+  NO_ARRIVAL     : PRIMS * TILES + STAMPS - 1;
+  OUTSIDE_WAKE   : BINS + 1;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -32,6 +38,7 @@ type
   prim_t   : 0..PRIMS-1;
   id_t     : 0..PRIMS;
   tile_t   : 0..TILES-1;
+  stamp_t  : 0..STAMPS-1;
   entry_t  : 0..NORMAL_ENTRIES;
   bin_t    : 0..BINS-1;
   slot_t   : 0..SLOTS-1;
@@ -45,6 +52,8 @@ type
     valid   : boolean;
     id      : prim_t;
     tile    : tile_t;
+    stamp   : stamp_t;
+    rank    : entry_t;
     busy    : boolean;
     waiting : boolean;
   end;
@@ -55,6 +64,7 @@ type
     use     : slot_use_t;
     id      : prim_t;
     tile    : tile_t;
+    stamp   : stamp_t;
     bin     : bin_t;
     written : boolean;
   end;
@@ -89,7 +99,7 @@ type
 var
   -- records and watermark
   owner       : array [prim_t] of engine_t;
-  status      : array [prim_t] of array [tile_t] of status_t;
+  status      : array [prim_t] of array [tile_t] of array [stamp_t] of status_t;
   watermark   : id_t;
 
   -- slice input
@@ -99,8 +109,7 @@ var
   tm_valid       : boolean;
   tm_entry       : entry_t;
   sent_back      : boolean;
-  sent_engine    : engine_t;
-  sent_tile      : tile_t;
+  sent_entry     : entry_t;
   bw_valid       : boolean;
   bw_entry       : entry_t;
   bw_slot        : slot_t;
@@ -118,6 +127,9 @@ var
   read_count  : 0..SLOTS;
   last_out    : array [tile_t] of prim_t;
 
+  -- cycles in which the W record is free to go and still in the slice input
+  stall       : 0..STALL_BOUND+1;
+
 -- ----------------------------------------------------------------------------
 -- Watermark
 -- ----------------------------------------------------------------------------
@@ -126,8 +138,10 @@ function accepted_watermark() : id_t;
 begin
   for p : prim_t do
     for t : tile_t do
-      if status[p][t] = COMING | status[p][t] = INSIDE then
-        return p;
+      for s : stamp_t do
+        if status[p][t][s] = COMING | status[p][t][s] = INSIDE then
+          return p;
+        end;
       end;
     end;
   end;
@@ -138,35 +152,75 @@ end;
 -- Arrival
 -- ----------------------------------------------------------------------------
 -- An engine's records reach the slice in id order. The tiles of one
--- primitive may come in any order.
-function may_arrive(p : prim_t; t : tile_t) : boolean;
+-- primitive may come in any order, and the stamps of one tile in stamp order.
+function may_arrive(p : prim_t; t : tile_t; s : stamp_t) : boolean;
 begin
-  if status[p][t] != COMING then
+  if status[p][t][s] != COMING then
     return false;
   end;
   for q : prim_t do
     if q < p & owner[q] = owner[p] then
       for u : tile_t do
-        if status[q][u] = COMING then
-          return false;
+        for v : stamp_t do
+          if status[q][u][v] = COMING then
+            return false;
+          end;
         end;
       end;
+    end;
+  end;
+  for v : stamp_t do
+    if v < s & status[p][t][v] = COMING then
+      return false;
     end;
   end;
   return true;
 end;
 
+-- Arrivals below PRIMS * TILES are first stamps, and the rest are the
+-- further stamps of STAMP_PRIM in STAMP_TILE.
+function arrival_id(a : 0..NO_ARRIVAL) : prim_t;
+begin
+  if a < PRIMS * TILES then
+    return a / TILES;
+  end;
+  return STAMP_PRIM;
+end;
+
+function arrival_tile(a : 0..NO_ARRIVAL) : tile_t;
+begin
+  if a < PRIMS * TILES then
+    return a % TILES;
+  end;
+  return STAMP_TILE;
+end;
+
+function arrival_stamp(a : 0..NO_ARRIVAL) : stamp_t;
+begin
+  if a < PRIMS * TILES then
+    return 0;
+  end;
+  return a - PRIMS * TILES + 1;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Slice input
 -- ----------------------------------------------------------------------------
--- An older record of the same engine and tile waits in another entry. The
--- mask noted at entry is derived from the ids, and a freed entry leaves it.
+-- Entry j is ahead of entry k in their stream (engine and tile). The mask
+-- noted at entry is derived from the ids and stamps, and a freed entry
+-- leaves it.
+function ahead(j : entry_t; k : entry_t) : boolean;
+begin
+  return j != k & entry[j].valid & entry[k].valid
+    & owner[entry[j].id] = owner[entry[k].id] & entry[j].tile = entry[k].tile
+    & (entry[j].id < entry[k].id
+       | (entry[j].id = entry[k].id & entry[j].stamp < entry[k].stamp));
+end;
+
 function blocked(k : entry_t) : boolean;
 begin
   for j : entry_t do
-    if j != k & entry[j].valid & entry[j].waiting
-       & owner[entry[j].id] = owner[entry[k].id] & entry[j].tile = entry[k].tile
-       & entry[j].id < entry[k].id then
+    if ahead(j, k) & entry[j].waiting then
       return true;
     end;
   end;
@@ -187,7 +241,7 @@ begin
   end;
   for j : entry_t do
     if j != k & entry_ready(j) then
-      if entry[j].id < entry[k].id | (entry[j].id = entry[k].id & j < k) then
+      if entry[j].id < entry[k].id | (entry[j].id = entry[k].id & entry[j].rank < entry[k].rank) then
         return false;
       end;
     end;
@@ -209,6 +263,18 @@ procedure free_entry(k : entry_t);
 begin
   undefine entry[k];
   entry[k].valid := false;
+end;
+
+-- rank counts the entries of the same id that entered earlier, which gives
+-- the entry order of ties in the pick
+procedure leave_entry(k : entry_t);
+begin
+  for j : entry_t do
+    if j != k & entry[j].valid & entry[j].id = entry[k].id & entry[j].rank > entry[k].rank then
+      entry[j].rank := entry[j].rank - 1;
+    end;
+  end;
+  free_entry(k);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -255,6 +321,47 @@ begin
   for q : queue_t do
     if q < read_count & slot[reads[q].slot].tile = t then
       return true;
+    end;
+  end;
+  return false;
+end;
+
+-- An open bin is held while the reads of its partial release are queued
+function held(b : bin_t) : boolean;
+begin
+  if bin[b].use != BIN_OPEN then
+    return false;
+  end;
+  for q : queue_t do
+    if q < read_count & reads[q].bin = b & !reads[q].full then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function tile_held(t : tile_t) : boolean;
+begin
+  for b : bin_t do
+    if held(b) & bin[b].tile = t then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Nothing older holds the W record that entered first. It is not yet
+-- written or bypassed, no bin of its tile is held, no read of its tile is
+-- queued and the bypass register is empty.
+function w_record_free() : boolean;
+begin
+  if bypass_valid then
+    return false;
+  end;
+  for k : entry_t do
+    if entry[k].valid & entry[k].id = watermark & entry[k].rank = 0 then
+      return !(bw_valid & k = bw_entry) & !tile_held(entry[k].tile)
+        & !tile_queued(entry[k].tile);
     end;
   end;
   return false;
@@ -359,8 +466,10 @@ end;
 -- Initial state
 -- ----------------------------------------------------------------------------
 -- pattern gives one bit per primitive and tile. owners gives the engine of
--- each primitive after the first, which engine 0 owns by symmetry.
-ruleset pattern : 0..COVERS-1; owners : 0..OWNERS-1 do
+-- each primitive after the first, which engine 0 owns by symmetry. With
+-- stamps set, STAMP_PRIM has STAMPS records in STAMP_TILE and none in the
+-- other tiles.
+ruleset pattern : 0..COVERS-1; owners : 0..OWNERS-1; stamps : boolean do
   startstate "reset"
   var rest : 0..COVERS-1;
   begin
@@ -377,10 +486,17 @@ ruleset pattern : 0..COVERS-1; owners : 0..OWNERS-1 do
     rest := pattern;
     for p : prim_t do
       for t : tile_t do
-        if rest % 2 = 1 then
-          status[p][t] := COMING;
-        else
-          status[p][t] := ABSENT;
+        for s : stamp_t do
+          status[p][t][s] := ABSENT;
+        end;
+        if stamps & p = STAMP_PRIM then
+          if t = STAMP_TILE then
+            for s : stamp_t do
+              status[p][t][s] := COMING;
+            end;
+          end;
+        elsif rest % 2 = 1 then
+          status[p][t][0] := COMING;
         end;
         rest := rest / 2;
       end;
@@ -393,8 +509,7 @@ ruleset pattern : 0..COVERS-1; owners : 0..OWNERS-1 do
     tm_valid := false;
     undefine tm_entry;
     sent_back := false;
-    undefine sent_engine;
-    undefine sent_tile;
+    undefine sent_entry;
     bw_valid := false;
     undefine bw_entry;
     undefine bw_slot;
@@ -413,6 +528,7 @@ ruleset pattern : 0..COVERS-1; owners : 0..OWNERS-1 do
     for t : tile_t do
       last_out[t] := 0;
     end;
+    stall := 0;
   end;
 end;
 
@@ -420,16 +536,22 @@ end;
 -- Clock
 -- ----------------------------------------------------------------------------
 -- One rule firing is one clock cycle. The inputs are the arriving record,
--- the watermark seen this cycle, the release pick and the quad link.
-ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : boolean do
+-- the watermark seen this cycle, the release pick and the quad link. A pick
+-- of OUTSIDE_WAKE picks no bin and wakes the waiting records, as the slots
+-- and bins freed for records outside the model do. It is offered only while
+-- a record of W waits, which keeps the state space within the run time.
+ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..OUTSIDE_WAKE; ready : boolean do
   rule "cycle"
-    (arrival = NO_ARRIVAL
-     | (may_arrive(arrival / TILES, arrival % TILES)
-        & (free_normal_entry()
-           | (arrival / TILES = watermark & !entry[NORMAL_ENTRIES].valid))))
-    & next_watermark >= watermark & next_watermark <= accepted_watermark()
-    & (pick = BINS | (releasable[pick] & bin[pick].use = BIN_OPEN))
+    next_watermark >= watermark
+    & (pick = BINS | (pick < BINS & releasable[pick] & bin[pick].use = BIN_OPEN)
+       | (pick = OUTSIDE_WAKE
+          & exists j : entry_t do entry[j].valid & entry[j].waiting & entry[j].id = watermark end))
     & (ready | read_count > 0 | bypass_valid)
+    & (next_watermark = watermark | next_watermark <= accepted_watermark())
+    & (arrival = NO_ARRIVAL
+     | (may_arrive(arrival_id(arrival), arrival_tile(arrival), arrival_stamp(arrival))
+        & (free_normal_entry()
+           | (arrival_id(arrival) = watermark & !entry[NORMAL_ENTRIES].valid))))
   ==>
   var w            : id_t;
   var input_pick   : entry_t;
@@ -440,6 +562,9 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
   var bin_free     : boolean;
   var open_before  : array [bin_t] of boolean;
   var tile_before  : array [bin_t] of tile_t;
+  var held_before  : array [bin_t] of boolean;
+  var held_tile    : boolean;
+  var free_to_go   : boolean;
   var next_release : array [bin_t] of boolean;
   var bank_write   : boolean;
   var bypass_clear : boolean;
@@ -449,6 +574,7 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
   var engine       : engine_t;
   var hit          : boolean;
   var hit_bin      : bin_t;
+  var behind       : boolean;
   var full         : boolean;
   var result       : outcome_t;
   var k            : entry_t;
@@ -481,12 +607,14 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
         bin_free := true;
       end;
       open_before[j] := bin[j].use = BIN_OPEN;
+      held_before[j] := held(j);
       if open_before[j] then
         tile_before[j] := bin[j].tile;
       else
         undefine tile_before[j];
       end;
     end;
+    free_to_go := w_record_free();
     bank_write := bw_valid;
     bypass_clear := bypass_valid;
     if bypass_valid then
@@ -497,7 +625,7 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
 
     -- Eligibility for the pick of the next cycle
     for j : bin_t do
-      next_release[j] := bin[j].use = BIN_OPEN & bin[j].youngest <= w;
+      next_release[j] := bin[j].use = BIN_OPEN & bin[j].youngest <= w & !held_before[j];
       if tm_valid & bin[j].use = BIN_OPEN & bin[j].tile = entry[tm_entry].tile then
         next_release[j] := false;
       end;
@@ -513,9 +641,9 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
       s := reads[0].slot;
       b := reads[0].bin;
       assert slot[s].written "slot read before it was written";
-      assert status[slot[s].id][slot[s].tile] = ACCEPTED "record duplicated";
+      assert status[slot[s].id][slot[s].tile][slot[s].stamp] = ACCEPTED "record duplicated";
       emit(slot[s].id, slot[s].tile);
-      status[slot[s].id][slot[s].tile] := EMITTED;
+      status[slot[s].id][slot[s].tile][slot[s].stamp] := EMITTED;
       if FIX_R14 then
         free_slot(s);
         if reads[0].closing then
@@ -536,9 +664,9 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
     if ready & bypass_clear & !emitted then
       k := bypass_entry;
       emit(entry[k].id, entry[k].tile);
-      assert status[entry[k].id][entry[k].tile] = INSIDE "bypass of a record not inside";
-      status[entry[k].id][entry[k].tile] := EMITTED;
-      free_entry(k);
+      assert status[entry[k].id][entry[k].tile][entry[k].stamp] = INSIDE "bypass of a record not inside";
+      status[entry[k].id][entry[k].tile][entry[k].stamp] := EMITTED;
+      leave_entry(k);
       bypass_valid := false;
       undefine bypass_entry;
     end;
@@ -547,8 +675,8 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
     if bw_valid then
       slot[bw_slot].written := true;
       k := bw_entry;
-      status[entry[k].id][entry[k].tile] := ACCEPTED;
-      free_entry(k);
+      status[entry[k].id][entry[k].tile][entry[k].stamp] := ACCEPTED;
+      leave_entry(k);
       bw_valid := false;
       undefine bw_entry;
       undefine bw_slot;
@@ -560,8 +688,8 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
       wake := true;
     end;
 
-    -- Waiting records retry after a read or a release
-    if wake then
+    -- Waiting records retry after a read, a release or a wake from outside
+    if wake | pick = OUTSIDE_WAKE then
       for j : entry_t do
         if entry[j].valid then
           entry[j].waiting := false;
@@ -575,17 +703,34 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
       x := entry[k];
       engine := owner[x.id];
       hit := false;
+      held_tile := false;
       for j : bin_t do
-        if open_before[j] & tile_before[j] = x.tile & (!FIX_R1 | j != pick) then
+        if open_before[j] & tile_before[j] = x.tile & held_before[j] then
+          held_tile := true;
+        elsif open_before[j] & tile_before[j] = x.tile & (!FIX_R1 | j != pick) then
           hit := true;
           hit_bin := j;
         end;
       end;
       cover "record meets the pick of its bin" pick < BINS & open_before[pick] & tile_before[pick] = x.tile;
 
+      -- Release 1.0 sends back any record of the failed record's engine and
+      -- tile. The fix of design review T13 sends back only a record behind
+      -- it in its stream.
+      behind := false;
+      if sent_back then
+        behind := owner[entry[sent_entry].id] = engine & entry[sent_entry].tile = x.tile;
+        if FIX_T13 then
+          behind := ahead(sent_entry, k);
+        end;
+      end;
+
       result := FAIL;
-      if sent_back & sent_engine = engine & sent_tile = x.tile then
+      if behind then
         cover "record sent back behind a failed record" true;
+        cover "W record sent back behind a failed record" x.id = w;
+      elsif held_tile then
+        cover "record waits for its held bin" true;
       elsif hit then
         full := bin[hit_bin].count = BIN_RECORDS;
         if !full & slot_free then
@@ -619,6 +764,7 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
         slot[new_slot].use := SLOT_BIN;
         slot[new_slot].id := x.id;
         slot[new_slot].tile := x.tile;
+        slot[new_slot].stamp := x.stamp;
         slot[new_slot].bin := hit_bin;
         slot[new_slot].written := false;
         append(hit_bin, engine, new_slot);
@@ -663,19 +809,16 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
       -- sent back in the next cycle, whatever the bins and slots then say.
       if FIX_T2 & result = FAIL then
         sent_back := true;
-        sent_engine := engine;
-        sent_tile := x.tile;
+        sent_entry := k;
       else
         sent_back := false;
-        undefine sent_engine;
-        undefine sent_tile;
+        undefine sent_entry;
       end;
       tm_valid := false;
       undefine tm_entry;
     else
       sent_back := false;
-      undefine sent_engine;
-      undefine sent_tile;
+      undefine sent_entry;
     end;
 
     -- Slice input pick
@@ -689,24 +832,40 @@ ruleset arrival : 0..NO_ARRIVAL; next_watermark : id_t; pick : 0..BINS; ready : 
     if arrival < NO_ARRIVAL then
       placed := false;
       for j : entry_t do
-        if !placed & !entry[j].valid & (j < NORMAL_ENTRIES | arrival / TILES = w) then
+        if !placed & !entry[j].valid & (j < NORMAL_ENTRIES | arrival_id(arrival) = w) then
           cover "reserved entry taken" j = NORMAL_ENTRIES;
           entry[j].valid := true;
-          entry[j].id := arrival / TILES;
-          entry[j].tile := arrival % TILES;
+          entry[j].id := arrival_id(arrival);
+          entry[j].tile := arrival_tile(arrival);
+          entry[j].stamp := arrival_stamp(arrival);
+          entry[j].rank := 0;
+          for i : entry_t do
+            if i != j & entry[i].valid & entry[i].id = entry[j].id then
+              entry[j].rank := entry[j].rank + 1;
+            end;
+          end;
           entry[j].busy := false;
           entry[j].waiting := false;
           placed := true;
         end;
       end;
       assert placed "no slice-input entry for the arriving record";
-      status[arrival / TILES][arrival % TILES] := INSIDE;
+      status[arrival_id(arrival)][arrival_tile(arrival)][arrival_stamp(arrival)] := INSIDE;
     end;
 
     for j : bin_t do
       releasable[j] := next_release[j];
     end;
     watermark := next_watermark;
+
+    -- Progress of the W record
+    if free_to_go then
+      if stall <= STALL_BOUND then
+        stall := stall + 1;
+      end;
+    else
+      stall := 0;
+    end;
   end;
 end;
 
@@ -716,26 +875,28 @@ end;
 function finished() : boolean;
 begin
   return watermark = PRIMS & !tm_valid & !bw_valid & !bypass_valid & read_count = 0
-    & (forall p : prim_t do forall t : tile_t do
-         status[p][t] = ABSENT | status[p][t] = EMITTED
-       end end)
+    & (forall p : prim_t do forall t : tile_t do forall s : stamp_t do
+         status[p][t][s] = ABSENT | status[p][t][s] = EMITTED
+       end end end)
     & (forall b : bin_t do bin[b].use = BIN_FREE end);
 end;
 
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
-function places(p : prim_t; t : tile_t) : 0..NORMAL_ENTRIES + 1 + SLOTS;
+function places(p : prim_t; t : tile_t; v : stamp_t) : 0..NORMAL_ENTRIES + 1 + SLOTS;
 var n : 0..NORMAL_ENTRIES + 1 + SLOTS;
 begin
   n := 0;
   for k : entry_t do
-    if entry[k].valid & entry[k].id = p & entry[k].tile = t & !(bw_valid & k = bw_entry) then
+    if entry[k].valid & entry[k].id = p & entry[k].tile = t & entry[k].stamp = v
+       & !(bw_valid & k = bw_entry) then
       n := n + 1;
     end;
   end;
   for s : slot_t do
-    if (slot[s].use != SLOT_FREE | slot_queued(s)) & slot[s].id = p & slot[s].tile = t then
+    if (slot[s].use != SLOT_FREE | slot_queued(s))
+       & slot[s].id = p & slot[s].tile = t & slot[s].stamp = v then
       n := n + 1;
     end;
   end;
@@ -765,9 +926,9 @@ begin
 end;
 
 invariant "no record lost or duplicated"
-  forall p : prim_t do forall t : tile_t do
-    (status[p][t] = INSIDE | status[p][t] = ACCEPTED) -> places(p, t) = 1
-  end end;
+  forall p : prim_t do forall t : tile_t do forall v : stamp_t do
+    (status[p][t][v] = INSIDE | status[p][t][v] = ACCEPTED) -> places(p, t, v) = 1
+  end end end;
 
 invariant "binned record in an open bin"
   forall s : slot_t do
@@ -790,13 +951,20 @@ invariant "engine list holds its own records"
 invariant "engine list sorted by id"
   forall b : bin_t do forall e : engine_t do forall i : queue_t do
     i + 1 < list[b][e].length ->
-      slot[list[b][e].slots[i]].id < slot[list[b][e].slots[i + 1]].id
+      (slot[list[b][e].slots[i]].id < slot[list[b][e].slots[i + 1]].id
+       | (slot[list[b][e].slots[i]].id = slot[list[b][e].slots[i + 1]].id
+          & slot[list[b][e].slots[i]].stamp < slot[list[b][e].slots[i + 1]].stamp))
   end end end;
 
 invariant "one open bin per tile"
   forall b : bin_t do forall c : bin_t do
     (b != c & bin[b].use = BIN_OPEN & bin[c].use = BIN_OPEN) -> bin[b].tile != bin[c].tile
   end end;
+
+-- Once nothing older holds it, the W record is written or bypassed within
+-- STALL_BOUND cycles.
+invariant "W record progress"
+  stall <= STALL_BOUND;
 
 liveness "completion"
   finished();
