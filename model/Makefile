@@ -8,14 +8,15 @@ CC       ?= cc
 THREADS  ?= 4
 TIMEOUT  ?= 360
 
-RUMURFLAGS = --deadlock-detection stuck --threads $(THREADS)
+RUMURFLAGS = --deadlock-detection stuck --threads $(THREADS) --pack-state off
 CFLAGS     = -O2 -mcx16
 LDLIBS     = -lpthread
 
 # Each model passes with every fix on and must fail with one fix off
 PASS_RUNS = spc_protocol spc_slice_pipe
 FAIL_RUNS = spc_protocol_c1 spc_protocol_c2 \
-            spc_slice_pipe_r1 spc_slice_pipe_r14 spc_slice_pipe_t2 spc_slice_pipe_b
+            spc_slice_pipe_r1 spc_slice_pipe_r14 spc_slice_pipe_t2 spc_slice_pipe_b \
+            spc_slice_pipe_t13
 
 .PHONY: model check-tool clean
 .DELETE_ON_ERROR:
