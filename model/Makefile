@@ -12,8 +12,9 @@ RUMURFLAGS = --deadlock-detection stuck --threads $(THREADS) --pack-state off
 CFLAGS     = -O2 -mcx16
 LDLIBS     = -lpthread
 
-# Each model passes with every fix on and must fail with one fix off
-PASS_RUNS = spc_protocol spc_slice_pipe
+# Each model passes with every fix on and must fail with one fix off. The
+# slice model's start states with two stamps of one tile run apart.
+PASS_RUNS = spc_protocol spc_slice_pipe spc_slice_pipe_stamps
 FAIL_RUNS = spc_protocol_c1 spc_protocol_c2 \
             spc_slice_pipe_r1 spc_slice_pipe_r14 spc_slice_pipe_t2 spc_slice_pipe_b \
             spc_slice_pipe_t13
@@ -52,6 +53,16 @@ $(BUILD)/spc_slice_pipe.m: spc_slice_pipe.m
 
 $(BUILD)/spc_slice_pipe_%.m: spc_slice_pipe.m
 	$(fix_off)
+
+$(BUILD)/spc_slice_pipe_stamps.m: spc_slice_pipe.m
+	@mkdir -p $(BUILD)
+	sed "s/^\(  STAMP_STARTS *\): false;/\1: true;/" $< > $@
+	grep -q "^  STAMP_STARTS *: true;" $@
+
+# The T13 loop needs two records of one primitive and tile
+$(BUILD)/spc_slice_pipe_t13.m: $(BUILD)/spc_slice_pipe_stamps.m
+	sed "s/^\(  FIX_T13 *\): true;/\1: false;/" $< > $@
+	grep -q "^  FIX_T13 *: false;" $@
 
 # ----------------------------------------------------------------------------
 # Verifier build and runs
