@@ -10,7 +10,9 @@ cluster. It contains eight copies of the hard block ``spc_slice``
 (``u_slice0`` to ``u_slice7``), each with six SRAMs. Slices 0 to 3 form the
 row above the spine and slices 4 to 7 the row below it, mirrored (MX). The
 block is delivered in two revisions, ``base`` and ``final`` (section 2),
-which share the outline, the pins and the supply grid. Ports and protocols
+which share the outline, the pins and the supply grid. Release 1.1 holds
+both revisions with the fix of the livelock of release 1.0, as ``base11``
+and ``final11`` (section 2.4). Ports and protocols
 are given in Sevan-SPC interface, sections 2 to 9, and coarse-pixel mode in
 section 11 of that document.
 
@@ -147,6 +149,40 @@ coarse quad as a quad of pixels, so with such a receiver ``coarse`` must
 stay 0 in every slice. The base revision ignores ``CONFIG`` bit 5, and
 software that sets it on the base keeps the normal mode.
 
+2.4 Release 1.1
+---------------
+
+Release 1.0 can stop on legal traffic: two records of the watermark
+primitive from one engine for one tile, behind their bin's partial release,
+were sent back in turn without end, and the watermark never advanced
+(Sevan-SPC design review, T13). The block then took no further record on
+its links and sent no further quad. Release 1.1 fixes it in both revisions
+by a change of the slice's send-back rule (Sevan-SPC specification, section
+5.7), laid out as an ECO on the 1.0 layouts of each revision. With the fix,
+the watermark record is written or bypassed within three cycles once
+nothing older holds it, and the block keeps to the order and the rates of
+release 1.0 on every other input: every bench run gives the same cycle
+counts and figures.
+
+For an integrator, release 1.1 changes the items below and nothing else.
+
+=========================  ======================================================================
+item                       release 1.1 against release 1.0
+=========================  ======================================================================
+pins, outline, LEF         unchanged, in both levels
+slice                      new netlist, GDS, SPEF and Liberty; about 380 cells more (run 021)
+top                        new netlist, GDS, SPEF, Liberty and SDC references; the top's RTL is
+                           unchanged, and its layout differs only by timing repair
+scan chains                the slice loses 22 flops and gains 7, so its chain lengths change
+ports                      no change of protocol; the traffic of design review T13 now completes
+hand-off folders           ``build/base11/handoff`` and ``build/final11/handoff``
+=========================  ======================================================================
+
+The 1.1 views replace the 1.0 views of the same revision as a set. Chip
+timing must be rerun with the 1.1 Liberty models, and test patterns must
+be generated again for the new chains. Coarse-pixel mode and quad bit 124
+behave in ``final11`` as in ``final``.
+
 3. Clocks and resets
 ====================
 
@@ -282,15 +318,17 @@ Capture cycles and test patterns have not been checked.
 The views of each revision are built from its signed-off layouts with the
 commands below. Each writes a ``MANIFEST`` of SHA-256 sums into its folder.
 
-=========  ===============================  ========================
-revision   command                          folder
-=========  ===============================  ========================
-base       ``make handoff REVISION=base``   ``build/handoff``
-final      ``make handoff REVISION=final``  ``build/final/handoff``
-=========  ===============================  ========================
+=========  =================================  ==========================
+revision   command                            folder
+=========  =================================  ==========================
+base       ``make handoff REVISION=base``     ``build/handoff``
+final      ``make handoff REVISION=final``    ``build/final/handoff``
+base11     ``make handoff REVISION=base11``   ``build/base11/handoff``
+final11    ``make handoff REVISION=final11``  ``build/final11/handoff``
+=========  =================================  ==========================
 
-``make read-views REVISION=base`` or ``REVISION=final`` reads the views of
-one revision back from its folder. Both folders hold the same files, and
+``make read-views HANDOFF_DIRS="FOLDER ..."`` reads the views of the named
+folders back and compares each later folder's LEFs with the first's. Both folders hold the same files, and
 the views of the top are listed below. The folder ``spc_slice`` holds the
 same set for the slice, without the SDC.
 
@@ -319,11 +357,16 @@ The block leaves the items below open at hand-off.
 =========================  ======================================================================
 item                       state
 =========================  ======================================================================
-livelock (release 1.0)     both revisions: two records of the watermark primitive from one engine
-                           and tile, behind their bin's partial release, can be sent back in turn
-                           without end, and the block then stops (Sevan-SPC design review, T13).
-                           No configuration that avoids it is known, so a chip that takes
-                           release 1.0 must plan for the fixed revision.
+livelock (release 1.0)     fixed in release 1.1. In release 1.0 two records of the watermark
+                           primitive from one engine and tile, behind their bin's partial
+                           release, can be sent back in turn without end, and the block then
+                           stops (Sevan-SPC design review, T13). No configuration avoids it.
+id wrap (both releases)    a quad port held not ready for about 8,600 cycles, while the
+                           watermark advances more than 32,768 ids through culled primitives or
+                           other slices' records, can let a record join a bin whose older record
+                           is still held, and the later primitive then leaves first on that pixel
+                           (design review V1). Quad receivers must not hold a port that long
+                           while the engines keep drawing.
 hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 ps flat; final:
                            +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat
 SRAM models                abstract, with estimated timing and power and no layout

@@ -29,6 +29,36 @@ spc_slice-base,setup_slack_ns,0.064183
 spc_slice-base,synth_cells,31652
 spc_slice-base,timed_endpoints,46294
 spc_slice-base,wire_length_um,250243
+spc_slice-base11,bench_bypass_records,0
+spc_slice-base11,bench_bypass_records_shifted,0
+spc_slice-base11,bench_bypass_records_unaligned,0
+spc_slice-base11,bench_cycles,3251
+spc_slice-base11,bench_overflow_records,0
+spc_slice-base11,bench_overflow_records_shifted,0
+spc_slice-base11,bench_overflow_records_unaligned,0
+spc_slice-base11,bench_quad_words_per_cycle,3.648
+spc_slice-base11,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-base11,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-base11,bench_quads_per_cycle,3.648
+spc_slice-base11,bench_quads_per_cycle_batch1,3.02
+spc_slice-base11,bench_quads_per_cycle_shifted,3.421
+spc_slice-base11,bench_quads_per_cycle_unaligned,3.51
+spc_slice-base11,bench_window_hold_cycles,0
+spc_slice-base11,bench_window_hold_cycles_shifted,0
+spc_slice-base11,bench_window_hold_cycles_unaligned,4
+spc_slice-base11,cell_area_um2,6949
+spc_slice-base11,core_area_um2,16370
+spc_slice-base11,die_area_um2,16928
+spc_slice-base11,excepted_endpoints,431
+spc_slice-base11,exceptions,12
+spc_slice-base11,hold_slack_ns,0.003566
+spc_slice-base11,max_delays_ns,0.909
+spc_slice-base11,period_ns,0.909
+spc_slice-base11,power_mw,48.4412
+spc_slice-base11,setup_slack_ns,0.063766
+spc_slice-base11,synth_cells,32014
+spc_slice-base11,timed_endpoints,46234
+spc_slice-base11,wire_length_um,254223
 spc_slice-final,bench_bypass_records,0
 spc_slice-final,bench_bypass_records_shifted,0
 spc_slice-final,bench_bypass_records_unaligned,0
@@ -60,6 +90,37 @@ spc_slice-final,setup_slack_ns,0.050308
 spc_slice-final,synth_cells,31606
 spc_slice-final,timed_endpoints,46448
 spc_slice-final,wire_length_um,253883
+spc_slice-final11,bench_bypass_records,0
+spc_slice-final11,bench_bypass_records_shifted,0
+spc_slice-final11,bench_bypass_records_unaligned,0
+spc_slice-final11,bench_cycles,3251
+spc_slice-final11,bench_overflow_records,0
+spc_slice-final11,bench_overflow_records_shifted,0
+spc_slice-final11,bench_overflow_records_unaligned,0
+spc_slice-final11,bench_quad_words_per_cycle,3.648
+spc_slice-final11,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-final11,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-final11,bench_quads_per_cycle,3.648
+spc_slice-final11,bench_quads_per_cycle_batch1,3.02
+spc_slice-final11,bench_quads_per_cycle_coarse,1.381
+spc_slice-final11,bench_quads_per_cycle_shifted,3.421
+spc_slice-final11,bench_quads_per_cycle_unaligned,3.51
+spc_slice-final11,bench_window_hold_cycles,0
+spc_slice-final11,bench_window_hold_cycles_shifted,0
+spc_slice-final11,bench_window_hold_cycles_unaligned,4
+spc_slice-final11,cell_area_um2,6975.16
+spc_slice-final11,core_area_um2,16370
+spc_slice-final11,die_area_um2,16928
+spc_slice-final11,excepted_endpoints,435
+spc_slice-final11,exceptions,12
+spc_slice-final11,hold_slack_ns,0.003964
+spc_slice-final11,max_delays_ns,0.909
+spc_slice-final11,period_ns,0.909
+spc_slice-final11,power_mw,48.2915
+spc_slice-final11,setup_slack_ns,0.05034
+spc_slice-final11,synth_cells,32126
+spc_slice-final11,timed_endpoints,46388
+spc_slice-final11,wire_length_um,258020
 spc_top-base,bench_bypass_records,0
 spc_top-base,bench_bypass_records_shifted,0
 spc_top-base,bench_bypass_records_unaligned,0
@@ -90,6 +151,36 @@ spc_top-base,setup_slack_ns,0.04092
 spc_top-base,synth_cells,44235
 spc_top-base,timed_endpoints,63463
 spc_top-base,wire_length_um,809729
+spc_top-base11,bench_bypass_records,0
+spc_top-base11,bench_bypass_records_shifted,0
+spc_top-base11,bench_bypass_records_unaligned,0
+spc_top-base11,bench_cycles,3251
+spc_top-base11,bench_overflow_records,0
+spc_top-base11,bench_overflow_records_shifted,0
+spc_top-base11,bench_overflow_records_unaligned,0
+spc_top-base11,bench_quad_words_per_cycle,3.648
+spc_top-base11,bench_quad_words_per_cycle_shifted,3.421
+spc_top-base11,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-base11,bench_quads_per_cycle,3.648
+spc_top-base11,bench_quads_per_cycle_batch1,3.02
+spc_top-base11,bench_quads_per_cycle_shifted,3.421
+spc_top-base11,bench_quads_per_cycle_unaligned,3.51
+spc_top-base11,bench_window_hold_cycles,0
+spc_top-base11,bench_window_hold_cycles_shifted,0
+spc_top-base11,bench_window_hold_cycles_unaligned,4
+spc_top-base11,cell_area_um2,9846.75
+spc_top-base11,core_area_um2,176419
+spc_top-base11,die_area_um2,178199
+spc_top-base11,excepted_endpoints,485
+spc_top-base11,exceptions,20
+spc_top-base11,hold_slack_ns,0.003953
+spc_top-base11,max_delays_ns,0.909
+spc_top-base11,period_ns,0.909
+spc_top-base11,power_mw,406.86
+spc_top-base11,setup_slack_ns,0.039483
+spc_top-base11,synth_cells,44235
+spc_top-base11,timed_endpoints,63463
+spc_top-base11,wire_length_um,809846
 spc_top-final,bench_bypass_records,0
 spc_top-final,bench_bypass_records_shifted,0
 spc_top-final,bench_bypass_records_unaligned,0
