@@ -2500,8 +2500,13 @@ module spc_tb;
     for (int engine = 0; engine < 4; engine++)
       tags_on_full_bins(engine);
     last_record_slot();
-    if (livelock_cases)
-      livelock_case();
+    // On the RTL of release 1.0 the held-bin case ends the run, so
+    // +no_held_bin_case leaves it out to let the missing-bin cases be judged.
+    if (livelock_cases) begin
+      if (!$test$plusargs("no_held_bin_case"))
+        livelock_case();
+      missing_bin_cases();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3284,6 +3289,155 @@ module spc_tb;
       finish_run();
     end
     drain(2000, label, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records of W behind a record that found no bin
+  // --------------------------------------------------------------------------
+  // Primitives 32 to 63 (engines 2 and 3) open 23 bins of slice 1, tile B
+  // among them, and take all but 28 record slots while primitive 0 holds W.
+  // qd1 is held not ready. Primitives 0 to 6 (engine 0) then open the last
+  // bin, for tile A, with 28 records that each cover pixel 0 of a stamp, and
+  // primitive 0 also joins the bin of B. Engine 0 stops at 15, so the bin of
+  // A is picked and its read stalls on the held port. Record 1 (primitive
+  // 16, engine 1) finds that bin closed and no free bin, and waits, with the
+  // two stamps 2a and 2b of primitive 17 behind it. Engine 0 then lets W
+  // reach 16. Record 1 bypasses behind the closed bin, W moves to 17, and 2a
+  // fails while the bypass register is busy. qd1 takes a quad in every
+  // second cycle from the given delay on, until record 1 has left, so the
+  // read of A frees a slot in every second cycle. Under the send-back rule
+  // of release 1.0 one of the delays lets 2b be picked while 2a fails, the
+  // two records then send each other back, and the bin of A, once freed, is
+  // the only free bin and keeps waking them (design review T13).
+  //
+  // Record 1 leaves the bypass register before its quad leaves qd1. From
+  // then on nothing older holds 2a, and 2a and then 2b must each be written
+  // or bypassed within 3 cycles (Sevan-SPC specification, section 5.7).
+  // Their bin is then the only releasable one while engine 1 holds W at 18,
+  // so its quads must leave within RELEASE_LATENCY_MAX cycles after that.
+  localparam int MISSING_BIN_YOUNG  = spc_pkg::RECORD_SLOTS - 7 * 4 - 1;
+  localparam int MISSING_BIN_PACED  = 400;
+  localparam int MISSING_BIN_CYCLES = 2 * 3 + RELEASE_LATENCY_MAX;
+
+  // Cycles in which qd1 takes a quad of record 1 and of 2a or 2b
+  function automatic void note_missing_bin_quad(int base, ref longint record_out, ref longint stamps_out);
+    spc_pkg::quad_t quad;
+    if (qd_valid[1] === 1'b1 && qd_ready[1] === 1'b1) begin
+      quad = qd_quad[1];
+      for (int p = 0; p < 4; p++) begin
+        if (quad.coverage[p] && quad.pixel[p].prim_id == 16'(base + 16))
+          record_out = cycle;
+        if (quad.coverage[p] && quad.pixel[p].prim_id == 16'(base + 17))
+          stamps_out = cycle;
+      end
+    end
+  endfunction
+
+  task automatic missing_bin_case(int delay);
+    int     base;
+    int     tile_a_x;
+    int     tile_a_y;
+    int     tile_b_x;
+    int     tile_b_y;
+    int     tile_x;
+    int     tile_y;
+    int     count;
+    int     paced;
+    longint record_out;
+    longint stamps_out;
+    longint start;
+    string  label;
+
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    slice_tile(1, 30, tile_a_x, tile_a_y);
+    slice_tile(1, 31, tile_b_x, tile_b_y);
+    count = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset < 7) begin
+        for (int s = 0; s < 4; s++)
+          workload.stamp(tile_a_x, tile_a_y, s & 1, s >> 1, 16'h0001, workload.draw_code(0), 8'(offset));
+        if (offset == 0)
+          workload.stamp(tile_b_x, tile_b_y, 1, 1, 16'h8000, workload.draw_code(0), 8'(offset));
+      end else if (offset == 16) begin
+        workload.stamp(tile_a_x, tile_a_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(offset));
+      end else if (offset == 17) begin
+        workload.stamp(tile_a_x, tile_a_y, 0, 0, 16'h0003, workload.draw_code(0), 8'(offset));
+        workload.stamp(tile_a_x, tile_a_y, 1, 0, 16'h0003, workload.draw_code(0), 8'(offset));
+      end else if (offset >= 32) begin
+        for (int t = 0; t < spc_pkg::BINS_PER_SLICE - 1; t++) begin
+          if (count < MISSING_BIN_YOUNG) begin
+            slice_tile(1, 31 + t, tile_x, tile_y);
+            workload.stamp(tile_x, tile_y, offset & 1, (offset >> 1) & 1, 16'h0001 << (offset % 16),
+                           workload.draw_code(0), 8'(offset));
+          end
+          count++;
+        end
+      end
+      void'(workload.finish());
+    end
+
+    label = $sformatf("records of W behind a missing bin, delay %0d", delay);
+
+    // younger records, then the bin of A picked behind the held port
+    monitors[1].ready_percent = 0;
+    set_limits(base, base + 16, base + 64, base + 64);
+    wait_quiet(40);
+    set_limits(base + 15, base + 16, base + 64, base + 64);
+    wait_quiet(40);
+
+    // record 1, 2a and 2b
+    set_limits(base + 15, base + 18, base + 64, base + 64);
+    wait_quiet(20);
+    expect_watermark(base + 15, {label, ", primitive 15 held"});
+
+    // W reaches record 1, and qd1 takes a quad every second cycle
+    set_limits(base + 16, base + 18, base + 64, base + 64);
+    cycles(delay);
+    record_out = -1;
+    stamps_out = -1;
+    start      = cycle;
+    paced      = 0;
+    while (record_out < 0 && cycle - start < MISSING_BIN_PACED) begin
+      monitors[1].ready_percent = (paced % 2 == 0) ? 100 : 0;
+      paced++;
+      @(negedge clk);
+      note_missing_bin_quad(base, record_out, stamps_out);
+    end
+    monitors[1].ready_percent = 100;
+    if (record_out < 0) begin
+      spc_tb_report::error($sformatf("%s: record 1 (primitive %0d) has not left qd1 %0d cycles after W was let reach it",
+                                     label, 16'(base + 16), MISSING_BIN_PACED));
+      model.report_pending(label);
+      finish_run();
+    end
+
+    if ($test$plusargs("no_livelock_bound")) begin
+      drain(3 * PROGRESS_CYCLES, label);
+      return;
+    end
+    while (primitive_pending(base + 17) && cycle - record_out <= MISSING_BIN_CYCLES) begin
+      @(negedge clk);
+      note_missing_bin_quad(base, record_out, stamps_out);
+    end
+    if (primitive_pending(base + 17)) begin
+      spc_tb_report::error($sformatf("%s: livelock, primitive %0d has fragments left %0d cycles after record 1 left qd1",
+                                     label, 16'(base + 17), MISSING_BIN_CYCLES));
+      model.report_pending(label);
+      finish_run();
+    end
+    spc_tb_report::note($sformatf("%s: 2a and 2b left qd1 %0d cycles after record 1 (bound %0d)", label,
+                                  stamps_out - record_out, MISSING_BIN_CYCLES));
+    open_engines();
+    drain(3000, label);
+  endtask
+
+  // The delays put the quads of the paced port on either phase of the
+  // retries of 2a
+  task automatic missing_bin_cases();
+    for (int delay = 0; delay < 4; delay++)
+      missing_bin_case(delay);
   endtask
 
   task automatic test_livelock();
