@@ -865,7 +865,8 @@ run               covers                              content
                                                       oldest record, and for each engine 32 records behind full bins in
                                                       three slices, holding 31 tags until each becomes the W record, and the
                                                       W record taking the last free record slot of every slice; with
-                                                      ``+livelock``, the case of the ``livelock`` run at its end
+                                                      ``+livelock``, the case of the ``livelock`` run and the four
+                                                      missing-bin cases below at its end
 ``unaligned``     target, S4, T1, T12                 the tiny-triangle mesh with a varying number of primitives per stamp,
                                                       so that batch boundaries fall anywhere in a tile, then the aligned mesh
                                                       shifted by eight primitives (section 11.1)
@@ -879,17 +880,51 @@ run               covers                              content
                                                       runs
 ================  ==================================  ========================================================================
 
-The sign-off's bench takes at most twelve runs, so the livelock case of
-design review T13 runs inside the ``tags`` run, after its last case, when
-``+livelock`` is given. It counts its primitives from the first multiple of
-64 after the run's last primitive and uses tiles of slice 1 that the run has
-drained, so it reproduces the loop of the ``livelock`` run there. The
-sign-off benches of release 1.1 (base11 and final11) give ``+livelock``.
-Release 1.0 carries the livelock, so its sign-off benches leave the case
-out, and on its RTL the ``tags`` run with ``+livelock`` fails. The
-``livelock`` run stays as a short repeat of the case from reset. With
-``+no_livelock_bound`` the case drops its own 256-cycle bound and waits,
-so that the progress check alone judges it.
+The sign-off's bench takes at most twelve runs, so the livelock cases of
+design review T13 run inside the ``tags`` run, after its last case, when
+``+livelock`` is given. They count their primitives from the first multiple
+of 64 after the run's last primitive and use tiles of slice 1 that the run
+has drained. The first is the case of the ``livelock`` run, two records of
+W behind their bin's partial release, and it reproduces the loop of that
+run. The four missing-bin cases start the loop from a record that finds no
+bin, as the counterexample of the slice pipeline model does (Sevan-SPC
+ordering protocol models, section 4). Each case runs these steps:
+
+* younger records open 23 bins of slice 1 and take all but 28 record
+  slots, and 28 single-pixel records of primitives 0 to 6 (engine 0) open
+  the last bin, for tile A, which is picked while ``qd1`` is held not
+  ready,
+* record 1 (primitive 16, engine 1) finds that bin closed and no bin free
+  and waits, with the two stamps 2a and 2b of primitive 17 for tile A
+  behind it,
+* W reaches 16, record 1 bypasses behind the closed bin, W moves to 17,
+  and 2a fails while the bypass register is busy,
+* after a delay of 0, 1, 2 or 3 cycles, one for each case, ``qd1`` takes a
+  quad in every second cycle until record 1 has left, so the read of A
+  frees a slot in every second cycle.
+
+Record 1 leaves the bypass register before its quad leaves ``qd1``. From
+then on nothing older holds 2a, and 2a and then 2b must each be accepted
+within 3 cycles (section 5.7). Their bin is then the only releasable one,
+since engine 1 holds W at 18, and its quads must leave within the 32 cycles
+of a lone record on an idle design. The quads of primitive 17 must
+therefore leave ``qd1`` within 38 cycles of the quad of record 1.
+
+On the RTL of release 1.0 the case with a delay of 2 cycles loops. 2b is
+picked while 2a fails, the two records send each other back in turn, and
+the freed bin of A, the only free bin, leaves the candidates and returns in
+alternate cycles and wakes them, so W stays at 17. That case fails by its
+bound, and with ``+no_livelock_bound`` by the progress check. The other
+three delays pass on that RTL. ``+no_held_bin_case`` leaves out the first
+case, whose failure would otherwise end the run on release 1.0 before the
+missing-bin cases.
+
+The sign-off benches of release 1.1 (base11 and final11) give
+``+livelock``. Release 1.0 carries the livelock, so its sign-off benches
+leave the cases out, and on its RTL the ``tags`` run with ``+livelock``
+fails. The ``livelock`` run stays as a short repeat of the first case from
+reset. With ``+no_livelock_bound`` the cases drop their own bounds and
+wait, so that the progress check alone judges them.
 
 The replay cases of the ``hot`` run cover the ordering rules of section 5.7:
 
