@@ -50,6 +50,7 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 018    b000834  all    gate-level sims      -         -         -           -         -      -             018-bench-survivors-livelock.rst
 019    29def01  top    bench, 20 seeds      -         -         -           -         -      -             019-progress-and-seeds.rst
 020    cf0ae37  top    bench, 20 seeds      -         -         -           -         -      -             020-seeds-release-1-1.rst
+023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
@@ -75,4 +76,7 @@ bench of base11 and final11 with seeds 1 to 20 in both simulators, the
 two-state runs through scratch copies of the top's configurations. The row of
 run 020 is the same on the bench of release 1.1 with the W-record probe in
 cycles of slice activity, the two-state runs made from commit 5cf8473,
-whose sign-off bench files equal those of cf0ae37.
+whose sign-off bench files equal those of cf0ae37. The row of run 023 is
+every bench run of base11 and final11 with seed 1 and the ``tags`` run of
+release 1.0 with the missing-bin cases of the T13 loop, in the four-state
+simulator.
