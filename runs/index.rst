@@ -50,6 +50,10 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 018    b000834  all    gate-level sims      -         -         -           -         -      -             018-bench-survivors-livelock.rst
 019    29def01  top    bench, 20 seeds      -         -         -           -         -      -             019-progress-and-seeds.rst
 020    cf0ae37  top    bench, 20 seeds      -         -         -           -         -      -             020-seeds-release-1-1.rst
+021    090cc23  slice  base11 whole, rec.   +63.8     0         +3.6        0         0      6,949         021-release-1-1-eco.rst
+021    090cc23  slice  final11 whole, rec.  +50.3     0         +4.0        0         0      6,975         021-release-1-1-eco.rst
+021    fa73b28  top    base11 record        +39.5     0         +4.0        -         -      9,847         021-release-1-1-eco.rst
+021    226c6cd  top    final11 record       +6.5      0         +4.0        -         -      9,881         021-release-1-1-eco.rst
 023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 

@@ -212,3 +212,34 @@ spc_top-final,setup_slack_ns,0.036022
 spc_top-final,synth_cells,44091
 spc_top-final,timed_endpoints,63759
 spc_top-final,wire_length_um,818984
+spc_top-final11,bench_bypass_records,0
+spc_top-final11,bench_bypass_records_shifted,0
+spc_top-final11,bench_bypass_records_unaligned,0
+spc_top-final11,bench_cycles,3251
+spc_top-final11,bench_overflow_records,0
+spc_top-final11,bench_overflow_records_shifted,0
+spc_top-final11,bench_overflow_records_unaligned,0
+spc_top-final11,bench_quad_words_per_cycle,3.648
+spc_top-final11,bench_quad_words_per_cycle_shifted,3.421
+spc_top-final11,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-final11,bench_quads_per_cycle,3.648
+spc_top-final11,bench_quads_per_cycle_batch1,3.02
+spc_top-final11,bench_quads_per_cycle_coarse,1.381
+spc_top-final11,bench_quads_per_cycle_shifted,3.421
+spc_top-final11,bench_quads_per_cycle_unaligned,3.51
+spc_top-final11,bench_window_hold_cycles,0
+spc_top-final11,bench_window_hold_cycles_shifted,0
+spc_top-final11,bench_window_hold_cycles_unaligned,4
+spc_top-final11,cell_area_um2,9881.17
+spc_top-final11,core_area_um2,176419
+spc_top-final11,die_area_um2,178199
+spc_top-final11,excepted_endpoints,485
+spc_top-final11,exceptions,20
+spc_top-final11,hold_slack_ns,0.003953
+spc_top-final11,max_delays_ns,0.909
+spc_top-final11,period_ns,0.909
+spc_top-final11,power_mw,405.25
+spc_top-final11,setup_slack_ns,0.006461
+spc_top-final11,synth_cells,44091
+spc_top-final11,timed_endpoints,63759
+spc_top-final11,wire_length_um,819006
