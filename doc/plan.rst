@@ -1139,6 +1139,11 @@ record 1 waits for a slot, record 2 of  a waiting record blocks the younger     
 its engine and tile arrives and is      records of its engine and tile
 picked once a slot frees, and the list  
 holds 2 ahead of 1                      
+two stamps of W from one engine and     the T2 rule sends back only a record        ``tags`` with
+tile, behind a record that waited for   behind the failed one in its stream         ``+livelock``
+a bin, are sent back in turn on each    (release 1.1)                               (missing-bin cases)
+other's failure while wakes come every
+second cycle, and W stops (review T13)
 ======================================  ==========================================  ==========================
 
 Writing the models settled these rules, which the sections above state:
