@@ -268,6 +268,13 @@ T9                        sign-off slack at both levels (run 014): slice +64.2 p
 T10                       the revised slice's synthesis and outline (run 014)
 T11                       every bench run, which drains every record, so that a lost
                           acceptance would hold W, and checks every engine credit returned
+T13, V5                   the ``tags`` run with ``+livelock`` in the sign-off's benches of
+                          base11 and final11 (runs 019, 021 and 023), which fails on release
+                          1.0, and the slice pipeline model's progress check (model notes)
+V2, V4, V7                the cases of the ``large`` and ``hot`` runs, each seen to fail on a
+                          copy of the RTL without its rule, passing on release 1.1 with
+                          seeds 1 to 20 in both simulators (run 020)
+V3                        the W-record probe's longest wait, 380 of 4,096 cycles (run 020)
 ========================  ===================================================================
 
 4. Final RTL drop
