@@ -290,27 +290,29 @@ SRAMs are abstract models, so their share of the figures is an estimate.
 =======
 
 Every flop is a scan flop. The chains were stitched again in clock-tree
-order once the tree was built, and the final revision adds its new flops at
-the ends of the base's chains. The block has 57 chains on ``scan_in`` and
+order once the tree was built, and each ECO revision keeps its parent's
+order, without the flops that it removes and with its new flops at the
+ends. The block has 57 chains on ``scan_in`` and
 ``scan_out``, listed below with their lengths in each revision.
 
-===================  ===========================================  ============  ==============  ==============
-index                chain                                        clock         base            final
-===================  ===========================================  ============  ==============  ==============
-``6*s+c`` (0 to 47)  core chain ``c`` (0 to 5) of slice ``s``     ``clk``       1,822 or 1,823  1,828 or 1,829
-48 to 55             the top's core chains                        ``clk``       1,851 or 1,852  1,860 or 1,861
-56                   ring chain, slices 0 to 7 then the top       ``ring_clk``  1,406           1,422
-===================  ===========================================  ============  ==============  ==============
+===================  ===========================================  ============  ==============  ==============  ==============  ==============
+index                chain                                        clock         base            final           base11          final11
+===================  ===========================================  ============  ==============  ==============  ==============  ==============
+``6*s+c`` (0 to 47)  core chain ``c`` (0 to 5) of slice ``s``     ``clk``       1,822 or 1,823  1,828 or 1,829  1,819 or 1,820  1,825 or 1,826
+48 to 55             the top's core chains                        ``clk``       1,851 or 1,852  1,860 or 1,861  1,851 or 1,852  1,860 or 1,861
+56                   ring chain, slices 0 to 7 then the top       ``ring_clk``  1,406           1,422           1,406           1,422
+===================  ===========================================  ============  ==============  ==============  ==============  ==============
 
 Each scan flop drives the next from its inverted output, so a chain of odd
-length returns its input inverted. In both revisions these are chain 5 of
-every slice (indices ``6*s+5``). Of the top's core chains, 48, 49, 50, 52,
-53 and 54 invert in the base revision and 51 and 55 in the final one. In
-functional mode ``scan_en`` must be 0, and the functional constraints hold
-``scan_en`` and every ``scan_in`` at 0 by case analysis and exclude
-``scan_out`` from timing. The shift simulations of both revisions flushed
-all 57 chains of the routed netlists without delays (runs 014 and 016).
-Capture cycles and test patterns have not been checked.
+length returns its input inverted. In release 1.0 these are chain 5 of
+every slice (indices ``6*s+5``), and in release 1.1 chains 0 and 3 of every
+slice (indices ``6*s`` and ``6*s+3``). Of the top's core chains, 48, 49,
+50, 52, 53 and 54 invert in the base revisions and 51 and 55 in the final
+ones. In functional mode ``scan_en`` must be 0, and the functional
+constraints hold ``scan_en`` and every ``scan_in`` at 0 by case analysis
+and exclude ``scan_out`` from timing. The shift simulations of every
+revision flushed all 57 chains of the routed netlists without delays (runs
+014, 016 and 022). Capture cycles and test patterns have not been checked.
 
 7. Hand-off views
 =================

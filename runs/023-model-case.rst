@@ -119,7 +119,20 @@ four-state run. The runs took 53 s (base11) and 72 s (final11) in all,
 over the 40 s that sign-off advises for its gate-level and mutation runs,
 as in run 020.
 
-4. Not checked
+4. Seeds of the tags run
+========================
+
+After the merge, the ``tags`` run with ``+livelock`` was run with seeds 1
+to 20 on base11 and final11 at commit 321b0fc, in the four-state simulator
+(``make sim-bench REVISION=REV TEST=tags SEED=N PLUSARGS=+livelock``, 40
+runs) and in the sign-off's two-state simulator (four scratch
+configurations of the top listing ``+test=tags +livelock +seed=N``, run
+with ``signoff run CONFIG --only bench -j 1``). Every run passed. The runs
+took 22,758 to 22,838 cycles, the longest stop that the progress check
+counted was 49 cycles and the longest W-record wait 129 cycles of slice
+activity. The other runs did not change since run 020.
+
+5. Not checked
 ==============
 
 The case reproduces the loop at one delay of four. The other delays pass
@@ -127,6 +140,6 @@ on release 1.0, and a change of the slice's timing could move the loop to
 another delay or out of the sweep. The bound is measured from the quad of
 record 1 at ``qd1``, which leaves a few cycles after the bypass register
 is empty, so it is looser than section 5.7 by the latency of the merge.
-Not run: seeds other than 1 to 4, the slice's sign-off bench, the whole
+Not run by this run: the slice's sign-off bench, the whole
 sign-off, gate-level simulations, coverage and mutants with the new bench,
 CI, and the protocol models, which were not changed.
