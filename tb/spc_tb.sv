@@ -851,6 +851,7 @@ module spc_tb;
     end
     drain(20000, "large");
     w_records_bypass();
+    w_records_every_slice();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2620,6 +2621,169 @@ module spc_tb;
                                   delivered, overtaken, (delivered > 0) ? int'(left[0] - offered[0]) : -1, longest,
                                   longest_record));
     drain(6000, "records of W bypassing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Records of W contesting the bypass register in every slice
+  // --------------------------------------------------------------------------
+  // As above, with primitive 16 (engine 1) opening all 24 bins of every
+  // slice, and primitive 0 (engine 0) sending W_SLICE_RECORDS single-pixel
+  // records to other tiles of each slice. Its records come in runs of 1 to
+  // W_RUN_MAX for one slice drawn at random, so a slice input fills while its
+  // run arrives and drains to a varying depth while other slices take theirs.
+  // Entries are refilled from the lowest free one, so the order in which the
+  // entries hold records of W keeps changing, and every pair of entries,
+  // the reserved one included, holds the first and the second record of W in
+  // both orders. In every slice the quads must leave in the order in which
+  // its records were sent, each within RELEASE_LATENCY_MAX cycles of
+  // becoming the first record of W in its slice.
+  localparam int W_SLICE_RECORDS = 100;
+  localparam int W_RUN_MAX       = 16;
+
+  task automatic w_records_every_slice();
+    string          label;
+    int             base;
+    int             tile_x;
+    int             tile_y;
+    int             slice;
+    int             run;
+    int             sent_seen;
+    int             offers;
+    int             total;
+    int             record;
+    int             done_slices;
+    int             wait_cycles;
+    int             longest;
+    int             longest_slice;
+    int             longest_record;
+    int             count[8];
+    int             delivered[8];
+    int             overtaken[8];
+    int             record_slice[int];
+    int             record_of_tile[int];
+    int             sent_slice[$];
+    longint         offered[8][W_SLICE_RECORDS];
+    longint         left[8][W_SLICE_RECORDS];
+    longint         start;
+    spc_pkg::quad_t quad;
+    label = "records of W bypassing in every slice";
+    workload.pad_to(64);
+    base = model.next_index();
+    set_limits(base, base, base, base);
+    foreach (count[s]) begin
+      count[s]     = 0;
+      delivered[s] = 0;
+      overtaken[s] = 0;
+      for (int n = 0; n < W_SLICE_RECORDS; n++) begin
+        offered[s][n] = 0;
+        left[s][n]    = 0;
+      end
+    end
+    total = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (offset == 0) begin
+        while (total < 8 * W_SLICE_RECORDS) begin
+          slice = random.range(0, 7);
+          run   = random.range(1, W_RUN_MAX);
+          for (int k = 0; k < run && count[slice] < W_SLICE_RECORDS; k++) begin
+            slice_tile(slice, spc_pkg::BINS_PER_SLICE + count[slice], tile_x, tile_y);
+            record_slice[spc_ref_model::tile_key(tile_x, tile_y)]   = slice;
+            record_of_tile[spc_ref_model::tile_key(tile_x, tile_y)] = count[slice];
+            workload.stamp(tile_x, tile_y, count[slice] & 1, 0, 16'h0001, workload.draw_code(0), 8'(count[slice]));
+            sent_slice.push_back(slice);
+            count[slice]++;
+            total++;
+          end
+        end
+      end else if (offset == 16) begin
+        for (int s = 0; s < 8; s++)
+          for (int n = 0; n < spc_pkg::BINS_PER_SLICE; n++) begin
+            slice_tile(s, n, tile_x, tile_y);
+            workload.stamp(tile_x, tile_y, 0, 0, 16'h0001, workload.draw_code(0), 8'(n));
+          end
+      end
+      void'(workload.finish());
+    end
+
+    // every bin of every slice open on a younger primitive
+    set_limits(base, base + 64, base + 64, base + 64);
+    wait_quiet(40);
+    expect_watermark(base, $sformatf("%s, primitive 0 held", label));
+
+    // primitive 0, one record a cycle as credits allow
+    sent_seen   = int'(engines[0].sent_total);
+    set_limits(base + 1, base + 64, base + 64, base + 64);
+    offers      = 0;
+    done_slices = 0;
+    start       = cycle;
+    while (done_slices < 8 && cycle - start < 8 * total + 2000) begin
+      @(negedge clk);
+      while (offers < total && offers < int'(engines[0].sent_total) - sent_seen) begin
+        slice = sent_slice[offers];
+        for (int n = 0; n < W_SLICE_RECORDS; n++)
+          if (offered[slice][n] == 0) begin
+            offered[slice][n] = cycle;
+            break;
+          end
+        offers++;
+      end
+      for (int port = 0; port < 4; port++)
+        if (qd_valid[port] === 1'b1 && qd_ready[port] === 1'b1) begin
+          quad   = qd_quad[port];
+          record = -1;
+          slice  = -1;
+          for (int p = 0; p < 4; p++)
+            if (quad.coverage[p] && quad.pixel[p].prim_id == 16'(base)) begin
+              if (record_of_tile.exists(spc_ref_model::tile_key(quad.tile_x, quad.tile_y))) begin
+                record = record_of_tile[spc_ref_model::tile_key(quad.tile_x, quad.tile_y)];
+                slice  = record_slice[spc_ref_model::tile_key(quad.tile_x, quad.tile_y)];
+              end else begin
+                record = -2;
+              end
+            end
+          if (record == -2)
+            spc_tb_report::error($sformatf("%s: primitive %0d left on tile (%0d,%0d), which it does not cover", label,
+                                           16'(base), quad.tile_x, quad.tile_y));
+          if (record >= 0) begin
+            if (record != delivered[slice]) begin
+              if (overtaken[slice] == 0)
+                spc_tb_report::error($sformatf("%s: slice %0d, record %0d of primitive %0d left ahead of record %0d",
+                                               label, slice, record, 16'(base), delivered[slice]));
+              overtaken[slice]++;
+            end
+            left[slice][record] = cycle;
+            while (delivered[slice] < W_SLICE_RECORDS && left[slice][delivered[slice]] != 0)
+              delivered[slice]++;
+            if (delivered[slice] == W_SLICE_RECORDS && record == W_SLICE_RECORDS - 1)
+              done_slices++;
+          end
+        end
+    end
+
+    // wait of each record from the time it became the first record of W in its slice
+    longest        = 0;
+    longest_slice  = 0;
+    longest_record = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (delivered[s] < W_SLICE_RECORDS)
+        spc_tb_report::error($sformatf("%s: slice %0d, record %0d of primitive %0d has not left", label, s,
+                                       delivered[s], 16'(base)));
+      for (int n = 0; n < delivered[s]; n++) begin
+        wait_cycles = int'(left[s][n] - ((n > 0 && left[s][n - 1] > offered[s][n]) ? left[s][n - 1] : offered[s][n]));
+        if (wait_cycles > longest) begin
+          longest        = wait_cycles;
+          longest_slice  = s;
+          longest_record = n;
+        end
+      end
+    end
+    if (longest > RELEASE_LATENCY_MAX)
+      spc_tb_report::error($sformatf("%s: slice %0d, record %0d of primitive %0d left %0d cycles after it became the first record of W, more than %0d",
+                                     label, longest_slice, longest_record, 16'(base), longest, RELEASE_LATENCY_MAX));
+    spc_tb_report::note($sformatf("%s: %0d records left in %0d cycles, %0d out of order, longest wait as first record of W %0d cycles (slice %0d, record %0d)",
+                                  label, total, int'(cycle - start), overtaken.sum(), longest, longest_slice,
+                                  longest_record));
+    drain(6000, label);
   endtask
 
   // --------------------------------------------------------------------------
