@@ -2637,8 +2637,8 @@ module spc_tb;
   // both orders. In every slice the quads must leave in the order in which
   // its records were sent, each within RELEASE_LATENCY_MAX cycles of
   // becoming the first record of W in its slice.
-  localparam int W_SLICE_RECORDS = 100;
-  localparam int W_RUN_MAX       = 16;
+  localparam int W_SLICE_RECORDS = 160;
+  localparam int W_RUN_MAX       = 48;
 
   task automatic w_records_every_slice();
     string          label;
