@@ -2633,10 +2633,11 @@ module spc_tb;
   // run arrives and drains to a varying depth while other slices take theirs.
   // Entries are refilled from the lowest free one, so the order in which the
   // entries hold records of W keeps changing, and every pair of entries,
-  // the reserved one included, holds the first and the second record of W in
-  // both orders. In every slice the quads must leave in the order in which
-  // its records were sent, each within RELEASE_LATENCY_MAX cycles of
-  // becoming the first record of W in its slice.
+  // the reserved one included, holds records of W in both orders while the
+  // older one is the first record of W. In every slice the quads must leave
+  // in the order in which its records were sent, each within
+  // RELEASE_LATENCY_MAX cycles of becoming the first record of W in its
+  // slice.
   localparam int W_SLICE_RECORDS = 160;
   localparam int W_RUN_MAX       = 48;
 
