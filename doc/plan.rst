@@ -844,10 +844,14 @@ run               covers                              content
 ``overlap``       R2, R19                             overlapping small primitives on the same pixels, culled primitives, ids
                                                       wrapping past 65535
 ``large``         R18, V2                             large primitives over many stamps and tiles, then 600 records of one W
-                                                      primitive for tiles of a slice whose 24 bins are open on younger
+                                                      primitive for tiles of slice 3, whose 24 bins are open on younger
                                                       primitives, which must bypass in the order in which they were sent, each
                                                       within 32 cycles (the latency of a lone record on an idle design) of
-                                                      becoming the first record of W in the slice
+                                                      becoming the first record of W in the slice; then the same with the 24
+                                                      bins of every slice open and 160 records of W for each slice, sent in
+                                                      runs of 1 to 48 records for a slice drawn at random, so that every
+                                                      slice input drains to varying depths and every pair of its 13 entries
+                                                      holds the first and a later record of W in both orders
 ``hot``           R13, R14, S1, S2, T2 to T5, V4, V7  hot tile with full bins, partial release and bypass, a bin one short of
                                                       full with two back-to-back records, a new tile during a read-out, all
                                                       slots used while bins are free, a bypass behind a closed bin, the

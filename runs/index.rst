@@ -55,6 +55,7 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 021    fa73b28  top    base11 record        +39.5     0         +4.0        -         -      9,847         021-release-1-1-eco.rst
 021    226c6cd  top    final11 record       +6.5      0         +4.0        -         -      9,881         021-release-1-1-eco.rst
 023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
+024    893c74b  top    bench, mutants       -         -         -           -         -      -             024-first-record-mutant.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
 
 Runs 001, 002, 004, 005 and 006 were made from the working tree just
@@ -83,4 +84,6 @@ cycles of slice activity, the two-state runs made from commit 5cf8473,
 whose sign-off bench files equal those of cf0ae37. The row of run 023 is
 every bench run of base11 and final11 with seed 1 and the ``tags`` run of
 release 1.0 with the missing-bin cases of the T13 loop, in the four-state
-simulator.
+simulator. The row of run 024 is the base11 top's mutation check with the
+new ``large`` run and every bench run of base11 and final11 with seed 1 in
+the four-state simulator.
