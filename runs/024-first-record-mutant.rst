@@ -177,7 +177,7 @@ would move the cycle in which the register frees, but the 32-cycle bound
 assumes ready ports and would then need another form, and this was not
 tried. The sweep covered slice 4 alone. The other slices take the same
 stimulus through the same entries, but their runs arrive in another order,
-and their pairs were not swept. Stuck-at-1 terms were not swept. The sign-
-off's bench stays over the 40 s that sign-off advises. Not run: the
+and their pairs were not swept. Stuck-at-1 terms were not swept. The
+sign-off's bench stays over the 40 s that sign-off advises. Not run: the
 final11 top's mutation check, the slice configurations' checks, coverage,
 gate-level simulations, more seeds and CI.
