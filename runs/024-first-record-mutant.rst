@@ -16,8 +16,9 @@ packed as ``[ENTRIES-1:0][ENTRIES-1:0]`` with 13 entries, so bit 81 is
 ``older[6][3]`` (6 x 13 + 3), and the mutant inverts whether entry 6 is
 seen as older than entry 3 when the first record of W is chosen for entry
 3. The V2 case of the ``large`` run sends its records of W to slice 3
-alone, so no fault of that logic in another slice was seen. The same
-mutant in slice 3 (``older[115]``, mutant 27) was caught by that case.
+alone, so no fault of that logic in another slice was seen. A mutant of
+the same logic in slice 3 (``older[115]``, which is ``older[8][11]``,
+mutant 27) was caught by that case.
 
 2. Fix
 ======
@@ -43,8 +44,9 @@ be too few.
 3. Runs
 =======
 
-All runs below were made from commit 893c74b. The mutant and the sweep
-were run on scratch copies of the base11 RTL from ``make rtl-rev
+All runs below were made from commit 893c74b, except the first two rows of
+the sweep, which used the bench of commit b21f86c and a working copy with
+runs of 1 to 40 records. The mutant and the sweep were run on scratch copies of the base11 RTL from ``make rtl-rev
 REVISION=base11``, outside the repository.
 
 The slices are eight instances of one module with no parameter, so an edit
@@ -55,8 +57,9 @@ the first-record loop), used by a copy of ``spc_slice`` that the copied
 top instantiates as ``u_slice4`` alone. The ``large`` run, seed 1, in the
 four-state simulator (``make sim-bench`` with ``BENCH_FILES`` naming the
 copied files) failed on it. The V2 case on slice 3 passed, and the new
-case stopped once entry 3 of slice 4 held the oldest record of W with
-entry 6 holding a younger one, since no entry then counts as the first::
+case stopped. With entry 3 of slice 4 holding the oldest record of W and
+entry 6 a younger one, the mutant leaves no entry counted as the first, so
+that record can never bypass::
 
     NOTE  cycle 5040: records of W bypassing: 600 records left, 0 out of order, first record 17 cycles after its offer, longest wait as first record of W 17 cycles (record 0)
     ERROR cycle 7747: no progress for 2048 cycles: 1469 fragments outstanding, every quad port ready, ge0 held, ge1 done, ge2 done, ge3 done, last quad out in cycle 5699, last credit in cycle 5695
