@@ -191,19 +191,23 @@ tree from its pin. Both were closed with 27 ps of setup and 8 ps of hold
 uncertainty and 5% on-chip variation, at SS (0.63 V, 100 C) for setup and
 at SS and FF for hold. The table below gives the mean insertion delay from
 each pin to the top's port registers, as measured at sign-off of each
-revision (runs 014 and 016).
+revision (runs 014, 016 and 022).
 
 ============  ========  ========  ==============  ==============  ==============
 clock         period    revision  SS              TT              FF
 ============  ========  ========  ==============  ==============  ==============
 ``clk``       909 ps    base      450 ps          344 ps          284 ps
 ``clk``       909 ps    final     451 ps          345 ps          284 ps
+``clk``       909 ps    base11    450 ps          344 ps          284 ps
+``clk``       909 ps    final11   451 ps          345 ps          284 ps
 ``ring_clk``  4.0 ns    base      301 ps          232 ps          193 ps
 ``ring_clk``  4.0 ns    final     302 ps          233 ps          194 ps
+``ring_clk``  4.0 ns    base11    301 ps          232 ps          193 ps
+``ring_clk``  4.0 ns    final11   302 ps          233 ps          194 ps
 ============  ========  ========  ==============  ==============  ==============
 
-No port register of the top lies more than 22.6 ps from that mean in the
-base, and 22.4 ps in the final revision (at most 45.5 ps for ``clk``). The port
+No port register of the top lies more than 22.6 ps from that mean in any
+revision (at most 45.5 ps for ``clk``). The port
 budgets of section 4 count from the mean arrival. The cluster's clock tree
 must therefore deliver each clock to its pin earlier than to the cluster's
 own registers by the insertion delay above, so that the engines and quad
@@ -242,9 +246,9 @@ ports                             clock         outside   period
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
 output to see 4 fF. Each data port has a ``BUFx4`` port buffer of its own
 inside the block. At sign-off the worst setup slack of the block at SS was
-+40.9 ps in the base revision and +36.0 ps in the final one, and the
-worst hold slack at FF +4.0 ps and +4.0 ps, so the budgets of the links
-must be met in full.
++40.9 ps in the base revision and +36.0 ps in the final one, and +39.5 ps
+and +6.5 ps in base11 and final11 (run 022), and the worst hold slack at
+FF +4.0 ps in all four, so the budgets of the links must be met in full.
 
 The project's files source the sign-off command's SDC procedures, whose
 ``at_mean_arrival`` takes as reference the register nearest the mean clock
@@ -282,7 +286,8 @@ bumps and the package is not included above.
 
 The workload run at TT gives 406.8 mW for the base revision's block and
 48.4 mW for each of its slices, and 405.3 mW and 48.3 mW for the final
-revision, with coarse mode off. The static drop at the top was 1.21% in
+revision, with coarse mode off. Release 1.1 gives the same figures to
+0.1 mW (run 022). The static drop at the top was 1.21% in
 the base and 1.20% in the final revision, and 0.39% in either slice. The
 SRAMs are abstract models, so their share of the figures is an estimate.
 
@@ -370,7 +375,9 @@ id wrap (both releases)    a quad port held not ready for about 8,600 cycles, wh
                            (design review V1). Quad receivers must not hold a port that long
                            while the engines keep drawing.
 hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 ps flat; final:
-                           +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat
+                           +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat; base11:
+                           +4.0, +3.6 and +1.0 ps; final11: +4.0, +4.0 and +3.1 ps
+setup margin of final11    +6.5 ps at the top, on the tracker's next-id adder (run 022)
 SRAM models                abstract, with estimated timing and power and no layout
 DRC coverage               sign-off's deck runs on a sample of windows (base top: 360 of 1,798),
                            without the rules that stock blocks also break

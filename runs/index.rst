@@ -54,6 +54,11 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 021    090cc23  slice  final11 whole, rec.  +50.3     0         +4.0        0         0      6,975         021-release-1-1-eco.rst
 021    fa73b28  top    base11 record        +39.5     0         +4.0        -         -      9,847         021-release-1-1-eco.rst
 021    226c6cd  top    final11 record       +6.5      0         +4.0        -         -      9,881         021-release-1-1-eco.rst
+022    b590924  slice  rel. base11, PASS    +63.8     0         +3.6        0         0      6,949         022-clean-release-1-1.rst
+022    b590924  slice  rel. final11, PASS   +50.3     0         +4.0        0         0      6,975         022-clean-release-1-1.rst
+022    b590924  top    rel. base11, PASS    +39.5     0         +4.0        0         0      9,847         022-clean-release-1-1.rst
+022    b590924  top    rel. final11, PASS   +6.5      0         +4.0        0         0      9,881         022-clean-release-1-1.rst
+022    b590924  both   flat timing          +40.8     0         +1.0 FF     -         -      -             022-clean-release-1-1.rst
 023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
 024    893c74b  top    bench, mutants       -         -         -           -         -      -             024-first-record-mutant.rst
 =====  =======  =====  ===================  ========  ========  ==========  ========  =====  ============  ==========================
@@ -87,3 +92,6 @@ release 1.0 with the missing-bin cases of the T13 loop, in the four-state
 simulator. The row of run 024 is the base11 top's mutation check with the
 new ``large`` run and every bench run of base11 and final11 with seed 1 in
 the four-state simulator.
+The rows of run 022 are the four ``--release`` runs of ``make signoff
+RELEASE=1`` in a clean clone of commit b590924 (the flat timing row is
+base11's; final11's read +6.5 ps and +3.1 ps).
