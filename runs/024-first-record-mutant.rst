@@ -182,5 +182,12 @@ tried. The sweep covered slice 4 alone. The other slices take the same
 stimulus through the same entries, but their runs arrive in another order,
 and their pairs were not swept. Stuck-at-1 terms were not swept. The
 sign-off's bench stays over the 40 s that sign-off advises. Not run: the
-final11 top's mutation check, the slice configurations' checks, coverage,
-gate-level simulations, more seeds and CI.
+slice configurations' checks, coverage, gate-level simulations and more
+seeds.
+
+After the merge (commit d08f398) the final11 top's mutation check was run
+the same way (``signoff run signoff/spc_top_final11.toml --only mutants -j
+6``, 1,272 s). Its draw, the same as in run 022, now catches mutant 3 with
+the ``large`` run: 27 of 30 (90%) and 17 of 20 control (85%), against 26 of
+30 and 17 of 20 in run 022. The survivors are 9, 10 and 14, and 93, 103 and
+109 of the control draw, all of release 1.0's kinds.
