@@ -341,24 +341,24 @@ order, without the flops that it removes and with its new flops at the
 ends. The block has 57 chains on ``scan_in`` and
 ``scan_out``, listed below with their lengths in each revision.
 
-===================  ===========================================  ============  ==============  ==============  ==============  ==============
-index                chain                                        clock         base            final           base11          final11
-===================  ===========================================  ============  ==============  ==============  ==============  ==============
-``6*s+c`` (0 to 47)  core chain ``c`` (0 to 5) of slice ``s``     ``clk``       1,822 or 1,823  1,828 or 1,829  1,819 or 1,820  1,825 or 1,826
-48 to 55             the top's core chains                        ``clk``       1,851 or 1,852  1,860 or 1,861  1,851 or 1,852  1,860 or 1,861
-56                   ring chain, slices 0 to 7 then the top       ``ring_clk``  1,406           1,422           1,406           1,422
-===================  ===========================================  ============  ==============  ==============  ==============  ==============
+===================  ===========================================  ============  ==============  ==============  ==============  ==============  ==============  ==============
+index                chain                                        clock         base            final           base11          final11         base12          final12
+===================  ===========================================  ============  ==============  ==============  ==============  ==============  ==============  ==============
+``6*s+c`` (0 to 47)  core chain ``c`` (0 to 5) of slice ``s``     ``clk``       1,822 or 1,823  1,828 or 1,829  1,819 or 1,820  1,825 or 1,826  1,843 or 1,844  1,849 or 1,850
+48 to 55             the top's core chains                        ``clk``       1,851 or 1,852  1,860 or 1,861  1,851 or 1,852  1,860 or 1,861  1,851 or 1,852  1,860 or 1,861
+56                   ring chain, slices 0 to 7 then the top       ``ring_clk``  1,406           1,422           1,406           1,422           1,406           1,422
+===================  ===========================================  ============  ==============  ==============  ==============  ==============  ==============  ==============
 
 Each scan flop drives the next from its inverted output, so a chain of odd
 length returns its input inverted. In release 1.0 these are chain 5 of
-every slice (indices ``6*s+5``), and in release 1.1 chains 0 and 3 of every
-slice (indices ``6*s`` and ``6*s+3``). Of the top's core chains, 48, 49,
-50, 52, 53 and 54 invert in the base revisions and 51 and 55 in the final
-ones. In functional mode ``scan_en`` must be 0, and the functional
+every slice (indices ``6*s+5``), in release 1.1 chains 0 and 3 of every
+slice (indices ``6*s`` and ``6*s+3``), and in release 1.2 chain 0 of every
+slice. Of the top's core chains, 48, 49, 50, 52, 53 and 54 invert in the
+base revisions and 51 and 55 in the final ones. In functional mode ``scan_en`` must be 0, and the functional
 constraints hold ``scan_en`` and every ``scan_in`` at 0 by case analysis
 and exclude ``scan_out`` from timing. The shift simulations of every
 revision flushed all 57 chains of the routed netlists without delays (runs
-014, 016 and 022). Capture cycles and test patterns have not been checked.
+014, 016, 022 and 030). Capture cycles and test patterns have not been checked.
 
 7. Hand-off views
 =================
@@ -419,10 +419,10 @@ id wrap (1.0 and 1.1)      fixed in release 1.2. In releases 1.0 and 1.1 a quad 
 hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 ps flat; final:
                            +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat; base11:
                            +4.0, +3.6 and +1.0 ps; final11: +4.0, +4.0 and +3.1 ps; base12:
-                           +3.9 and +3.7 ps; final12: +3.9 and +3.9 ps (run 026)
+                           +3.9, +3.7 and +1.6 ps; final12: +3.9, +3.9 and +0.9 ps (run 030)
 setup margins              final11: +6.5 ps at the top, on the tracker's next-id adder (run
                            022); final12: +42.7 ps; base12: +22.1 ps at the top, on
-                           dispatch's grant into the slice-input credit counters (run 026)
+                           dispatch's grant into the slice-input credit counters (run 030)
 SRAM models                abstract, with estimated timing and power and no layout
 DRC coverage               sign-off's deck runs on a sample of windows (base top: 360 of 1,798),
                            without the rules that stock blocks also break

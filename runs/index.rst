@@ -69,6 +69,11 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 028    c9502a7  top    bench, 20 seeds      -         -         -           -         -      -             028-seeds-release-1-2.rst
 029    278813c  slice  rel. base12, PASS    +39.2     0         +3.7        0         0      7,043         029-clean-release-1-2.rst
 029    278813c  slice  rel. final12, PASS   +39.8     0         +3.9        0         0      7,078         029-clean-release-1-2.rst
+030    aac2c34  slice  rel. base12, PASS    +39.2     0         +3.7        0         0      7,043         030-release-1-2.rst
+030    aac2c34  slice  rel. final12, PASS   +39.8     0         +3.9        0         0      7,078         030-release-1-2.rst
+030    aac2c34  top    rel. base12, PASS    +22.1     0         +3.9        0         0      9,857         030-release-1-2.rst
+030    aac2c34  top    rel. final12, PASS   +42.7     0         +3.9        0         0      9,887         030-release-1-2.rst
+030    aac2c34  both   flat timing          +22.1     0         +1.6 FF     -         -      -             030-release-1-2.rst
 022    b590924  both   flat timing          +40.8     0         +1.0 FF     -         -      -             022-clean-release-1-1.rst
 023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
 024    893c74b  top    bench, mutants       -         -         -           -         -      -             024-first-record-mutant.rst
@@ -106,3 +111,8 @@ the four-state simulator.
 The rows of run 022 are the four ``--release`` runs of ``make signoff
 RELEASE=1`` in a clean clone of commit b590924 (the flat timing row is
 base11's; final11's read +6.5 ps and +3.1 ps).
+The rows of run 030 are the four ``--release`` runs of ``make signoff
+RELEASE=1`` in a clean clone of commit aac2c34, the release run of 1.2
+(the flat timing row is base12's; final12's read +41.2 ps and +0.9 ps).
+Run 029 is the same command on commit 278813c, cut off before the tops'
+verdicts.
