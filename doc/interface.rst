@@ -158,7 +158,19 @@ place of pixels, and its fields are filled as section 11.2 gives.
 
 An engine holds no credits after a core reset. The block returns six credit
 pulses on each link once the core's first configuration load after the reset
-has completed, and none before. After that it returns one pulse for each
+has completed, and none before. The six pulses come in consecutive cycles,
+the first within 12 ``clk`` cycles plus 4 ``ring_clk`` cycles after the logic
+behind the port is out of reset (section 8), or within 16 ``clk`` cycles plus
+8 ``ring_clk`` cycles where a configuration load was under way when the reset
+began: the core raises its load request at the third edge out of reset, the
+ring acknowledges it within 4 ``ring_clk`` cycles, the core copies the held
+value within 4 ``clk`` cycles of the acknowledge, each crossing adds up to one
+``clk`` cycle, and the first pulse follows the copy by three edges. No
+configuration load is acknowledged while the ring is in reset, so a load
+that the ring has not acknowledged when its reset begins, and with it these
+credits, completes only once the ring has also left reset, and in the final
+revision a slice whose first load meets a ring reset picks no record until
+that load completes. After that it returns one pulse for each
 record when the record leaves the engine's buffer. A record sampled at edge
 ``t`` whose buffer entry is granted at once has its credit sampled at edge
 ``t+3``, and never later than ``t+4``. A record that waits for the window, a
@@ -173,7 +185,8 @@ is not checked by the block. Each engine obeys these rules:
 * The engines own ids in batches of ``2^k``, round-robin, so engine ``e``
   owns id ``p`` when ``(p >> k) & 3`` equals ``e``. The value of ``k`` is the
   ``batch_log2`` field of the top's ``CONFIG`` register as taken at the last
-  core reset (section 9.3).
+  core reset (section 9.3), values 5 to 7 acting as 4, so engines use
+  batches of 16.
 * After a core reset, engine ``e`` starts at id ``e << k``, so the block
   restarts at id 0 on engine 0.
 * Every id that an engine owns is sent, in increasing order, as one or more
@@ -274,8 +287,10 @@ following.
 | a ring write to ``CONFIG``     | the load copies the old or the new value, and a second   |
 | against a configuration load   | load follows, so the core ends with the written value    |
 +--------------------------------+----------------------------------------------------------+
-| two slices on one quad port    | round-robin between slices ``k`` and ``k+4``, and the    |
-|                                | order between their quads is free                        |
+| two slices on one quad port    | taken round-robin whenever both slices have quads        |
+|                                | waiting; the quads already in the port's output stage    |
+|                                | (at most two) leave first, and the order between their   |
+|                                | quads is free                                            |
 +--------------------------------+----------------------------------------------------------+
 | two engines on one slice       | the record with the older id is granted first, with one  |
 |                                | grant per slice and one per engine in each cycle         |
@@ -309,7 +324,10 @@ four or five rising edges later, after two synchronizer stages and two
 pipeline stages. Counting the first rising edge at which the pin is sampled
 high as edge 1, the logic behind every port is out of reset from edge 6 on,
 and a transfer at an earlier edge may be dropped. The geometry links still
-wait for their credits (section 6.1). Both resets must be held low for at least
+wait for their credits (section 6.1). Assertion is synchronized in the same
+way: counting the first rising edge at which the pin is sampled low as edge
+1, the logic behind every port is in reset from edge 6 on, and every valid
+output is 0 from edge 7 on. Both resets must be held low for at least
 four cycles of their clock, and at power-up both must be asserted.
 
 A reset of one domain alone has this effect at the ports. The slice's
@@ -419,7 +437,11 @@ The top's node (``hop`` 0) has these registers.
 |       |                  |                            |                  |        | dispatched, wrapping     |
 +-------+------------------+----------------------------+------------------+--------+--------------------------+
 
-``batch_log2`` values 5 to 7 read back as written and act as 4.
+``batch_log2`` values 5 to 7 read back as written and act as 4. A value
+written before ``rst_n`` is released is taken at that reset's first load. A
+write from the release until the six credits have returned may or may not
+be taken, whatever ``CONFIG`` reads back, and a later write is taken at the
+next core reset.
 
 9.4 Slice node registers
 ------------------------
@@ -433,7 +455,12 @@ The node of slice ``s`` (``hop`` ``s+1``) has these registers.
 |       |               | [5] ``coarse``, [31:6]     | 8, ``coarse`` 0  |        | without a new record     |
 |       |               | read 0                     |                  |        | before a releasable bin  |
 |       |               |                            |                  |        | is released, 0 for at    |
-|       |               |                            |                  |        | once, and ``coarse`` 1   |
+|       |               |                            |                  |        | once (0 and 1 act alike, |
+|       |               |                            |                  |        | because a bin is not     |
+|       |               |                            |                  |        | released while its last  |
+|       |               |                            |                  |        | record is in the bin     |
+|       |               |                            |                  |        | writer), and ``coarse``  |
+|       |               |                            |                  |        | 1                        |
 |       |               |                            |                  |        | for coarse mode in bins  |
 |       |               |                            |                  |        | allocated after the load |
 |       |               |                            |                  |        | (section 11.1), both     |
@@ -471,7 +498,8 @@ Status registers count in the core domain, are cleared by a core reset
 only, and reach the ring through snapshots. A status read returns a value
 that the counter held at most 16 ``ring_clk`` cycles before the read. In the
 first 16 ``ring_clk`` cycles after a reset of either domain ends, a read may
-also return 0 or the value held before the reset.
+also return 0 or the value held before the reset, which after power-up is
+0.
 
 10. Scan
 ========
@@ -598,8 +626,10 @@ rules apply:
 An open bin keeps the old mode until it is released and freed. A full bin
 that waits for W is only partially released and stays open, so a tile that
 is drawn without a pause can keep the old mode for as long as it is drawn.
-A tile with no record in the block when ``CONFIG`` is written, and none in
-the 16 ``ring_clk`` cycles that follow, leaves in the written mode.
+A tile with no record in the block (no record of the tile offered on a link
+whose fragments have not all left on its quad port) when ``CONFIG`` is
+written, and none in the 16 ``ring_clk`` cycles that follow, leaves in the
+written mode.
 
 Software that needs the change at an exact primitive must let the block
 drain before it writes ``CONFIG``, in these steps:

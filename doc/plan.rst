@@ -1171,7 +1171,23 @@ same pixels with different draw states.
 The figure of each run is counted over a fixed measurement window that
 starts after a warm-up in which every slice has begun to send quads and
 ends before the engines have offered their last record, so that neither the
-fill nor the drain of the block counts. The run's
+fill nor the drain of the block counts. These values define both figures:
+
+* screen: 16 x 4 tiles (128 x 32 pixels), drawn from tile (0, 0);
+* passes: one draw state per pass of four tile rows; the ``workload`` run
+  queues ten passes, and the ``unaligned`` run adds rows, pass after pass,
+  until its window has closed;
+* warm-up: 400 cycles from the end of the power-up reset, and window:
+  the 2,000 cycles that follow;
+* seed: the cuts of the ``workload`` run come from the bench's own random
+  stream, seeded with the bench's seed (1 unless a run is given another),
+  and those of the ``unaligned`` run from a stream of their own, seeded
+  with the bench's seed plus 11.
+
+The figures and the throughput limit of section 1 apply to this mesh. Other
+screens, passes or windows give other figures, and the ``unaligned``
+figure depends on the screen's width; the project's runs measure no other
+mesh. The run's
 definition is fixed before any design change that it is meant to judge,
 and it is not changed afterwards.
 
