@@ -787,3 +787,112 @@ module spc_bin_flag_checks
 endmodule
 
 bind spc_bin_table spc_bin_flag_checks u_flag_checks (.*);
+
+// ============================================================================
+// Crossings of the register ring, checked inside each ring node
+// ============================================================================
+
+// The held registers of the two crossings (Sevan-SPC specification, section
+// 8): cfg_held may change only in a ring cycle in which load_ack rises, and
+// status_held only in a core cycle in which snap_ack rises, so that neither
+// changes while the other domain may still copy it, whichever domain is
+// reset. The ring copies status_held into status_ring only by the handshake
+// term, and only while the core's snap_ack is high; a ring reset may clear
+// the copy. Each domain's values are sampled at its falling edges and
+// compared across one rising edge. The checks run from the end of the
+// power-up reset in the core_reset and ring_reset runs, and in any run given
+// +ring_node_checks; each kind of miss is reported once a node.
+module spc_ring_node_checks #(
+  parameter int CFG_BITS     = 4,
+  parameter int STATUS_WORDS = 3
+) (
+  input logic                          clk,
+  input logic                          rst_n,
+  input logic                          ring_clk,
+  input logic                          ring_rst_n,
+  input logic [CFG_BITS-1:0]           cfg_held,
+  input logic                          load_ack,
+  input logic                          snap_req,
+  input logic                          snap_ack_ring,
+  input logic [STATUS_WORDS-1:0][31:0] status_ring,
+  input logic                          snap_ack,
+  input logic [STATUS_WORDS-1:0][31:0] status_held
+);
+
+  string node_name;
+  bit    enabled;
+  bit    armed;
+  bit    reported[4];
+
+  logic [CFG_BITS-1:0]           cfg_held_q;
+  logic                          load_ack_q;
+  logic                          snap_req_q;
+  logic                          snap_ack_ring_q;
+  logic                          ring_rst_n_q;
+  logic [STATUS_WORDS-1:0][31:0] status_ring_q;
+  logic                          snap_ack_at_ring;
+  logic                          snap_ack_q;
+  logic [STATUS_WORDS-1:0][31:0] status_held_q;
+
+  initial begin
+    string test_name;
+    test_name = "";
+    void'($value$plusargs("test=%s", test_name));
+    enabled   = (test_name == "core_reset") || (test_name == "ring_reset") || $test$plusargs("ring_node_checks");
+    armed     = 1'b0;
+    reported  = '{default: 1'b0};
+    node_name = $sformatf("%m");
+    for (int i = node_name.len() - 1; i > 0; i--)
+      if (node_name[i] == ".") begin
+        node_name = node_name.substr(0, i - 1);
+        break;
+      end
+  end
+
+  function automatic void miss(int kind, string message);
+    if (!reported[kind]) begin
+      reported[kind] = 1'b1;
+      spc_tb_report::error($sformatf("%s: %s", node_name, message));
+    end
+  endfunction
+
+  // Core domain: status_held and snap_ack
+  always @(negedge clk) begin
+    if (armed && (status_held !== status_held_q) && !(snap_ack_q === 1'b0 && snap_ack === 1'b1))
+      miss(0, $sformatf("status_held changed from %h to %h in a core cycle in which snap_ack went from %b to %b",
+                        status_held_q, status_held, snap_ack_q, snap_ack));
+    snap_ack_q    = snap_ack;
+    status_held_q = status_held;
+    if (enabled && rst_n === 1'b1 && ring_rst_n === 1'b1)
+      armed = 1'b1;
+  end
+
+  // Ring domain: cfg_held and load_ack, and the copy into status_ring
+  always @(negedge ring_clk) begin
+    bit copy;
+    copy = (snap_req_q === 1'b1) && (snap_ack_ring_q === 1'b1) && (ring_rst_n_q === 1'b1);
+    if (armed) begin
+      if ((cfg_held !== cfg_held_q) && !(load_ack_q === 1'b0 && load_ack === 1'b1))
+        miss(1, $sformatf("cfg_held changed from %h to %h in a ring cycle in which load_ack went from %b to %b",
+                          cfg_held_q, cfg_held, load_ack_q, load_ack));
+      if ((status_ring !== status_ring_q) && !copy && !(ring_rst_n_q === 1'b0 && status_ring === '0))
+        miss(2, $sformatf("status_ring changed from %h to %h outside the snapshot handshake",
+                          status_ring_q, status_ring));
+      if (copy && snap_ack_at_ring !== 1'b1)
+        miss(3, $sformatf("status_ring copied status_held while the core's snap_ack was %b", snap_ack_at_ring));
+    end
+    cfg_held_q       = cfg_held;
+    load_ack_q       = load_ack;
+    snap_req_q       = snap_req;
+    snap_ack_ring_q  = snap_ack_ring;
+    ring_rst_n_q     = ring_rst_n;
+    status_ring_q    = status_ring;
+    snap_ack_at_ring = snap_ack;
+  end
+
+endmodule
+
+bind spc_ring_node spc_ring_node_checks #(
+  .CFG_BITS     (CFG_BITS),
+  .STATUS_WORDS (STATUS_WORDS)
+) u_crossing_checks (.*);
