@@ -21,6 +21,12 @@
 #                    databases
 #   REVISION=final12 under build/final12, laid out as an ECO on final11's
 #                    routed databases
+# Release 1.3, the ring node's reset-safe crossings of eco/ringreset,
+# applied after eco/idwrap:
+#   REVISION=base13  under build/base13, laid out as an ECO on base12's routed
+#                    databases
+#   REVISION=final13 under build/final13, laid out as an ECO on final12's
+#                    routed databases
 # Every revision but the base takes a patched copy of the RTL in its own
 # folder, and PARENT_BUILD names the build whose layout its ECO starts from.
 REVISION ?= base
@@ -40,11 +46,17 @@ REV_PARENT_base12    := build/base11
 REV_SOURCES_final12  := $(wildcard eco/coarse/*.sv)
 REV_PATCHES_final12  := eco/coarse/rtl.patch eco/livelock/rtl.patch eco/idwrap/rtl.patch
 REV_PARENT_final12   := build/final11
+REV_SOURCES_base13   :=
+REV_PATCHES_base13   := eco/livelock/rtl.patch eco/idwrap/rtl.patch eco/ringreset/rtl.patch
+REV_PARENT_base13    := build/base12
+REV_SOURCES_final13  := $(wildcard eco/coarse/*.sv)
+REV_PATCHES_final13  := eco/coarse/rtl.patch eco/livelock/rtl.patch eco/idwrap/rtl.patch eco/ringreset/rtl.patch
+REV_PARENT_final13   := build/final12
 
 ifeq ($(REVISION),base)
 REV_BUILD       := build
 DESIGN_JSON     := design.json
-else ifneq ($(filter $(REVISION),final base11 final11 base12 final12),)
+else ifneq ($(filter $(REVISION),final base11 final11 base12 final12 base13 final13),)
 REV_BUILD       := build/$(REVISION)
 PARENT_BUILD    := $(REV_PARENT_$(REVISION))
 REV_RTL_DIR     := $(REV_BUILD)/rtl
@@ -53,7 +65,7 @@ SYNTH_RTL       := $(REV_RTL_DIR)/spc_pkg.sv $(addprefix $(REV_RTL_DIR)/,$(filte
 SYNTH_RTL_STAMP := $(REV_RTL_DIR)/rtl.sha
 DESIGN_JSON     := designs/$(REVISION)/spc_top.json
 else
-$(error REVISION must be base, final, base11, final11, base12 or final12)
+$(error REVISION must be base, final, base11, final11, base12, final12, base13 or final13)
 endif
 
 include tools/tools.mk
@@ -232,8 +244,9 @@ SLICE_TIMING_build_final     := $(ROUTED_VIEW_DIR)
 # outline, macros, pins, grid and the cells that still serve stay as they
 # are. The timing ECO and the final checks follow as in the base. The final
 # revision of release 1.0 is an ECO on the base; base11 and final11 of
-# release 1.1 are ECOs on the base and on the final, and base12 and final12
-# of release 1.2 on base11 and final11.
+# release 1.1 are ECOs on the base and on the final, base12 and final12
+# of release 1.2 on base11 and final11, and base13 and final13 of release 1.3
+# on base12 and final12.
 #   $(1) revision build folder   $(2) parent build folder
 #   $(3) stage of the parent's scan chains (clock for the base, eco_scan else)
 #   $(4) routed slice views of the parent
@@ -305,12 +318,16 @@ ROUTED_build_base11  := $(call routed_views,build/base11)
 ROUTED_build_final11 := $(call routed_views,build/final11)
 ROUTED_build_base12  := $(call routed_views,build/base12)
 ROUTED_build_final12 := $(call routed_views,build/final12)
+ROUTED_build_base13  := $(call routed_views,build/base13)
+ROUTED_build_final13 := $(call routed_views,build/final13)
 
 $(eval $(call eco_revision,build/final,build,clock,$(ROUTED_VIEW_DIR)))
 $(eval $(call eco_revision,build/base11,build,clock,$(ROUTED_VIEW_DIR)))
 $(eval $(call eco_revision,build/final11,build/final,eco_scan,$(FINAL_VIEW_DIR)))
 $(eval $(call eco_revision,build/base12,build/base11,eco_scan,build/base11/spc_slice/views_routed,1))
 $(eval $(call eco_revision,build/final12,build/final11,eco_scan,build/final11/spc_slice/views_routed,1))
+$(eval $(call eco_revision,build/base13,build/base12,eco_scan,build/base12/spc_slice/views_routed,1))
+$(eval $(call eco_revision,build/final13,build/final12,eco_scan,build/final12/spc_slice/views_routed,1))
 
 .PHONY: final-slice final-top rev-slice rev-top
 final-slice: $(FINAL)/spc_slice/final/spc_slice.odb $(FINAL)/spc_slice/final/spc_slice.gds

@@ -769,7 +769,29 @@ dirty flag set, and another load follows.
 A toggle-based scheme was rejected because a ring reset alone could return
 the toggle to the value that the core last saw. Status counters count in
 the core domain and reach the ring by a snapshot handshake of the same
-kind. No other signal crosses between the domains. Every crossing is
+kind: the ring requests, the core copies the counters into a held register
+as it raises the acknowledge, and the ring copies the held register when
+the synchronized acknowledge arrives.
+
+A reset of one domain never changes a held register while the other domain
+may still copy it; each held register changes only in the cycle in which
+its acknowledge rises. A ring reset leaves the held configuration as it is
+and sets the dirty flag, so the next load takes the reset values under the
+handshake. A core reset leaves the snapshot acknowledge raised: where the
+ring's request is waiting, the core answers it at the reset's first edge
+with the counters as they stand before the reset, and its request
+synchronizer starts as set, so it answers no later request until the ring
+has dropped the current one. The ring's acknowledge synchronizer starts as
+set as well, so after a ring reset the ring requests only once it has seen
+the acknowledge low. A ring reset clears the ring's copy of the status, so
+status reads return 0 from then, and after power-up, until the first
+snapshot. After a ring reset alone, the ring takes a load request that is
+still raised as a new one. The load handshake therefore assumes that the
+core copies an acknowledged value, within four ``clk`` cycles and the
+crossing's delay, before the ring can capture again, no earlier than six
+``ring_clk`` cycles after the acknowledge; this holds for a core clock
+faster than about two thirds of the ring clock. No other signal crosses
+between the domains. Every crossing is
 constrained by a maximum delay and excluded from hold checks, and each
 such exception has its reason written beside it.
 
