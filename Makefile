@@ -526,11 +526,12 @@ model:
 # Every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks. Every step runs; the target fails if any did.
 # RELEASE=1 gives the sign-off command its release bars. RELEASE_REVISIONS
-# names the revisions signed off: "base12 final12" (release 1.2, the
-# default), "base11 final11" (release 1.1) or "base final" (release 1.0).
+# names the revisions signed off: "base13 final13" (release 1.3, the
+# default), "base12 final12" (release 1.2), "base11 final11" (release 1.1)
+# or "base final" (release 1.0).
 .PHONY: signoff
 RELEASE ?= 0
-RELEASE_REVISIONS ?= base12 final12
+RELEASE_REVISIONS ?= base13 final13
 
 signoff:
 	RELEASE=$(RELEASE) RELEASE_REVISIONS="$(RELEASE_REVISIONS)" bash scripts/signoff.sh
