@@ -528,13 +528,15 @@ model:
 # RELEASE=1 gives the sign-off command its release bars. RELEASE_REVISIONS
 # names the revisions signed off: "base13 final13" (release 1.3, the
 # default), "base12 final12" (release 1.2), "base11 final11" (release 1.1)
-# or "base final" (release 1.0).
+# or "base final" (release 1.0). RECORD=1 records the sign-off figures into
+# runs/signoff.csv, to be committed after a change that moves them.
 .PHONY: signoff
 RELEASE ?= 0
+RECORD ?= 0
 RELEASE_REVISIONS ?= base13 final13
 
 signoff:
-	RELEASE=$(RELEASE) RELEASE_REVISIONS="$(RELEASE_REVISIONS)" bash scripts/signoff.sh
+	RELEASE=$(RELEASE) RECORD=$(RECORD) RELEASE_REVISIONS="$(RELEASE_REVISIONS)" bash scripts/signoff.sh
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents

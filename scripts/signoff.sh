@@ -9,7 +9,8 @@
 # for releases 1.2 and 1.3, and 1.2 for release 1.3. Every step runs in
 # the order that its inputs allow; independent steps run side by side, and
 # no two top-level sign-off runs overlap (each takes most of the machine's
-# memory). RELEASE=1 runs the sign-off command with its release bars. Each
+# memory). RELEASE=1 runs the sign-off command with its release bars, and
+# RECORD=1 has it record each run's figures into runs/signoff.csv. Each
 # step's output goes to build/make_signoff/STEP.log, its exit status to
 # STEP.status; the script fails if any step failed.
 
@@ -35,6 +36,9 @@ mkdir -p "$LOG_DIR"
 SIGNOFF_FLAGS=(-j 8)
 if [ "${RELEASE:-0}" = 1 ]; then
   SIGNOFF_FLAGS+=(--release)
+fi
+if [ "${RECORD:-0}" = 1 ]; then
+  SIGNOFF_FLAGS+=(--record)
 fi
 
 # step NAME COMMAND... : run one command, log it, record its status
