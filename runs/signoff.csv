@@ -89,6 +89,36 @@ spc_slice-base12,setup_slack_ns,0.039188
 spc_slice-base12,synth_cells,32103
 spc_slice-base12,timed_endpoints,46814
 spc_slice-base12,wire_length_um,264411
+spc_slice-base13,bench_bypass_records,0
+spc_slice-base13,bench_bypass_records_shifted,0
+spc_slice-base13,bench_bypass_records_unaligned,0
+spc_slice-base13,bench_cycles,3251
+spc_slice-base13,bench_overflow_records,0
+spc_slice-base13,bench_overflow_records_shifted,0
+spc_slice-base13,bench_overflow_records_unaligned,0
+spc_slice-base13,bench_quad_words_per_cycle,3.648
+spc_slice-base13,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-base13,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-base13,bench_quads_per_cycle,3.648
+spc_slice-base13,bench_quads_per_cycle_batch1,3.02
+spc_slice-base13,bench_quads_per_cycle_shifted,3.421
+spc_slice-base13,bench_quads_per_cycle_unaligned,3.51
+spc_slice-base13,bench_window_hold_cycles,0
+spc_slice-base13,bench_window_hold_cycles_shifted,0
+spc_slice-base13,bench_window_hold_cycles_unaligned,4
+spc_slice-base13,cell_area_um2,7044.87
+spc_slice-base13,core_area_um2,16370
+spc_slice-base13,die_area_um2,16928
+spc_slice-base13,excepted_endpoints,431
+spc_slice-base13,exceptions,12
+spc_slice-base13,hold_slack_ns,0.003116
+spc_slice-base13,max_delays_ns,0.909
+spc_slice-base13,period_ns,0.909
+spc_slice-base13,power_mw,48.6403
+spc_slice-base13,setup_slack_ns,0.050258
+spc_slice-base13,synth_cells,31972
+spc_slice-base13,timed_endpoints,46814
+spc_slice-base13,wire_length_um,265464
 spc_slice-final,bench_bypass_records,0
 spc_slice-final,bench_bypass_records_shifted,0
 spc_slice-final,bench_bypass_records_unaligned,0
@@ -182,6 +212,37 @@ spc_slice-final12,setup_slack_ns,0.039819
 spc_slice-final12,synth_cells,32201
 spc_slice-final12,timed_endpoints,46968
 spc_slice-final12,wire_length_um,273407
+spc_slice-final13,bench_bypass_records,0
+spc_slice-final13,bench_bypass_records_shifted,0
+spc_slice-final13,bench_bypass_records_unaligned,0
+spc_slice-final13,bench_cycles,3251
+spc_slice-final13,bench_overflow_records,0
+spc_slice-final13,bench_overflow_records_shifted,0
+spc_slice-final13,bench_overflow_records_unaligned,0
+spc_slice-final13,bench_quad_words_per_cycle,3.648
+spc_slice-final13,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-final13,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-final13,bench_quads_per_cycle,3.648
+spc_slice-final13,bench_quads_per_cycle_batch1,3.02
+spc_slice-final13,bench_quads_per_cycle_coarse,1.382
+spc_slice-final13,bench_quads_per_cycle_shifted,3.421
+spc_slice-final13,bench_quads_per_cycle_unaligned,3.51
+spc_slice-final13,bench_window_hold_cycles,0
+spc_slice-final13,bench_window_hold_cycles_shifted,0
+spc_slice-final13,bench_window_hold_cycles_unaligned,4
+spc_slice-final13,cell_area_um2,7079.16
+spc_slice-final13,core_area_um2,16370
+spc_slice-final13,die_area_um2,16928
+spc_slice-final13,excepted_endpoints,435
+spc_slice-final13,exceptions,12
+spc_slice-final13,hold_slack_ns,0.003908
+spc_slice-final13,max_delays_ns,0.909
+spc_slice-final13,period_ns,0.909
+spc_slice-final13,power_mw,48.4973
+spc_slice-final13,setup_slack_ns,0.040181
+spc_slice-final13,synth_cells,32047
+spc_slice-final13,timed_endpoints,46968
+spc_slice-final13,wire_length_um,274446
 spc_top-base,bench_bypass_records,0
 spc_top-base,bench_bypass_records_shifted,0
 spc_top-base,bench_bypass_records_unaligned,0
@@ -272,6 +333,36 @@ spc_top-base12,setup_slack_ns,0.022054
 spc_top-base12,synth_cells,44006
 spc_top-base12,timed_endpoints,63463
 spc_top-base12,wire_length_um,814575
+spc_top-base13,bench_bypass_records,0
+spc_top-base13,bench_bypass_records_shifted,0
+spc_top-base13,bench_bypass_records_unaligned,0
+spc_top-base13,bench_cycles,3251
+spc_top-base13,bench_overflow_records,0
+spc_top-base13,bench_overflow_records_shifted,0
+spc_top-base13,bench_overflow_records_unaligned,0
+spc_top-base13,bench_quad_words_per_cycle,3.648
+spc_top-base13,bench_quad_words_per_cycle_shifted,3.421
+spc_top-base13,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-base13,bench_quads_per_cycle,3.648
+spc_top-base13,bench_quads_per_cycle_batch1,3.02
+spc_top-base13,bench_quads_per_cycle_shifted,3.421
+spc_top-base13,bench_quads_per_cycle_unaligned,3.51
+spc_top-base13,bench_window_hold_cycles,0
+spc_top-base13,bench_window_hold_cycles_shifted,0
+spc_top-base13,bench_window_hold_cycles_unaligned,4
+spc_top-base13,cell_area_um2,9841.72
+spc_top-base13,core_area_um2,176419
+spc_top-base13,die_area_um2,178199
+spc_top-base13,excepted_endpoints,485
+spc_top-base13,exceptions,20
+spc_top-base13,hold_slack_ns,0.003012
+spc_top-base13,max_delays_ns,0.909
+spc_top-base13,period_ns,0.909
+spc_top-base13,power_mw,19.3769
+spc_top-base13,setup_slack_ns,0.022582
+spc_top-base13,synth_cells,44036
+spc_top-base13,timed_endpoints,63463
+spc_top-base13,wire_length_um,815695
 spc_top-final,bench_bypass_records,0
 spc_top-final,bench_bypass_records_shifted,0
 spc_top-final,bench_bypass_records_unaligned,0
@@ -365,3 +456,34 @@ spc_top-final12,setup_slack_ns,0.042722
 spc_top-final12,synth_cells,44255
 spc_top-final12,timed_endpoints,63759
 spc_top-final12,wire_length_um,822833
+spc_top-final13,bench_bypass_records,0
+spc_top-final13,bench_bypass_records_shifted,0
+spc_top-final13,bench_bypass_records_unaligned,0
+spc_top-final13,bench_cycles,3251
+spc_top-final13,bench_overflow_records,0
+spc_top-final13,bench_overflow_records_shifted,0
+spc_top-final13,bench_overflow_records_unaligned,0
+spc_top-final13,bench_quad_words_per_cycle,3.648
+spc_top-final13,bench_quad_words_per_cycle_shifted,3.421
+spc_top-final13,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-final13,bench_quads_per_cycle,3.648
+spc_top-final13,bench_quads_per_cycle_batch1,3.02
+spc_top-final13,bench_quads_per_cycle_coarse,1.382
+spc_top-final13,bench_quads_per_cycle_shifted,3.421
+spc_top-final13,bench_quads_per_cycle_unaligned,3.51
+spc_top-final13,bench_window_hold_cycles,0
+spc_top-final13,bench_window_hold_cycles_shifted,0
+spc_top-final13,bench_window_hold_cycles_unaligned,4
+spc_top-final13,cell_area_um2,9872.79
+spc_top-final13,core_area_um2,176419
+spc_top-final13,die_area_um2,178199
+spc_top-final13,excepted_endpoints,485
+spc_top-final13,exceptions,20
+spc_top-final13,hold_slack_ns,0.003838
+spc_top-final13,max_delays_ns,0.909
+spc_top-final13,period_ns,0.909
+spc_top-final13,power_mw,19.0073
+spc_top-final13,setup_slack_ns,0.033645
+spc_top-final13,synth_cells,44186
+spc_top-final13,timed_endpoints,63759
+spc_top-final13,wire_length_um,824406
