@@ -358,7 +358,7 @@ spc_top-base13,exceptions,20
 spc_top-base13,hold_slack_ns,0.003012
 spc_top-base13,max_delays_ns,0.909
 spc_top-base13,period_ns,0.909
-spc_top-base13,power_mw,19.3769
+spc_top-base13,power_mw,408.499
 spc_top-base13,setup_slack_ns,0.022582
 spc_top-base13,synth_cells,44036
 spc_top-base13,timed_endpoints,63463
@@ -482,7 +482,7 @@ spc_top-final13,exceptions,20
 spc_top-final13,hold_slack_ns,0.003838
 spc_top-final13,max_delays_ns,0.909
 spc_top-final13,period_ns,0.909
-spc_top-final13,power_mw,19.0073
+spc_top-final13,power_mw,406.986
 spc_top-final13,setup_slack_ns,0.033645
 spc_top-final13,synth_cells,44186
 spc_top-final13,timed_endpoints,63759
