@@ -224,6 +224,52 @@ timing must be rerun with the 1.2 Liberty models, and test patterns must be
 generated again for the new chains. Coarse-pixel mode and quad bit 124
 behave in ``final12`` as in ``final11``.
 
+2.6 Release 1.3
+---------------
+
+In releases 1.0 to 1.2 a reset of one clock domain alone could change a
+held register of a ring node while the other domain could still copy it
+(Sevan-SPC specification, section 8). A core reset alone cleared the held
+status snapshot while the ring could be copying it, so a status read could
+return a mix of old and new bits, its flops possibly metastable, until the
+next snapshot; a ring reset alone set the held configuration to its reset
+value while the core could be copying it, which, with a slower core clock
+or a crossing wire near its 909 ps limit, could leave the top with a batch
+size and tile hash that nobody wrote until the next core reset. Release 1.3 mends both crossings of
+``spc_ring_node`` in every node and both revisions: each held register now
+changes only as its acknowledge rises, a core reset leaves the snapshot
+handshake acknowledged, and a ring reset leaves the held configuration as
+it is and clears the ring's copy of the status. The fix is laid out as an
+ECO on the 1.2 layouts of each revision.
+
+For an integrator, release 1.3 changes the items below and nothing else.
+
+=========================  ======================================================================
+item                       release 1.3 against release 1.2
+=========================  ======================================================================
+pins, outline, LEF         unchanged, in both levels
+slice                      new netlist, GDS, SPEF and Liberty; the ring node's logic changes, no
+                           flop is added or removed
+top                        new netlist, GDS, SPEF, Liberty and SDC references, for the same
+                           change in the top's ring node
+scan chains                lengths unchanged; the ring nodes' changed flops move to the ends of
+                           their chains, so chain contents change
+ports                      no change of protocol. A status read after a ring reset returns 0
+                           until the first snapshot after it (before, the counters copied during
+                           the reset); where the ring's snapshot request is waiting at a core
+                           reset, it is answered with the counters as they stood before the
+                           reset. Both lie within the interface's rule for reads after a reset
+clocks                     the configuration load after a ring reset alone holds for a core clock
+                           faster than about two thirds of the ring clock (specification,
+                           section 8), far below the rated 1.1 GHz against 250 MHz
+hand-off folders           ``build/base13/handoff`` and ``build/final13/handoff``
+=========================  ======================================================================
+
+The 1.3 views replace the 1.2 views of the same revision as a set. Chip
+timing must be rerun with the 1.3 Liberty models, and test patterns must be
+generated again for the changed chain contents. Coarse-pixel mode and quad
+bit 124 behave in ``final13`` as in ``final12``.
+
 3. Clocks and resets
 ====================
 
@@ -339,7 +385,9 @@ Every flop is a scan flop. The chains were stitched again in clock-tree
 order once the tree was built, and each ECO revision keeps its parent's
 order, without the flops that it removes and with its new flops at the
 ends. The block has 57 chains on ``scan_in`` and
-``scan_out``, listed below with their lengths in each revision.
+``scan_out``, listed below with their lengths in each revision. Every
+chain of ``base13`` and ``final13`` has the length of the same chain in
+``base12`` and ``final12``.
 
 ===================  ===========================================  ============  ==============  ==============  ==============  ==============  ==============  ==============
 index                chain                                        clock         base            final           base11          final11         base12          final12
@@ -352,13 +400,13 @@ index                chain                                        clock         
 Each scan flop drives the next from its inverted output, so a chain of odd
 length returns its input inverted. In release 1.0 these are chain 5 of
 every slice (indices ``6*s+5``), in release 1.1 chains 0 and 3 of every
-slice (indices ``6*s`` and ``6*s+3``), and in release 1.2 chain 0 of every
-slice. Of the top's core chains, 48, 49, 50, 52, 53 and 54 invert in the
+slice (indices ``6*s`` and ``6*s+3``), and in releases 1.2 and 1.3 chain 0
+of every slice. Of the top's core chains, 48, 49, 50, 52, 53 and 54 invert in the
 base revisions and 51 and 55 in the final ones. In functional mode ``scan_en`` must be 0, and the functional
 constraints hold ``scan_en`` and every ``scan_in`` at 0 by case analysis
 and exclude ``scan_out`` from timing. The shift simulations of every
 revision flushed all 57 chains of the routed netlists without delays (runs
-014, 016, 022 and 030). Capture cycles and test patterns have not been checked.
+014, 016, 022, 030 and 031). Capture cycles and test patterns have not been checked.
 
 7. Hand-off views
 =================
@@ -375,6 +423,8 @@ base11     ``make handoff REVISION=base11``   ``build/base11/handoff``
 final11    ``make handoff REVISION=final11``  ``build/final11/handoff``
 base12     ``make handoff REVISION=base12``   ``build/base12/handoff``
 final12    ``make handoff REVISION=final12``  ``build/final12/handoff``
+base13     ``make handoff REVISION=base13``   ``build/base13/handoff``
+final13    ``make handoff REVISION=final13``  ``build/final13/handoff``
 =========  =================================  ==========================
 
 ``make read-views HANDOFF_DIRS="FOLDER ..."`` reads the views of the named
@@ -411,6 +461,14 @@ livelock (release 1.0)     fixed in release 1.1. In release 1.0 two records of t
                            primitive from one engine and tile, behind their bin's partial
                            release, can be sent back in turn without end, and the block then
                            stops (Sevan-SPC design review, T13). No configuration avoids it.
+ring node resets (1.0 to   fixed in release 1.3. In releases 1.0 to 1.2 a reset of one clock
+1.2)                       domain alone can change a ring node's held register while the other
+                           domain copies it, so a status read can return a mixed value and the
+                           top can keep a configuration that nobody wrote (specification,
+                           section 8)
+clock ratio                the configuration load after a ring reset alone assumes a core clock
+                           faster than about two thirds of the ring clock (specification,
+                           section 8)
 id wrap (1.0 and 1.1)      fixed in release 1.2. In releases 1.0 and 1.1 a quad port held not
                            ready for about 8,600 cycles, while the watermark advances more than
                            32,768 ids, can let a later primitive leave first on a pixel (design
@@ -419,10 +477,13 @@ id wrap (1.0 and 1.1)      fixed in release 1.2. In releases 1.0 and 1.1 a quad 
 hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 ps flat; final:
                            +4.0 ps at the top, +3.9 ps in the slice, +3.5 ps flat; base11:
                            +4.0, +3.6 and +1.0 ps; final11: +4.0, +4.0 and +3.1 ps; base12:
-                           +3.9, +3.7 and +1.6 ps; final12: +3.9, +3.9 and +0.9 ps (run 030)
+                           +3.9, +3.7 and +1.6 ps; final12: +3.9, +3.9 and +0.9 ps (run 030);
+                           base13: +3.0, +3.1 and +1.5 ps; final13: +3.8, +3.9 and +0.8 ps
+                           (run 031)
 setup margins              final11: +6.5 ps at the top, on the tracker's next-id adder (run
                            022); final12: +42.7 ps; base12: +22.1 ps at the top, on
-                           dispatch's grant into the slice-input credit counters (run 030)
+                           dispatch's grant into the slice-input credit counters (run 030);
+                           final13: +33.6 ps; base13: +22.6 ps, on the same path (run 031)
 SRAM models                abstract, with estimated timing and power and no layout
 DRC coverage               sign-off's deck runs on a sample of windows (base top: 360 of 1,798),
                            without the rules that stock blocks also break

@@ -74,6 +74,13 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 030    aac2c34  top    rel. base12, PASS    +22.1     0         +3.9        0         0      9,857         030-release-1-2.rst
 030    aac2c34  top    rel. final12, PASS   +42.7     0         +3.9        0         0      9,887         030-release-1-2.rst
 030    aac2c34  both   flat timing          +22.1     0         +1.6 FF     -         -      -             030-release-1-2.rst
+031    6f34d24  all    release, no record   -         -         -           -         -      -             031-release-1-3.rst
+031    6f34d24  all    --record runs        -         -         -           -         -      -             031-release-1-3.rst
+031    d283f54  slice  rel. base13, PASS    +50.3     0         +3.1        0         0      7,045         031-release-1-3.rst
+031    d283f54  slice  rel. final13, PASS   +40.2     0         +3.9        0         0      7,079         031-release-1-3.rst
+031    d283f54  top    rel. base13, record  +22.6     0         +3.0        0         0      9,842         031-release-1-3.rst
+031    d283f54  top    rel. final13, PASS   +33.6     0         +3.8        0         0      9,873         031-release-1-3.rst
+031    d283f54  both   flat timing          +22.6     0         +1.5 FF     -         -      -             031-release-1-3.rst
 022    b590924  both   flat timing          +40.8     0         +1.0 FF     -         -      -             022-clean-release-1-1.rst
 023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
 024    893c74b  top    bench, mutants       -         -         -           -         -      -             024-first-record-mutant.rst
@@ -116,3 +123,11 @@ RELEASE=1`` in a clean clone of commit aac2c34, the release run of 1.2
 (the flat timing row is base12's; final12's read +41.2 ps and +0.9 ps).
 Run 029 is the same command on commit 278813c, cut off before the tops'
 verdicts.
+The rows of run 031 are the release run of 1.3 in one clone: the first
+``make signoff RELEASE=1 RECORD=1`` of commit 6f34d24, whose sign-off runs
+the command refused (``--record`` with ``--release``), the runs with
+``--record`` that wrote the figures of the four configurations, and ``make
+signoff RELEASE=1`` at commit d283f54, in which the base13 top failed only
+the record item of its power, recorded too low, and then the base13 top's
+release run of its own at commit 9e34e25 (the flat timing row is base13's;
+final13's read +33.6 ps and +0.8 ps).
