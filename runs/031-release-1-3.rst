@@ -72,8 +72,17 @@ run, read the corrected file and passed. The base13 top was then signed off
 again with ``--release`` in a folder of its own
 (``build/signoff/spc_top-base13-release2``), with the clone brought to
 commit 9e34e25, from 20:48 to 21:10, when the kernel stopped it for
-memory (exit 137) while the final13 top's run filled the machine; a new run
-started at 21:46 on the idle machine. The own checks, the
+memory (exit 137) while the final13 top's run filled the machine. A new
+run on the idle machine (``build/signoff/spc_top-base13-release3``), from
+21:46 to 22:38, ended::
+
+    SIGNOFF PASS spc_top-base13: 31 passed; not applicable: antenna, rebuilt, faults
+
+with every figure of the first run, the record's 32 items included, and
+the same draw of mutants. This time the command proved mutant 10 (tag bit
+0 of the input crossbar) equivalent, which the first run had left as a
+survivor, so the signed-off figure reads 28 of 30 (93.3%) on that proof,
+and 27 of 30 (90%) without it. The own checks, the
 tile-match report and the hand-off views of base13 read the folder of the
 run whose only failure was that record item; their inputs are the same
 layouts and parasitics. Besides the run, the machine
@@ -89,15 +98,15 @@ of part 2.
 =============================  ==============  ==============  ==============  ==============
 figure                         slice, base13   slice, final13  top, base13     top, final13
 =============================  ==============  ==============  ==============  ==============
-verdict with ``--release``     PASS            PASS            record fail     PASS        
+verdict with ``--release``     PASS            PASS            PASS (2nd run)  PASS        
 setup slack at SS              +50.3 ps        +40.2 ps        +22.6 ps        +33.6 ps
 hold slack                     +3.1 ps         +3.9 ps         +3.0 ps         +3.8 ps
 synthesized cells              31,972          32,047          44,036          44,186
 cells in the routed netlist    36,273          36,532          55,517          55,637
 static IR drop (worst rail)    0.391%          0.391%          1.213%          1.209%
 power, workload at TT          48.6 mW         48.5 mW         408.5 mW        407.0 mW
-mutants, all and control       29/30, 18/20    29/30, 18/20    27/30, 18/20    28/30, 17/20
-mutants caught (percent)       96.7%, 90%      96.7%, 90%      90%, 90%        93.3%, 85%
+mutants, all and control       29/30, 18/20    29/30, 18/20    28/30, 18/20    28/30, 17/20
+mutants caught (percent)       96.7%, 90%      96.7%, 90%      93.3%, 90%      93.3%, 85%
 coverage, lines and branches   100%, 99.72%    100%, 99.73%    100%, 99.59%    100%, 99.60%
 DRC deck, judged markers       0               0               0               0
 bench runs, time in all        90 s            114 s           85 s            100 s
@@ -174,11 +183,14 @@ link gates; in both tops the clock gate clocked by the inverted clock, a
 reset term of the bin writer's link gates, the tracker's
 ``next_entry_hit`` term and the ring node's ``!snap_ack_ring`` term (in
 the ring's request logic, a line that ``eco/ringreset`` leaves as it was),
-in the base13 top tag bit 0 of the input crossbar, and in the final13 top
+in the base13 top's first run tag bit 0 of the input crossbar, and in the final13 top
 the packer's ``emit_record`` in coarse mode. In the final13 top the command
 proved one drawn mutant equivalent, so its 28 of 30 (93.3%) rests on that
-proof; without it the figure reads 27 of 30 (90%). The base13 top's figure
-rests on no proof. The command set aside by rule and redrew 20 (base13) and
+proof; without it the figure reads 27 of 30 (90%). The base13 top's first
+run left the same mutant of the input crossbar undecided (27 of 30, 90%),
+and its second run proved it equivalent (28 of 30, 93.3%), so the figure
+of each top rests on that one proof. The table gives the second run's
+figure for the base13 top. The command set aside by rule and redrew 20 (base13) and
 21 (final13) mutants in the tops, and each top's figure lists one drawn
 mutant as set aside.
 

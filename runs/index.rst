@@ -79,6 +79,7 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 031    d283f54  slice  rel. base13, PASS    +50.3     0         +3.1        0         0      7,045         031-release-1-3.rst
 031    d283f54  slice  rel. final13, PASS   +40.2     0         +3.9        0         0      7,079         031-release-1-3.rst
 031    d283f54  top    rel. base13, record  +22.6     0         +3.0        0         0      9,842         031-release-1-3.rst
+031    9e34e25  top    rel. base13, PASS    +22.6     0         +3.0        0         0      9,842         031-release-1-3.rst
 031    d283f54  top    rel. final13, PASS   +33.6     0         +3.8        0         0      9,873         031-release-1-3.rst
 031    d283f54  both   flat timing          +22.6     0         +1.5 FF     -         -      -             031-release-1-3.rst
 022    b590924  both   flat timing          +40.8     0         +1.0 FF     -         -      -             022-clean-release-1-1.rst
@@ -129,5 +130,5 @@ the command refused (``--record`` with ``--release``), the runs with
 ``--record`` that wrote the figures of the four configurations, and ``make
 signoff RELEASE=1`` at commit d283f54, in which the base13 top failed only
 the record item of its power, recorded too low, and then the base13 top's
-release run of its own at commit 9e34e25 (the flat timing row is base13's;
+release run of its own at commit 9e34e25, which passed (the flat timing row is base13's;
 final13's read +33.6 ps and +0.8 ps).
