@@ -27,6 +27,12 @@
 #                    databases
 #   REVISION=final13 under build/final13, laid out as an ECO on final12's
 #                    routed databases
+# Release 1.4, the ring node's snapshot handshake out of the core reset, of
+# eco/snapshot, applied after eco/ringreset:
+#   REVISION=base14  under build/base14, laid out as an ECO on base13's routed
+#                    databases
+#   REVISION=final14 under build/final14, laid out as an ECO on final13's
+#                    routed databases
 # Every revision but the base takes a patched copy of the RTL in its own
 # folder, and PARENT_BUILD names the build whose layout its ECO starts from.
 REVISION ?= base
@@ -52,11 +58,17 @@ REV_PARENT_base13    := build/base12
 REV_SOURCES_final13  := $(wildcard eco/coarse/*.sv)
 REV_PATCHES_final13  := eco/coarse/rtl.patch eco/livelock/rtl.patch eco/idwrap/rtl.patch eco/ringreset/rtl.patch
 REV_PARENT_final13   := build/final12
+REV_SOURCES_base14   :=
+REV_PATCHES_base14   := eco/livelock/rtl.patch eco/idwrap/rtl.patch eco/ringreset/rtl.patch eco/snapshot/rtl.patch
+REV_PARENT_base14    := build/base13
+REV_SOURCES_final14  := $(wildcard eco/coarse/*.sv)
+REV_PATCHES_final14  := eco/coarse/rtl.patch eco/livelock/rtl.patch eco/idwrap/rtl.patch eco/ringreset/rtl.patch eco/snapshot/rtl.patch
+REV_PARENT_final14   := build/final13
 
 ifeq ($(REVISION),base)
 REV_BUILD       := build
 DESIGN_JSON     := design.json
-else ifneq ($(filter $(REVISION),final base11 final11 base12 final12 base13 final13),)
+else ifneq ($(filter $(REVISION),final base11 final11 base12 final12 base13 final13 base14 final14),)
 REV_BUILD       := build/$(REVISION)
 PARENT_BUILD    := $(REV_PARENT_$(REVISION))
 REV_RTL_DIR     := $(REV_BUILD)/rtl
@@ -65,7 +77,7 @@ SYNTH_RTL       := $(REV_RTL_DIR)/spc_pkg.sv $(addprefix $(REV_RTL_DIR)/,$(filte
 SYNTH_RTL_STAMP := $(REV_RTL_DIR)/rtl.sha
 DESIGN_JSON     := designs/$(REVISION)/spc_top.json
 else
-$(error REVISION must be base, final, base11, final11, base12, final12, base13 or final13)
+$(error REVISION must be base, final, base11, final11, base12, final12, base13, final13, base14 or final14)
 endif
 
 include tools/tools.mk
@@ -245,8 +257,9 @@ SLICE_TIMING_build_final     := $(ROUTED_VIEW_DIR)
 # are. The timing ECO and the final checks follow as in the base. The final
 # revision of release 1.0 is an ECO on the base; base11 and final11 of
 # release 1.1 are ECOs on the base and on the final, base12 and final12
-# of release 1.2 on base11 and final11, and base13 and final13 of release 1.3
-# on base12 and final12.
+# of release 1.2 on base11 and final11, base13 and final13 of release 1.3
+# on base12 and final12, and base14 and final14 of release 1.4 on base13 and
+# final13.
 #   $(1) revision build folder   $(2) parent build folder
 #   $(3) stage of the parent's scan chains (clock for the base, eco_scan else)
 #   $(4) routed slice views of the parent
@@ -320,6 +333,8 @@ ROUTED_build_base12  := $(call routed_views,build/base12)
 ROUTED_build_final12 := $(call routed_views,build/final12)
 ROUTED_build_base13  := $(call routed_views,build/base13)
 ROUTED_build_final13 := $(call routed_views,build/final13)
+ROUTED_build_base14  := $(call routed_views,build/base14)
+ROUTED_build_final14 := $(call routed_views,build/final14)
 
 $(eval $(call eco_revision,build/final,build,clock,$(ROUTED_VIEW_DIR)))
 $(eval $(call eco_revision,build/base11,build,clock,$(ROUTED_VIEW_DIR)))
@@ -328,6 +343,8 @@ $(eval $(call eco_revision,build/base12,build/base11,eco_scan,build/base11/spc_s
 $(eval $(call eco_revision,build/final12,build/final11,eco_scan,build/final11/spc_slice/views_routed,1))
 $(eval $(call eco_revision,build/base13,build/base12,eco_scan,build/base12/spc_slice/views_routed,1))
 $(eval $(call eco_revision,build/final13,build/final12,eco_scan,build/final12/spc_slice/views_routed,1))
+$(eval $(call eco_revision,build/base14,build/base13,eco_scan,build/base13/spc_slice/views_routed,1))
+$(eval $(call eco_revision,build/final14,build/final13,eco_scan,build/final13/spc_slice/views_routed,1))
 
 .PHONY: final-slice final-top rev-slice rev-top
 final-slice: $(FINAL)/spc_slice/final/spc_slice.odb $(FINAL)/spc_slice/final/spc_slice.gds
@@ -526,14 +543,14 @@ model:
 # Every level from its sources to GDS, then the sign-off command at each level
 # and the project's own checks. Every step runs; the target fails if any did.
 # RELEASE=1 gives the sign-off command its release bars. RELEASE_REVISIONS
-# names the revisions signed off: "base13 final13" (release 1.3, the
-# default), "base12 final12" (release 1.2), "base11 final11" (release 1.1)
-# or "base final" (release 1.0). RECORD=1 records the sign-off figures into
+# names the revisions signed off: "base14 final14" (release 1.4, the
+# default), "base13 final13" (release 1.3), "base12 final12" (release 1.2),
+# "base11 final11" (release 1.1) or "base final" (release 1.0). RECORD=1 records the sign-off figures into
 # runs/signoff.csv, to be committed after a change that moves them.
 .PHONY: signoff
 RELEASE ?= 0
 RECORD ?= 0
-RELEASE_REVISIONS ?= base13 final13
+RELEASE_REVISIONS ?= base14 final14
 
 signoff:
 	RELEASE=$(RELEASE) RECORD=$(RECORD) RELEASE_REVISIONS="$(RELEASE_REVISIONS)" bash scripts/signoff.sh

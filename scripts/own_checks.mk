@@ -47,9 +47,9 @@ check-ir:
 	$(PYTHON) scripts/check_ir_share.py --slice-report $(SLICE_RUN)/report.json --top-report $(TOP_RUN)/report.json
 
 # An ECO revision's SRAMs and slices stand where release 1.0 has them: the
-# base's for the final revision, base11, base12 and base13, the final's for
-# final11, final12 and final13.
-HELD_PARENT := $(if $(filter final11 final12 final13,$(REVISION)),build/final,build)
+# base's for the final revision and base11 to base14, the final's for
+# final11 to final14.
+HELD_PARENT := $(if $(filter final11 final12 final13 final14,$(REVISION)),build/final,build)
 
 check-macros-held:
 	$(PYTHON) scripts/check_macros_held.py $(SLICE_DEF) --base-def $(HELD_PARENT)/spc_slice/final/spc_slice.def
@@ -84,6 +84,8 @@ PARENT_VARIANT_base12  := base11
 PARENT_VARIANT_final12 := final11
 PARENT_VARIANT_base13  := base12
 PARENT_VARIANT_final13 := final12
+PARENT_VARIANT_base14  := base13
+PARENT_VARIANT_final14 := final13
 PARENT_SLICE_RUN ?= build/signoff/spc_slice-$(PARENT_VARIANT)-parasitics
 
 .PHONY: tile-match-paths

@@ -2,11 +2,12 @@
 # ============================================================================
 # signoff.sh : layouts, sign-off and own checks of one release
 # ============================================================================
-# RELEASE_REVISIONS names the two revisions to sign off: "base13 final13"
-# (release 1.3, the default), "base12 final12" (release 1.2), "base11
-# final11" (release 1.1) or "base final" (release 1.0). The layouts that a
-# revision's ECO starts from are always built: 1.0 for every release, 1.1
-# for releases 1.2 and 1.3, and 1.2 for release 1.3. Every step runs in
+# RELEASE_REVISIONS names the two revisions to sign off: "base14 final14"
+# (release 1.4, the default), "base13 final13" (release 1.3), "base12
+# final12" (release 1.2), "base11 final11" (release 1.1) or "base final"
+# (release 1.0). The layouts that a revision's ECO starts from are always
+# built: 1.0 for every release, 1.1 for releases 1.2 to 1.4, 1.2 for
+# releases 1.3 and 1.4, and 1.3 for release 1.4. Every step runs in
 # the order that its inputs allow; independent steps run side by side, and
 # no two top-level sign-off runs overlap (each takes most of the machine's
 # memory). RELEASE=1 runs the sign-off command with its release bars, and
@@ -17,10 +18,10 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-read -r -a REVISIONS <<< "${RELEASE_REVISIONS:-base13 final13}"
+read -r -a REVISIONS <<< "${RELEASE_REVISIONS:-base14 final14}"
 for revision in "${REVISIONS[@]}"; do
   case $revision in
-    base|final|base11|final11|base12|final12|base13|final13) ;;
+    base|final|base11|final11|base12|final12|base13|final13|base14|final14) ;;
     *) echo "signoff.sh: unknown revision $revision" >&2; exit 2 ;;
   esac
 done
@@ -86,6 +87,8 @@ parent() {
     final12)      echo final11 ;;
     base13)       echo base12 ;;
     final13)      echo final12 ;;
+    base14)       echo base13 ;;
+    final14)      echo final13 ;;
   esac
 }
 
@@ -94,47 +97,60 @@ parent() {
 # ----------------------------------------------------------------------------
 # The base slice first, since every later step reads it. The final revision
 # is an ECO on the base, base11 on the base, final11 on the final, base12 on
-# base11, final12 on final11, base13 on base12 and final13 on final12.
+# base11, final12 on final11, base13 on base12, final13 on final12, base14
+# on base13 and final14 on final13.
 step base_slice_layout make slice-final slice-routed-views
 
 step base_top_layout make top-final &
 step final_slice_layout make REVISION=final final-slice &
 ( after base_top_layout final_slice_layout
   step final_top_layout make REVISION=final final-top ) &
-if want base11 base12 base13; then
+if want base11 base12 base13 base14; then
   step base11_slice_layout make REVISION=base11 rev-slice &
   ( after base_top_layout base11_slice_layout
     step base11_top_layout make REVISION=base11 rev-top ) &
 fi
-if want final11 final12 final13; then
+if want final11 final12 final13 final14; then
   ( after final_slice_layout
     step final11_slice_layout make REVISION=final11 rev-slice ) &
   ( after final_top_layout final11_slice_layout
     step final11_top_layout make REVISION=final11 rev-top ) &
 fi
-if want base12 base13; then
+if want base12 base13 base14; then
   ( after base11_slice_layout
     step base12_slice_layout make REVISION=base12 rev-slice ) &
   ( after base11_top_layout base12_slice_layout
     step base12_top_layout make REVISION=base12 rev-top ) &
 fi
-if want final12 final13; then
+if want final12 final13 final14; then
   ( after final11_slice_layout
     step final12_slice_layout make REVISION=final12 rev-slice ) &
   ( after final11_top_layout final12_slice_layout
     step final12_top_layout make REVISION=final12 rev-top ) &
 fi
-if want base13; then
+if want base13 base14; then
   ( after base12_slice_layout
     step base13_slice_layout make REVISION=base13 rev-slice ) &
   ( after base12_top_layout base13_slice_layout
     step base13_top_layout make REVISION=base13 rev-top ) &
 fi
-if want final13; then
+if want final13 final14; then
   ( after final12_slice_layout
     step final13_slice_layout make REVISION=final13 rev-slice ) &
   ( after final12_top_layout final13_slice_layout
     step final13_top_layout make REVISION=final13 rev-top ) &
+fi
+if want base14; then
+  ( after base13_slice_layout
+    step base14_slice_layout make REVISION=base14 rev-slice ) &
+  ( after base13_top_layout base14_slice_layout
+    step base14_top_layout make REVISION=base14 rev-top ) &
+fi
+if want final14; then
+  ( after final13_slice_layout
+    step final14_slice_layout make REVISION=final14 rev-slice ) &
+  ( after final13_top_layout final14_slice_layout
+    step final14_top_layout make REVISION=final14 rev-top ) &
 fi
 
 # The parasitics of each ECO's parent slice, for the tile-match path report
@@ -148,11 +164,11 @@ for revision in "${REVISIONS[@]}"; do
       --out "build/signoff/spc_slice-$ancestor-parasitics" ) &
 done
 
-# The netlists of releases 1.2 and 1.3 against their patched RTL: the slice
+# The netlists of releases 1.2 to 1.4 against their patched RTL: the slice
 # by the chain of block proofs, the top flat, with the slices as boxes
 for revision in "${REVISIONS[@]}"; do
   case $revision in
-    base12|final12|base13|final13) ;;
+    base12|final12|base13|final13|base14|final14) ;;
     *) continue ;;
   esac
   ( after "${revision}_top_layout"
