@@ -802,6 +802,16 @@ bind spc_bin_table spc_bin_flag_checks u_flag_checks (.*);
 // compared across one rising edge. The checks run from the end of the
 // power-up reset in the core_reset and ring_reset runs, and in any run given
 // +ring_node_checks; each kind of miss is reported once a node.
+//
+// The copy is qualified only if snap_ack stayed high from the ring edge at
+// which the first stage of u_sync_snap_ack sampled it, two ring edges before
+// the copy, up to the copy. An acknowledge that the core withdrew in between
+// and raised again, with a new status_held, still reaches snap_ack_ring, and
+// both the value of snap_ack around the copy and the rule on status_held can
+// miss it. The check keeps the times of the rising edges of both clocks and
+// of each change of snap_ack, and judges a copy once the core's samples
+// reach its edge. A change of snap_ack at the sample edge itself counts as
+// after the sample, one at the copy edge as after the copy.
 module spc_ring_node_checks #(
   parameter int CFG_BITS     = 4,
   parameter int STATUS_WORDS = 3
@@ -822,7 +832,7 @@ module spc_ring_node_checks #(
   string node_name;
   bit    enabled;
   bit    armed;
-  bit    reported[4];
+  bit    reported[5];
 
   logic [CFG_BITS-1:0]           cfg_held_q;
   logic                          load_ack_q;
@@ -833,6 +843,14 @@ module spc_ring_node_checks #(
   logic                          snap_ack_at_ring;
   logic                          snap_ack_q;
   logic [STATUS_WORDS-1:0][31:0] status_held_q;
+
+  // Edge times and the history of snap_ack
+  realtime core_edge_time;
+  realtime ring_edge_times[3];
+  realtime ack_change_times[$];
+  logic    ack_change_values[$];
+  realtime copy_times[$];
+  realtime copy_sample_times[$];
 
   initial begin
     string test_name;
@@ -847,6 +865,8 @@ module spc_ring_node_checks #(
         node_name = node_name.substr(0, i - 1);
         break;
       end
+    core_edge_time  = -1.0;
+    ring_edge_times = '{default: -1.0};
   end
 
   function automatic void miss(int kind, string message);
@@ -856,15 +876,63 @@ module spc_ring_node_checks #(
     end
   endfunction
 
+  // One copy against the history of snap_ack
+  function automatic void check_copy(realtime sample_time, realtime copy_time);
+    logic    sampled;
+    realtime fall_time;
+    sampled   = 1'bx;
+    fall_time = -1.0;
+    foreach (ack_change_times[i]) begin
+      if (ack_change_times[i] < sample_time)
+        sampled = ack_change_values[i];
+      else if (ack_change_times[i] < copy_time && ack_change_values[i] !== 1'b1 && fall_time < 0.0)
+        fall_time = ack_change_times[i];
+    end
+    if (sampled !== 1'b1)
+      miss(4, $sformatf("status_ring copied status_held at %0.3f ns, but snap_ack was %b when the ring's first synchronizer stage sampled it at %0.3f ns",
+                        copy_time, sampled, sample_time));
+    else if (fall_time >= 0.0)
+      miss(4, $sformatf("status_ring copied status_held at %0.3f ns on a withdrawn acknowledge (snap_ack fell at %0.3f ns, after the ring's first synchronizer stage sampled it high at %0.3f ns)",
+                        copy_time, fall_time, sample_time));
+  endfunction
+
+  // Times of the rising edges
+  always @(posedge clk)
+    core_edge_time = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_times = '{$realtime, ring_edge_times[0], ring_edge_times[1]};
+
   // Core domain: status_held and snap_ack
   always @(negedge clk) begin
+    realtime keep_from;
+
     if (armed && (status_held !== status_held_q) && !(snap_ack_q === 1'b0 && snap_ack === 1'b1))
       miss(0, $sformatf("status_held changed from %h to %h in a core cycle in which snap_ack went from %b to %b",
                         status_held_q, status_held, snap_ack_q, snap_ack));
+    if (snap_ack !== snap_ack_q) begin
+      ack_change_times.push_back(core_edge_time);
+      ack_change_values.push_back(snap_ack);
+    end
     snap_ack_q    = snap_ack;
     status_held_q = status_held;
     if (enabled && rst_n === 1'b1 && ring_rst_n === 1'b1)
       armed = 1'b1;
+
+    // Copies that the samples have reached
+    while (copy_times.size() > 0 && core_edge_time >= copy_times[0]) begin
+      check_copy(copy_sample_times[0], copy_times[0]);
+      void'(copy_times.pop_front());
+      void'(copy_sample_times.pop_front());
+    end
+
+    // Changes before the earliest sample edge still to come are dropped,
+    // all but the last, which gives the value sampled there
+    keep_from = (copy_sample_times.size() > 0) ? copy_sample_times[0] : ring_edge_times[2];
+    while (ack_change_times.size() > 1 && ack_change_times[1] < keep_from) begin
+      void'(ack_change_times.pop_front());
+      void'(ack_change_values.pop_front());
+    end
   end
 
   // Ring domain: cfg_held and load_ack, and the copy into status_ring
@@ -880,6 +948,10 @@ module spc_ring_node_checks #(
                           status_ring_q, status_ring));
       if (copy && snap_ack_at_ring !== 1'b1)
         miss(3, $sformatf("status_ring copied status_held while the core's snap_ack was %b", snap_ack_at_ring));
+      if (copy && ring_edge_times[2] >= 0.0) begin
+        copy_times.push_back(ring_edge_times[0]);
+        copy_sample_times.push_back(ring_edge_times[2]);
+      end
     end
     cfg_held_q       = cfg_held;
     load_ack_q       = load_ack;

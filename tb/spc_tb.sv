@@ -1863,6 +1863,30 @@ module spc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Short core resets across the snapshot handshake
+  // --------------------------------------------------------------------------
+  // A snapshot of a ring node's status takes four to six ring cycles, so the
+  // starts, one core cycle apart from a ring edge, cover more than one whole
+  // snapshot for each length. Each reset is followed by enough ring cycles
+  // for the ring to copy the answer to a request raised around the reset.
+  localparam int SWEEP_LENGTH_MIN = 4;
+  localparam int SWEEP_LENGTH_MAX = 7;
+  localparam int SWEEP_STARTS     = 28;
+  localparam int SWEEP_RING_GAP   = 4;
+
+  task automatic core_reset_sweep();
+    for (int length = SWEEP_LENGTH_MIN; length <= SWEEP_LENGTH_MAX; length++)
+      for (int start = 0; start < SWEEP_STARTS; start++) begin
+        @(posedge ring_clk);
+        cycles(start);
+        core_reset(length);
+        repeat (SWEEP_RING_GAP)
+          @(posedge ring_clk);
+      end
+    wait_credits(400, "core reset sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Core reset alone in mid-traffic
   // --------------------------------------------------------------------------
   task automatic test_core_reset();
@@ -1881,6 +1905,7 @@ module spc_tb;
     for (int s = 0; s < 8; s++)
       ring.post(ring.make_flit(1'b1, 1 + s, 0, 32'(3 + s)), 1'b1, ticket);
     ring.settle();
+    core_reset_sweep();
     core_reset(10);
     wait_credits(400, "first core reset");
     tiles_x = '{0, 1, 8, 5};
