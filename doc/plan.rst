@@ -775,25 +775,32 @@ the synchronized acknowledge arrives.
 
 A reset of one domain never changes a held register while the other domain
 may still copy it; each held register changes only in the cycle in which
-its acknowledge rises. A ring reset leaves the held configuration as it is
-and sets the dirty flag, so the next load takes the reset values under the
-handshake. A core reset leaves the snapshot acknowledge raised: where the
-ring's request is waiting, the core answers it at the reset's first edge
-with the counters as they stand before the reset, and its request
-synchronizer starts as set, so it answers no later request until the ring
-has dropped the current one. The ring's acknowledge synchronizer starts as
-set as well, so after a ring reset the ring requests only once it has seen
-the acknowledge low. A ring reset clears the ring's copy of the status, so
-status reads return 0 from then, and after power-up, until the first
-snapshot. After a ring reset alone, the ring takes a load request that is
-still raised as a new one. The load handshake therefore assumes that the
-core copies an acknowledged value, within four ``clk`` cycles and the
-crossing's delay, before the ring can capture again, no earlier than six
-``ring_clk`` cycles after the acknowledge; this holds for a core clock
-faster than about two thirds of the ring clock. No other signal crosses
-between the domains. Every crossing is
-constrained by a maximum delay and excluded from hold checks, and each
-such exception has its reason written beside it.
+its acknowledge rises. A reset may clear a request or an acknowledge of its
+own domain and never sets one. A ring reset leaves the held configuration as it is and sets the
+dirty flag, so the next load takes the reset values under the handshake.
+The core's side of the snapshot handshake (its request synchronizer, the
+acknowledge and the held status) has no reset. The acknowledge rises with a
+capture only on a synchronized request and falls only once the request has
+dropped, whatever the core reset does, so the ring never takes a withdrawn
+acknowledge as the answer to its request, and the held status never changes
+between the ring's first sample of the acknowledge and its copy. The ring's
+reset clears the request, and the ring's acknowledge synchronizer starts as
+set, so after power-up and after a ring reset the ring requests only once
+it has seen the acknowledge low. The core drops an acknowledge, or answers
+a request that the reset withdrew and then drops it, within three ``clk``
+cycles and the crossing's delay, so the ring's first sample after a reset
+of at least four ``ring_clk`` cycles is never a stale low for a core clock
+faster than about four fifths of the rated ring clock. A ring reset clears the
+ring's copy of the status, so status reads return 0 from then, and after
+power-up, until the first snapshot. After a ring reset alone, the ring
+takes a load request that is still raised as a new one. The load handshake
+therefore assumes that the core copies an acknowledged value, within four
+``clk`` cycles and the crossing's delay, before the ring can capture again,
+no earlier than six ``ring_clk`` cycles after the acknowledge; this holds
+for a core clock faster than about two thirds of the ring clock. No other
+signal crosses between the domains. Every crossing is constrained by a
+maximum delay and excluded from hold checks, and each such exception has
+its reason written beside it.
 
 9. Test
 =======

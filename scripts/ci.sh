@@ -93,8 +93,8 @@ listed_run() {
   listed=$((listed + 1))
 }
 
-# Release 1.3: the RTL of every revision from the base RTL and its patches,
-# the sign-off's source checks of both 1.3 revisions, the bench of both 1.2
+# Release 1.4: the RTL of every revision from the base RTL and its patches,
+# the sign-off's source checks of both 1.4 revisions, the bench of both 1.3
 # revisions, whose configurations stay runnable by name, and the own runs
 # whose checks read inside the design: the id wrap and livelock runs, and
 # the reset runs with the ring nodes' crossing checks
@@ -105,24 +105,27 @@ step "base12 RTL"                   make rtl-rev REVISION=base12
 step "final12 RTL"                  make rtl-rev REVISION=final12
 step "base13 RTL"                   make rtl-rev REVISION=base13
 step "final13 RTL"                  make rtl-rev REVISION=final13
-step "base13 slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice_base13.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-base13
-step "base13 top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top_base13.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-base13
-step "final13 slice sign-off: design, bench, coverage, mutants" signoff run signoff/spc_slice_final13.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-final13
-step "final13 top sign-off: design, bench, coverage, mutants"   signoff run signoff/spc_top_final13.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-final13
-step "base12 top sign-off: design, bench"   signoff run signoff/spc_top_base12.toml --only design,bench -j 8 --out build/signoff/ci-top-base12
-step "final12 top sign-off: design, bench"  signoff run signoff/spc_top_final12.toml --only design,bench -j 8 --out build/signoff/ci-top-final12
-step "id wrap run, base13"          make --no-print-directory sim-bench TEST=id_wrap REVISION=base13
-step "id wrap run, final13"         make --no-print-directory sim-bench TEST=id_wrap REVISION=final13
-step "livelock run, base13"         make --no-print-directory sim-bench TEST=livelock REVISION=base13
-step "livelock run, final13"        make --no-print-directory sim-bench TEST=livelock REVISION=final13
-step "core reset run, base13"       make --no-print-directory sim-bench TEST=core_reset REVISION=base13
-step "core reset run, final13"      make --no-print-directory sim-bench TEST=core_reset REVISION=final13
-step "ring reset run, base13"       make --no-print-directory sim-bench TEST=ring_reset REVISION=base13
-step "ring reset run, final13"      make --no-print-directory sim-bench TEST=ring_reset REVISION=final13
+step "base14 RTL"                   make rtl-rev REVISION=base14
+step "final14 RTL"                  make rtl-rev REVISION=final14
+step "base14 slice sign-off: lock, design, bench, coverage, mutants" signoff run signoff/spc_slice_base14.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-base14
+step "base14 top sign-off: lock, design, bench, coverage, mutants"   signoff run signoff/spc_top_base14.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-base14
+step "final14 slice sign-off: design, bench, coverage, mutants" signoff run signoff/spc_slice_final14.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-slice-final14
+step "final14 top sign-off: design, bench, coverage, mutants"   signoff run signoff/spc_top_final14.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci-top-final14
+step "base13 top sign-off: design, bench"   signoff run signoff/spc_top_base13.toml --only design,bench -j 8 --out build/signoff/ci-top-base13
+step "final13 top sign-off: design, bench"  signoff run signoff/spc_top_final13.toml --only design,bench -j 8 --out build/signoff/ci-top-final13
+step "id wrap run, base14"          make --no-print-directory sim-bench TEST=id_wrap REVISION=base14
+step "id wrap run, final14"         make --no-print-directory sim-bench TEST=id_wrap REVISION=final14
+step "livelock run, base14"         make --no-print-directory sim-bench TEST=livelock REVISION=base14
+step "livelock run, final14"        make --no-print-directory sim-bench TEST=livelock REVISION=final14
+step "core reset run, base14"       make --no-print-directory sim-bench TEST=core_reset REVISION=base14
+step "core reset run, final14"      make --no-print-directory sim-bench TEST=core_reset REVISION=final14
+step "ring reset run, base14"       make --no-print-directory sim-bench TEST=ring_reset REVISION=base14
+step "ring reset run, final14"      make --no-print-directory sim-bench TEST=ring_reset REVISION=final14
 
 # Listed misses: release 1.0 carries the livelock of design review T13,
-# releases 1.0 and 1.1 the id wrap of V1, and releases 1.0 to 1.2 the ring
-# node's crossings that a reset of one domain can break
+# releases 1.0 and 1.1 the id wrap of V1, releases 1.0 to 1.2 the ring
+# node's crossings that a reset of one domain can break, and release 1.3 the
+# snapshot handshake that a short core reset puts out of phase
 step "livelock run, base (listed miss)"    listed_run bench_livelock_1_0 'ERROR cycle [0-9]*: livelock of two W records: livelock,' sim-bench TEST=livelock REVISION=base
 step "livelock run, final (listed miss)"   listed_run bench_livelock_1_0 'ERROR cycle [0-9]*: livelock of two W records: livelock,' sim-bench TEST=livelock REVISION=final
 step "livelock run, base, progress check alone (listed miss)" listed_run bench_livelock_1_0 'no progress for 2048 cycles' sim-bench TEST=livelock REVISION=base PLUSARGS=+no_livelock_bound
@@ -132,6 +135,8 @@ step "core reset run, base12 (listed miss)"  listed_run bench_ring_node_1_2 'u_r
 step "core reset run, final12 (listed miss)" listed_run bench_ring_node_1_2 'u_ring_node: status_held changed from' sim-bench TEST=core_reset REVISION=final12
 step "ring reset run, base12 (listed miss)"  listed_run bench_ring_node_1_2 'u_ring_node: cfg_held changed from' sim-bench TEST=ring_reset REVISION=base12
 step "ring reset run, final12 (listed miss)" listed_run bench_ring_node_1_2 'u_ring_node: cfg_held changed from' sim-bench TEST=ring_reset REVISION=final12
+step "core reset run, base13 (listed miss)"  listed_run bench_ring_node_1_3 'u_ring_node: status_ring copied status_held at [0-9.]* ns on a withdrawn acknowledge' sim-bench TEST=core_reset REVISION=base13
+step "core reset run, final13 (listed miss)" listed_run bench_ring_node_1_3 'u_ring_node: status_ring copied status_held at [0-9.]* ns on a withdrawn acknowledge' sim-bench TEST=core_reset REVISION=final13
 
 # Slice through global placement
 step "slice flow to placement"      make ci-flow
