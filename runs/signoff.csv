@@ -119,6 +119,36 @@ spc_slice-base13,setup_slack_ns,0.050258
 spc_slice-base13,synth_cells,31972
 spc_slice-base13,timed_endpoints,46814
 spc_slice-base13,wire_length_um,265464
+spc_slice-base14,bench_bypass_records,0
+spc_slice-base14,bench_bypass_records_shifted,0
+spc_slice-base14,bench_bypass_records_unaligned,0
+spc_slice-base14,bench_cycles,3251
+spc_slice-base14,bench_overflow_records,0
+spc_slice-base14,bench_overflow_records_shifted,0
+spc_slice-base14,bench_overflow_records_unaligned,0
+spc_slice-base14,bench_quad_words_per_cycle,3.648
+spc_slice-base14,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-base14,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-base14,bench_quads_per_cycle,3.648
+spc_slice-base14,bench_quads_per_cycle_batch1,3.02
+spc_slice-base14,bench_quads_per_cycle_shifted,3.421
+spc_slice-base14,bench_quads_per_cycle_unaligned,3.51
+spc_slice-base14,bench_window_hold_cycles,0
+spc_slice-base14,bench_window_hold_cycles_shifted,0
+spc_slice-base14,bench_window_hold_cycles_unaligned,4
+spc_slice-base14,cell_area_um2,7045
+spc_slice-base14,core_area_um2,16370
+spc_slice-base14,die_area_um2,16928
+spc_slice-base14,excepted_endpoints,431
+spc_slice-base14,exceptions,12
+spc_slice-base14,hold_slack_ns,0.003698
+spc_slice-base14,max_delays_ns,0.909
+spc_slice-base14,period_ns,0.909
+spc_slice-base14,power_mw,48.6409
+spc_slice-base14,setup_slack_ns,0.053622
+spc_slice-base14,synth_cells,32113
+spc_slice-base14,timed_endpoints,46814
+spc_slice-base14,wire_length_um,265509
 spc_slice-final,bench_bypass_records,0
 spc_slice-final,bench_bypass_records_shifted,0
 spc_slice-final,bench_bypass_records_unaligned,0
@@ -243,6 +273,37 @@ spc_slice-final13,setup_slack_ns,0.040181
 spc_slice-final13,synth_cells,32047
 spc_slice-final13,timed_endpoints,46968
 spc_slice-final13,wire_length_um,274446
+spc_slice-final14,bench_bypass_records,0
+spc_slice-final14,bench_bypass_records_shifted,0
+spc_slice-final14,bench_bypass_records_unaligned,0
+spc_slice-final14,bench_cycles,3251
+spc_slice-final14,bench_overflow_records,0
+spc_slice-final14,bench_overflow_records_shifted,0
+spc_slice-final14,bench_overflow_records_unaligned,0
+spc_slice-final14,bench_quad_words_per_cycle,3.648
+spc_slice-final14,bench_quad_words_per_cycle_shifted,3.421
+spc_slice-final14,bench_quad_words_per_cycle_unaligned,3.51
+spc_slice-final14,bench_quads_per_cycle,3.648
+spc_slice-final14,bench_quads_per_cycle_batch1,3.02
+spc_slice-final14,bench_quads_per_cycle_coarse,1.382
+spc_slice-final14,bench_quads_per_cycle_shifted,3.421
+spc_slice-final14,bench_quads_per_cycle_unaligned,3.51
+spc_slice-final14,bench_window_hold_cycles,0
+spc_slice-final14,bench_window_hold_cycles_shifted,0
+spc_slice-final14,bench_window_hold_cycles_unaligned,4
+spc_slice-final14,cell_area_um2,7081.46
+spc_slice-final14,core_area_um2,16370
+spc_slice-final14,die_area_um2,16928
+spc_slice-final14,excepted_endpoints,435
+spc_slice-final14,exceptions,12
+spc_slice-final14,hold_slack_ns,0.00369
+spc_slice-final14,max_delays_ns,0.909
+spc_slice-final14,period_ns,0.909
+spc_slice-final14,power_mw,48.5008
+spc_slice-final14,setup_slack_ns,0.051059
+spc_slice-final14,synth_cells,32247
+spc_slice-final14,timed_endpoints,46968
+spc_slice-final14,wire_length_um,274568
 spc_top-base,bench_bypass_records,0
 spc_top-base,bench_bypass_records_shifted,0
 spc_top-base,bench_bypass_records_unaligned,0
