@@ -424,6 +424,36 @@ spc_top-base13,setup_slack_ns,0.022582
 spc_top-base13,synth_cells,44036
 spc_top-base13,timed_endpoints,63463
 spc_top-base13,wire_length_um,815695
+spc_top-base14,bench_bypass_records,0
+spc_top-base14,bench_bypass_records_shifted,0
+spc_top-base14,bench_bypass_records_unaligned,0
+spc_top-base14,bench_cycles,3251
+spc_top-base14,bench_overflow_records,0
+spc_top-base14,bench_overflow_records_shifted,0
+spc_top-base14,bench_overflow_records_unaligned,0
+spc_top-base14,bench_quad_words_per_cycle,3.648
+spc_top-base14,bench_quad_words_per_cycle_shifted,3.421
+spc_top-base14,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-base14,bench_quads_per_cycle,3.648
+spc_top-base14,bench_quads_per_cycle_batch1,3.02
+spc_top-base14,bench_quads_per_cycle_shifted,3.421
+spc_top-base14,bench_quads_per_cycle_unaligned,3.51
+spc_top-base14,bench_window_hold_cycles,0
+spc_top-base14,bench_window_hold_cycles_shifted,0
+spc_top-base14,bench_window_hold_cycles_unaligned,4
+spc_top-base14,cell_area_um2,9842.16
+spc_top-base14,core_area_um2,176419
+spc_top-base14,die_area_um2,178199
+spc_top-base14,excepted_endpoints,485
+spc_top-base14,exceptions,20
+spc_top-base14,hold_slack_ns,0.003797
+spc_top-base14,max_delays_ns,0.909
+spc_top-base14,period_ns,0.909
+spc_top-base14,power_mw,408.507
+spc_top-base14,setup_slack_ns,0.021824
+spc_top-base14,synth_cells,43926
+spc_top-base14,timed_endpoints,63463
+spc_top-base14,wire_length_um,815895
 spc_top-final,bench_bypass_records,0
 spc_top-final,bench_bypass_records_shifted,0
 spc_top-final,bench_bypass_records_unaligned,0
