@@ -578,3 +578,34 @@ spc_top-final13,setup_slack_ns,0.033645
 spc_top-final13,synth_cells,44186
 spc_top-final13,timed_endpoints,63759
 spc_top-final13,wire_length_um,824406
+spc_top-final14,bench_bypass_records,0
+spc_top-final14,bench_bypass_records_shifted,0
+spc_top-final14,bench_bypass_records_unaligned,0
+spc_top-final14,bench_cycles,3251
+spc_top-final14,bench_overflow_records,0
+spc_top-final14,bench_overflow_records_shifted,0
+spc_top-final14,bench_overflow_records_unaligned,0
+spc_top-final14,bench_quad_words_per_cycle,3.648
+spc_top-final14,bench_quad_words_per_cycle_shifted,3.421
+spc_top-final14,bench_quad_words_per_cycle_unaligned,3.51
+spc_top-final14,bench_quads_per_cycle,3.648
+spc_top-final14,bench_quads_per_cycle_batch1,3.02
+spc_top-final14,bench_quads_per_cycle_coarse,1.382
+spc_top-final14,bench_quads_per_cycle_shifted,3.421
+spc_top-final14,bench_quads_per_cycle_unaligned,3.51
+spc_top-final14,bench_window_hold_cycles,0
+spc_top-final14,bench_window_hold_cycles_shifted,0
+spc_top-final14,bench_window_hold_cycles_unaligned,4
+spc_top-final14,cell_area_um2,9875.44
+spc_top-final14,core_area_um2,176419
+spc_top-final14,die_area_um2,178199
+spc_top-final14,excepted_endpoints,485
+spc_top-final14,exceptions,20
+spc_top-final14,hold_slack_ns,0.003838
+spc_top-final14,max_delays_ns,0.909
+spc_top-final14,period_ns,0.909
+spc_top-final14,power_mw,407.021
+spc_top-final14,setup_slack_ns,0.02983
+spc_top-final14,synth_cells,44185
+spc_top-final14,timed_endpoints,63759
+spc_top-final14,wire_length_um,824853
