@@ -270,6 +270,49 @@ timing must be rerun with the 1.3 Liberty models, and test patterns must be
 generated again for the changed chain contents. Coarse-pixel mode and quad
 bit 124 behave in ``final13`` as in ``final12``.
 
+2.7 Release 1.4
+---------------
+
+In releases 1.0 to 1.3 a short core reset could put the snapshot
+handshake of a ring node out of phase (Sevan-SPC specification, section 8).
+A core reset of four to seven ``clk`` cycles that began within about a ring
+cycle after the core dropped its acknowledge left the ring copying the held
+status on an acknowledge that the core had withdrawn, 1.3 to 2.1 ns after
+the core had changed it, in every later snapshot until the next reset. With
+crossing delays inside their 909 ps limit a status read could then return a
+value that no counter held, and the capturing flops could go metastable.
+Release 1.4 takes the core's side of the snapshot handshake out of the core
+reset in every node and both revisions, so the acknowledge follows the
+ring's request alone. The fix is laid out as an ECO on the 1.3 layouts of
+each revision.
+
+For an integrator, release 1.4 changes the items below and nothing else.
+
+=========================  ======================================================================
+item                       release 1.4 against release 1.3
+=========================  ======================================================================
+pins, outline, LEF         unchanged, in both levels
+slice                      new netlist, GDS, SPEF and Liberty; the reset logic of the ring node's
+                           snapshot handshake is removed, no flop is added or removed
+top                        new netlist, GDS, SPEF, Liberty and SDC references, for the same
+                           change in the top's ring node
+scan chains                lengths unchanged
+ports                      no change of protocol. A core reset no longer answers a waiting
+                           snapshot request at its first edge; the request is answered as
+                           usual, and status reads after a core reset stay within the
+                           interface's rule for reads after a reset
+clocks                     the snapshot handshake after a ring reset holds for a core clock
+                           faster than about four fifths of the rated ring clock (specification,
+                           section 8), far below the rated 1.1 GHz against 250 MHz; the core
+                           clock must run during a ring reset, as at power-up
+hand-off folders           ``build/base14/handoff`` and ``build/final14/handoff``
+=========================  ======================================================================
+
+The 1.4 views replace the 1.3 views of the same revision as a set. Chip
+timing must be rerun with the 1.4 Liberty models, and test patterns must be
+generated again for the changed netlists. Coarse-pixel mode and quad bit
+124 behave in ``final14`` as in ``final13``.
+
 3. Clocks and resets
 ====================
 
@@ -386,8 +429,8 @@ order once the tree was built, and each ECO revision keeps its parent's
 order, without the flops that it removes and with its new flops at the
 ends. The block has 57 chains on ``scan_in`` and
 ``scan_out``, listed below with their lengths in each revision. Every
-chain of ``base13`` and ``final13`` has the length of the same chain in
-``base12`` and ``final12``.
+chain of ``base13``, ``base14``, ``final13`` and ``final14`` has the
+length of the same chain in ``base12`` and ``final12``.
 
 ===================  ===========================================  ============  ==============  ==============  ==============  ==============  ==============  ==============
 index                chain                                        clock         base            final           base11          final11         base12          final12
@@ -400,13 +443,13 @@ index                chain                                        clock         
 Each scan flop drives the next from its inverted output, so a chain of odd
 length returns its input inverted. In release 1.0 these are chain 5 of
 every slice (indices ``6*s+5``), in release 1.1 chains 0 and 3 of every
-slice (indices ``6*s`` and ``6*s+3``), and in releases 1.2 and 1.3 chain 0
+slice (indices ``6*s`` and ``6*s+3``), and in releases 1.2 to 1.4 chain 0
 of every slice. Of the top's core chains, 48, 49, 50, 52, 53 and 54 invert in the
 base revisions and 51 and 55 in the final ones. In functional mode ``scan_en`` must be 0, and the functional
 constraints hold ``scan_en`` and every ``scan_in`` at 0 by case analysis
 and exclude ``scan_out`` from timing. The shift simulations of every
 revision flushed all 57 chains of the routed netlists without delays (runs
-014, 016, 022, 030 and 031). Capture cycles and test patterns have not been checked.
+014, 016, 022, 030, 031 and 032). Capture cycles and test patterns have not been checked.
 
 7. Hand-off views
 =================
@@ -425,6 +468,8 @@ base12     ``make handoff REVISION=base12``   ``build/base12/handoff``
 final12    ``make handoff REVISION=final12``  ``build/final12/handoff``
 base13     ``make handoff REVISION=base13``   ``build/base13/handoff``
 final13    ``make handoff REVISION=final13``  ``build/final13/handoff``
+base14     ``make handoff REVISION=base14``   ``build/base14/handoff``
+final14    ``make handoff REVISION=final14``  ``build/final14/handoff``
 =========  =================================  ==========================
 
 ``make read-views HANDOFF_DIRS="FOLDER ..."`` reads the views of the named
@@ -466,9 +511,15 @@ ring node resets (1.0 to   fixed in release 1.3. In releases 1.0 to 1.2 a reset 
                            domain copies it, so a status read can return a mixed value and the
                            top can keep a configuration that nobody wrote (specification,
                            section 8)
+snapshot phase (1.0 to     fixed in release 1.4. In releases 1.0 to 1.3 a core reset of four
+1.3)                       to seven cycles at the wrong phase can leave a ring node's snapshot
+                           handshake out of phase until the next reset, so that the ring copies
+                           the held status on a withdrawn acknowledge, and a status read can
+                           return a value that no counter held (specification, section 8)
 clock ratio                the configuration load after a ring reset alone assumes a core clock
-                           faster than about two thirds of the ring clock (specification,
-                           section 8)
+                           faster than about two thirds of the ring clock, and the snapshot
+                           after a ring reset one faster than about four fifths of the rated
+                           ring clock (specification, section 8)
 id wrap (1.0 and 1.1)      fixed in release 1.2. In releases 1.0 and 1.1 a quad port held not
                            ready for about 8,600 cycles, while the watermark advances more than
                            32,768 ids, can let a later primitive leave first on a pixel (design
@@ -479,11 +530,14 @@ hold margins at FF         base: +4.0 ps at the top, +2.9 ps in the slice, +1.2 
                            +4.0, +3.6 and +1.0 ps; final11: +4.0, +4.0 and +3.1 ps; base12:
                            +3.9, +3.7 and +1.6 ps; final12: +3.9, +3.9 and +0.9 ps (run 030);
                            base13: +3.0, +3.1 and +1.5 ps; final13: +3.8, +3.9 and +0.8 ps
-                           (run 031)
+                           (run 031); base14: +3.8, +3.7 and +1.2 ps; final14: +3.8, +3.7
+                           and +3.7 ps (run 032)
 setup margins              final11: +6.5 ps at the top, on the tracker's next-id adder (run
                            022); final12: +42.7 ps; base12: +22.1 ps at the top, on
                            dispatch's grant into the slice-input credit counters (run 030);
-                           final13: +33.6 ps; base13: +22.6 ps, on the same path (run 031)
+                           final13: +33.6 ps; base13: +22.6 ps, on the same path (run 031);
+                           base14: +21.8 ps; final14: +29.8 ps, both on the same path (run
+                           032)
 SRAM models                abstract, with estimated timing and power and no layout
 DRC coverage               sign-off's deck runs on a sample of windows (base top: 360 of 1,798),
                            without the rules that stock blocks also break

@@ -82,6 +82,13 @@ run    commit   level  stage reached        WNS (ps)  TNS (ps)  hold (ps)   over
 031    9e34e25  top    rel. base13, PASS    +22.6     0         +3.0        0         0      9,842         031-release-1-3.rst
 031    d283f54  top    rel. final13, PASS   +33.6     0         +3.8        0         0      9,873         031-release-1-3.rst
 031    d283f54  both   flat timing          +22.6     0         +1.5 FF     -         -      -             031-release-1-3.rst
+032    818fc25  all    layouts from empty   -         -         -           -         -      -             032-release-1-4.rst
+032    a1fe784  all    --record runs        -         -         -           -         -      -             032-release-1-4.rst
+032    4ac0047  slice  rel. base14, PASS    +53.6     0         +3.7        0         0      7,045         032-release-1-4.rst
+032    4ac0047  slice  rel. final14, PASS   +51.1     0         +3.7        0         0      7,081         032-release-1-4.rst
+032    bcdced7  top    rel. base14, PASS    +21.8     0         +3.8        0         0      9,842         032-release-1-4.rst
+032    3e6c9d4  top    rel. final14, PASS   +29.8     0         +3.8        0         0      9,875         032-release-1-4.rst
+032    3e6c9d4  both   flat timing          +21.8     0         +1.2 FF     -         -      -             032-release-1-4.rst
 022    b590924  both   flat timing          +40.8     0         +1.0 FF     -         -      -             022-clean-release-1-1.rst
 023    f50ad2e  top    bench, missing bin   -         -         -           -         -      -             023-model-case.rst
 024    893c74b  top    bench, mutants       -         -         -           -         -      -             024-first-record-mutant.rst
@@ -132,3 +139,10 @@ signoff RELEASE=1`` at commit d283f54, in which the base13 top failed only
 the record item of its power, recorded too low, and then the base13 top's
 release run of its own at commit 9e34e25, which passed (the flat timing row is base13's;
 final13's read +33.6 ps and +0.8 ps).
+The rows of run 032 are the release run of 1.4 in one clone: the layouts
+of releases 1.0 to 1.4 built from empty at commit 818fc25, the runs with
+``--record`` that wrote the figures of the four configurations (the tops'
+power and routing after the slices' release runs), and the steps of
+``make signoff RELEASE=1`` started one by one in the script's order at the
+commits named, as the recorded figures were committed (the flat timing
+row is base14's; final14's read +29.8 ps and +3.7 ps).
