@@ -248,5 +248,17 @@ the netlist scan and reset simulations, which ran before the tops'
 sign-off, where the script runs them after it; they read only the
 layouts. No simulation with delays was run on the crossings, so no torn
 copy was shown on release 1.3 or ruled out on release 1.4 beyond the
-handshake rules that the checks test. CI's 41 steps were not timed
-together.
+handshake rules that the checks test.
+
+8. CI
+=====
+
+After the release run, ``.ci/run`` ran in a clean clone of commit b70a241
+with an empty HOME on the otherwise idle machine, and ended::
+
+    11 listed misses run (signoff/pending)
+    41 passed, 0 failed
+
+in 4,153 s. The four sign-off steps of the 1.4 configurations took 486,
+1,091, 608 and 1,281 s, and both ``core_reset`` runs of release 1.3 failed
+as the listed miss ``bench_ring_node_1_3`` requires.
